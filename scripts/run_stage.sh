@@ -1,0 +1,31 @@
+#!/usr/bin/env bash
+# usage: run_stage.sh STAMP OUTPUT "INPUT..." -- COMMAND...
+# reruns COMMAND only when the content of the inputs differs from the last successful run
+set -euo pipefail
+
+stamp=$1
+output=$2
+inputs=$3
+shift 3
+[ "$1" = "--" ] && shift
+
+digest=$( { for path in $inputs; do
+              if [ -d "$path" ]; then
+                find "$path" -type f -print0 | sort -z | xargs -0 sha256sum
+              elif [ -e "$path" ]; then
+                sha256sum "$path"
+              else
+                echo "missing $path"
+              fi
+            done; echo "$*"; } | sha256sum | cut -d' ' -f1 )
+
+if [ -e "$output" ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$digest" ]; then
+  echo "up to date: $output"
+  exit 0
+fi
+
+mkdir -p "$(dirname "$stamp")"
+rm -f "$stamp"
+"$@"
+[ -e "$output" ] || { echo "stage did not produce $output" >&2; exit 1; }
+echo "$digest" > "$stamp"
