@@ -1,0 +1,625 @@
+========================
+Rufiji-RTU specification
+========================
+
+Rufiji-RTU tests triangles against eight ray lanes for one shader core of the GPU.
+The traversal unit streams leaf records into it, and for each leaf the unit returns the lane's new closest distance to traversal and the lane's hit record to the register file.
+Each of the twelve shader cores has one instance.
+The unit is closed in ASAP7 at 850 MHz with OpenROAD-flow-scripts.
+
+A packer at the top level copies the triangles of each leaf into the batch queues of eight identical slices.
+Each slice runs a pipelined FP32 watertight test on the entries of its queue and returns one result per triangle, hit or miss.
+The scatter-back logic at the top merges the results into closest-hit registers, and a completion stage sends out each leaf whose triangles have all returned.
+Ports, formats, transfer rules and registers are specified in Rufiji-RTU interface.
+
+Levels, clocks and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Item
+     - Name
+     - Notes
+   * - Top level
+     - ``rufiji_rtu``
+     - link input, packer, scatter-back, completion, registers and the slice instances ``u_slice0`` to ``u_slice7``
+   * - Hardened partition
+     - ``rtu_slice``
+     - batch queue and tester, with one LEF, GDS and Liberty used at all eight placements
+   * - Core clock
+     - ``clk``
+     - 1.176 ns in mode func
+   * - Register-port clock
+     - ``reg_clk``
+     - 10 ns, asynchronous to ``clk``
+   * - Resets
+     - ``rst_n``, ``reg_rst_n``
+     - active low, synchronous to ``clk`` and ``reg_clk``
+   * - Modes
+     - ``func``, ``shift``
+     - in shift, ``scan_en`` is held at 1 and both clocks run at 10 ns
+
+All flip-flops use a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one.
+Datapath registers have no reset and are qualified by valid bits.
+The slice takes the parameter ``FMA_UNITS`` (section Sizing parameter), and the top instantiates it without an override, so the default is the chosen size.
+
+Targets
+=======
+
+These are the specification's limits.
+They are checked by the sign-off configurations signoff/rtu_slice.toml and signoff/rufiji_rtu.toml, and by the project's scripts where the sign-off command does not measure a target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Limit
+   * - Setup corner
+     - SS, 0.63 V, 100 C, with 5% OCV
+   * - Hold corners
+     - SS and FF
+   * - Clock uncertainty
+     - 35 ps for setup, 10 ps for hold
+   * - Port delays outside the unit
+     - Rufiji-RTU interface, section Top-level ports
+   * - Slice utilization at RTL freeze
+     - 53%, which fixes the rectangular slice outline
+   * - Plain channels between slices
+     - at most 12 um
+   * - SLVT cells
+     - at most 25% of cells, LVT unrestricted
+   * - Static IR drop
+     - 3% per rail in total, with 3 mW per SRAM
+   * - Result latency without contention
+     - at most 6 cycles from a slice's result port to the closest-distance output
+   * - Sustained throughput in the testbench workload
+     - at least 660 tests per 1,000 cycles
+
+Data flow
+=========
+
+A leaf record is a header beat followed by one beat per triangle.
+The header carries the ray origin, the shear constants, the axis permutation, the current closest distance and the number of triangles.
+The packer splits each leaf into batches of at most BATCH_MAX triangles and writes each batch into the queue of one slice, with a copy of the header ahead of it.
+A batch in a queue is therefore self-contained.
+Each slice reads its queue and tests the triangles in a pipeline.
+The allocator takes at most one result per lane in each cycle from the result FIFOs of the slices, and the crossbar writes each one into the closest-hit register of its lane.
+When the last result of a leaf has been merged, completion sends the lane's hit record and then its closest distance.
+
+Slice
+=====
+
+Batch queue
+-----------
+
+The batch queue is a circular buffer of 256 entries of 384 bits, held in three ``fakeram_256x128`` macros behind the wrapper ``rtu_queue_ram``.
+The macro has one port, which takes one read or one write in a cycle, with read data one cycle after the read.
+The packer writes one entry in each cycle in which it asserts ``qw_valid``, and there is no ready signal.
+Writes always take the port, so no write is ever lost, and reads use the free cycles.
+The queue sequencer keeps three entries read ahead of the tester (section Queue prefetch).
+Flow control is by credit.
+The slice pulses ``qw_credit`` high for one cycle for each entry that it reads from the macros, header copies included.
+After reset the queue is empty and the top holds 256 credits for it.
+
+A header copy sets the batch context, which is the header fields, the leaf tag and the batch count.
+The next count entries are the triangles of that batch.
+Entries are consumed by counting, so the slice does not look at the header marker.
+
+Tester
+------
+
+The tester has ``FMA_UNITS`` FP32 fused multiply-add units and one add unit with two FP32 adders.
+An FMA takes 4 cycles and an addition 3 cycles, both fully pipelined.
+A static modulo schedule starts one triangle every 24 / ``FMA_UNITS`` cycles and runs the steps of section Operation sequence.
+The sequencer starts a triangle only when it has reserved a slot in the result buffer, so the fixed-latency pipeline never stalls.
+The planned latency from the queue read to the result is about 40 cycles.
+Results leave the slice in start order.
+
+Each triangle carries the header fields that its later steps need (kx, ky, kz, the shear constants, tmax, lane and tag) through the pipeline, because triangles of up to four batches can be in flight at once.
+
+Watertightness needs edge functions that are exactly antisymmetric in their two vertices.
+Each edge function is therefore formed as the difference of two separately rounded products, and its subtraction runs on an adder and not inside an FMA.
+
+Arithmetic
+----------
+
+The operations are IEEE single precision with the following rules.
+The reference model (model/fp32.py) implements them, and the RTL must match it bit for bit.
+
+* ``fma(a, b, c)`` computes a × b + c exactly and rounds once.
+  ``add(a, b)`` is ``fma(a, 1.0, b)``, ``mul(a, b)`` is ``fma(a, b, -0.0)`` and ``sub(a, b)`` is ``add`` with the sign bit of b inverted.
+  Negation inverts the sign bit, also of a NaN.
+* An input with exponent field 0 (zero or denormal) is read as zero with its sign.
+* The exact result is rounded to nearest, ties to even, to a 24-bit significand with an unbounded exponent.
+  A rounded result below 2^-126 in magnitude is flushed to zero with the sign of the result.
+  A rounded result with an exponent above 127 becomes infinity with its sign.
+* When the exact sum is zero, the result is +0.
+  The one exception is a zero product and a zero c that are both negative, which gives -0.
+  The sign of a product is the exclusive OR of the signs of a and b.
+* A NaN input, infinity times zero, or the sum of two infinities of opposite sign gives the canonical NaN 0x7FC00000.
+  Infinity times a finite nonzero value is infinity with the product's sign, and infinity plus a finite value is that infinity.
+* Comparisons are IEEE comparisons of the values, so +0 equals -0 and any comparison with a NaN is false.
+
+Operation sequence
+------------------
+
+The header gives the origin ``o``, the shear constants ``Sx``, ``Sy`` and ``Sz``, the closest distance ``tmax`` and the axis indices ``kx``, ``ky`` and ``kz``.
+The triangle gives the vertices ``v0``, ``v1`` and ``v2``.
+``P[k]`` is component k of a vector (0 for x, 1 for y, 2 for z), and an axis index of 3 selects z.
+``-S`` is S with its sign bit inverted, and ``|x|`` is x with its sign bit cleared.
+The steps run in this order, and each line is one rounded operation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64 20
+
+   * - Step
+     - Operations
+     - Unit
+   * - Translate
+     - ``A = sub(v0, o)``, ``B = sub(v1, o)``, ``C = sub(v2, o)`` for each of the three components
+     - 9 additions
+   * - Shear
+     - for each P of A, B and C, ``Px = fma(-Sx, P[kz], P[kx])`` and ``Py = fma(-Sy, P[kz], P[ky])``
+     - 6 FMA
+   * - Edge functions
+     - ``U = sub(mul(Cx, By), mul(Cy, Bx))``, ``V = sub(mul(Ax, Cy), mul(Ay, Cx))``, ``W = sub(mul(Bx, Ay), mul(By, Ax))``
+     - 6 FMA, 3 additions
+   * - Determinant
+     - ``det = add(add(U, V), W)``
+     - 2 additions
+   * - Distance
+     - ``p1 = mul(U, A[kz])``, ``p2 = fma(V, B[kz], p1)``, ``p3 = fma(W, C[kz], p2)``, ``T = mul(Sz, p3)``
+     - 4 FMA
+   * - Scaled test
+     - ``Ts`` is T with its sign bit inverted when det is negative, and ``Pt = mul(tmax, |det|)``
+     - 1 FMA
+   * - Normalize
+     - ``e = fma(-m, r0, 1.0)``, ``r = fma(r0, e, r0)``, ``t1 = mul(Ts, r)``, ``u1 = mul(U, r)``, ``v1 = mul(V, r)``
+     - 5 FMA
+
+The distance step uses the translated components before the shear (A[kz], B[kz] and C[kz]).
+"Negative" for det means that its sign bit is set.
+
+Normalization
+-------------
+
+The quotients T / det, U / det and V / det are formed from a reciprocal of the significand of det, and the exponent of det is applied afterwards.
+A large determinant would otherwise give a reciprocal below 2^-126, which flushes to zero.
+
+* ``m`` is ``|det|`` with its exponent field replaced by 127, a value in [1, 2).
+* ``E`` is the exponent field of det minus 127.
+* ``r0`` is the reciprocal seed of m (section Reciprocal seed).
+  The two FMAs of the normalize step refine it by one Newton step to ``r``.
+* ``t = scale(t1, -E)``.
+  ``u`` is ``scale(u1, -E)`` and ``v`` is ``scale(v1, -E)``, each with its sign bit inverted when det is negative.
+
+``scale(x, k)`` multiplies x by 2^k by adding k to the exponent field, without rounding.
+A zero, infinite or NaN x is returned unchanged.
+A result below 2^-126 in magnitude becomes zero with the sign of x, and a result above the range becomes infinity with the sign of x.
+The quotients are not correctly rounded divisions, so the sequence above, and not exact division, defines the bits of t, u and v.
+
+Reciprocal seed
+---------------
+
+The seed is a linear interpolation over 64 segments of [1, 2), good to about 14 bits, and is defined on integers.
+
+* ``f`` is the 23-bit fraction field of m, ``i = f[22:17]`` and ``g = f[16:8]``.
+* ``C0[k] = (2^23 div (64 + k) + 1) div 2`` for k from 0 to 64, where div is integer division rounding down.
+* ``D = C0[i] - C0[i + 1]`` and ``R = C0[i] - ((D × g) >> 9)``.
+* The seed is R × 2^-16.
+
+R lies in (2^15, 2^16], so the seed is representable in FP32 and lies in (0.5, 1].
+
+Hit decision
+------------
+
+A triangle is a hit when all of these hold:
+
+* none of U, V, W, det, T and Pt is a NaN,
+* det is not zero,
+* each of the three edges passes the edge rule below,
+* ``Ts > 0`` and ``Ts < Pt``, which is 0 < t < tmax without a division.
+
+An edge passes when its edge function has the sign of det, that is, both are greater than zero or both are less than zero.
+When an edge function is exactly zero (+0 or -0), the tie rule decides.
+The edges run between the sheared points (Px, Py).
+U runs from B to C, V from C to A and W from A to B.
+An edge from P to Q is owned when ``Qy > Py``, or when ``Qy == Py`` and ``Qx < Px``.
+A zero edge function passes when the edge is owned and det is positive, or when it is not owned and det is negative.
+For two distinct points only one of the two directions of an edge is owned, and the sign of det follows the winding.
+A point on an edge shared by two triangles is therefore inside one of them and not the other, whatever their windings.
+
+A NaN in any input that the sequence uses reaches one of the checked values, so it gives a miss.
+A hit returns t, u and v, and a miss returns t = u = v = 0.
+
+Schedule
+--------
+
+The schedule fixes, for each value of ``FMA_UNITS``, the cycle after the triangle's start at which each operation enters a unit, and which unit takes it.
+It follows these rules:
+
+* An operation enters its unit no earlier than the cycle in which the last of its operands has come out of the unit that produced it.
+* Two operations do not enter one unit in cycles that are equal modulo the start interval.
+* The seed lookup, the exponent scale and the hit decision are integer logic between the FP operations.
+* The schedule is the same for all triangles, so the tester has no stall and no hazard logic.
+
+The schedule table is not yet fixed, and this section will carry it.
+
+Result buffer
+-------------
+
+The result buffer and the store of per-triangle header fields have ceil((L + 2) × N / 24) + 1 entries, where L is the latency from start to result and N is ``FMA_UNITS``.
+Reservations then do not limit the start rate, and a result can still wait a few cycles at the allocator.
+The slice presents the oldest result on ``res_valid`` and ``res_data`` from its output register and holds it while ``res_ready`` is low.
+
+Top level
+=========
+
+Link input and packer
+---------------------
+
+The link input is a two-entry skid buffer, so ``trv_ready`` comes from a register.
+The packer takes a header, reserves a leaf slot for it and then writes the leaf's triangles in batches of min(BATCH_MAX, remaining) triangles.
+BATCH_MAX is sampled from CTRL when the header is accepted.
+Each batch goes to the slice with the most credit among those that have at least count + 1 credits, with ties to the lower index.
+The slice that took the previous batch is passed over while another slice has enough credit.
+The header copy is written first, with the batch's count and the leaf tag, and the triangles follow unchanged.
+A slice's credit starts at 256, drops by count + 1 for each batch and rises by one for each ``qw_credit`` pulse.
+A leaf with no triangles writes nothing and completes at once.
+
+While the packer expects a header, it accepts and discards any beat whose header marker (bit 383) is clear.
+After a core reset it expects a header, so the rest of a record cut by the reset is dropped.
+
+Rays and leaf slots
+-------------------
+
+Each lane has sixteen leaf slots, one for each 4-bit leaf tag, and two closest-hit registers.
+One register belongs to the lane's current ray and the other to the ray before it.
+A slot holds the count of the leaf's triangles still out and the register that the leaf uses.
+A header takes the lowest free tag of its lane and loads the count.
+
+A header with the ray-start flag switches the lane to its other register and sets that register to no hit, t = tmax of the header, u = v = 0 and primitive ID 0.
+Before it can do so, all leaves of the ray before the current one must have left, because those leaves use that register.
+The packer therefore holds a header while its lane has no free slot, and holds a ray-start header while the lane still has a leaf on the register that it would reuse.
+A leaf of one ray never merges into another ray's register, and a ray start does not stop the link while the previous ray drains.
+
+Allocator and crossbar
+----------------------
+
+Each slice has a result FIFO at the junction, and its ``res_ready`` comes from a register.
+The allocator looks at the first two entries of each FIFO, so a result for a busy lane does not block the result behind it.
+It runs one iteration of request, grant and accept in each cycle, as in IQ switch scheduling, section i-SLIP.
+Each slice requests the lanes of its two entries.
+Each lane grants one requesting slice, the first at or after its rotating pointer.
+Each slice accepts one grant, the lowest lane at or after its rotating pointer.
+A pointer moves to one past the matched index, and only when the grant is accepted.
+The 8 × 8 crossbar then writes at most one result into each lane and takes at most one result from each slice in a cycle.
+
+Closest-hit update
+------------------
+
+The compare and update takes one cycle, so back-to-back results for one lane see each other.
+A result with the hit bit set replaces the register of its leaf's ray when one of these holds:
+
+* the register holds no hit,
+* the result's t is smaller than the register's t,
+* the two values of t are equal and the result's primitive ID is lower.
+
+t and the primitive ID are compared as unsigned 32-bit integers, which orders t correctly because the t of a hit is not negative.
+Equal t and equal primitive ID keep the register, and a miss leaves it unchanged.
+The merged outcome is therefore independent of the order in which results arrive.
+In the same cycle the result decrements the count of its leaf slot.
+
+Completion and outputs
+----------------------
+
+A slot whose count is zero is complete.
+Within one ray, a leaf is eligible as soon as it is complete, in any order, because traversal counts completions for each lane and the distance returned is the closest so far.
+A leaf of a lane's newer ray is eligible only when the lane has no leaf of the older ray in flight.
+Completion picks among the eligible slots of all 128 round-robin.
+
+The picked leaf loads the hit output register with the content of its ray's register and with the leaf's tag, and its slot is freed in the same cycle.
+The distance of that leaf is the t of the same record.
+It is presented only after the hit record has been accepted, so traversal does not learn that a ray is finished before the register file has its result.
+
+Register port crossing
+----------------------
+
+The configuration and statistics registers are in the ``clk`` domain, and the register port uses a four-phase handshake on ``reg_clk``.
+The request level crosses into ``clk`` through the two-flop synchronizer ``rtu_sync2``, the core performs the access and raises an acknowledge level, and that level crosses back in the same way.
+The address, the write flag, the write data and the read data are held stable by the handshake, so they cross as qualified data bounded to one core period.
+The request synchronizer, the acknowledge level and the read-data register are not reset by the core reset.
+The acknowledge level falls only when the synchronized request is low, so a core reset cannot end a handshake by itself.
+The outcomes at the ports are specified in Rufiji-RTU interface, section Resets.
+
+Core reset
+----------
+
+The top registers ``rst_n`` at its boundary and passes the registered reset straight to the slices, which register it again at theirs.
+The top holds its logic in reset for a further stretch after ``rst_n`` rises.
+The slices have therefore been reset, and have cleared their credit and result outputs, before the top leaves reset.
+Credits and results from before the reset cannot reach the restarted top.
+A core reset discards all leaves in flight.
+
+Floorplan
+=========
+
+Slice floorplan
+---------------
+
+The slice is a rectangle of about 100 um by 146 um (section Slice outline) with all its signal pins on one 100 um edge, the port edge.
+The three SRAMs stand upright (84 um tall) along the opposite edge.
+All signal pins of ``fakeram_256x128`` are on one of its 84 um sides.
+Two macros are mirrored to face one shared channel of about 16 um, and the third faces a separate channel of about 8 um.
+The read-data end of each macro points toward the tester.
+The channels are open to placement, because the SRAM inputs need hold buffers there.
+The row of macros takes about 74 um of the width, and the tester fills the area between the macros and the port edge.
+
+Die
+---
+
+The die is an L of about 650 um by 332 um, made of two rows of slices with a spine between them.
+The lower row holds, from west to east, slices 3 and 4, the top column (100 um by 146 um) and slices 5, 6 and 7.
+The spine is 40 um tall and runs the full width above the lower row.
+The upper row holds slices 0, 1 and 2 above the west half, with slice 2 directly above the top column.
+The notch in the northeast corner, about 330 um by 146 um, is the L1 and texture block.
+It carries placement and routing blockages on all layers.
+Plain channels between slices are 10 um.
+
+The upper row is placed R0 with its port edges facing down, and the lower row MX with its port edges facing up.
+The ports of all slices therefore face the spine, and the write-bus pins of the two slices in one column line up.
+
+Top column and spine
+--------------------
+
+The clock, reset and link ports are on the south edge beside the top column, and the register port, ``reg_clk``, ``reg_rst_n`` and the scan ports are on the west edge.
+The top column holds the link input and the packer near the south edge.
+The result FIFOs, the allocator, the crossbar, the closest-hit registers and completion sit at its north end, at the junction, where the spine meets the notch corner and the result buses converge.
+The write bus leaves the junction both ways along the spine.
+The farthest slices, 0 and 7, are about 220 um and 330 um from the junction.
+
+Slices route on M1 to M6.
+The top routes on M2 to M7 in the top column and the spine, and only on M7 over the slices, so top-level wires cross slices vertically.
+All horizontal top-level buses run in the spine.
+The write bus may take a pipeline register in the spine, because writes are credit based, and the result path has one spare cycle for a spine register (section Result latency).
+
+Power and clock
+===============
+
+Slices have M1 and M2 rails, M5 and M6 straps, and their supply pins on M6.
+Each SRAM's M4 supply pins join M5 straps over it.
+The top adds rails and M5 and M6 straps in the top column and the spine, and an M8 and M9 mesh over the whole L.
+The mesh meets the slices' M6 straps through stacked vias.
+
+The core clock enters on the south edge and is distributed along the spine to the eight slice clock pins and the top's registers.
+The top's tree allows for the insertion delay inside each slice.
+Clock gates are ``ICGx1`` cells with their SE pin on ``scan_en``, behind the wrapper ``rtu_clock_gate``.
+Scan flip-flops replace the mapped flip-flops after synthesis, and the chains are listed in Rufiji-RTU interface, section Scan.
+
+Derived sizes and margins
+=========================
+
+Slice outline
+-------------
+
+Utilization is taken as OpenROAD reports it, standard cells and macros together over the core area.
+The average ASAP7 cell area of 0.13 um² is an assumption, to be replaced by the synthesized area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Area
+   * - Standard cells
+     - 27,000 × 0.13 um² = 3,510 um²
+   * - SRAMs
+     - 3 × 16.72 um × 84 um = 4,213 um²
+   * - Placed area
+     - 7,723 um²
+   * - Core area at 53%
+     - 7,723 um² / 0.53 = 14,572 um²
+   * - Outline
+     - 100 um × 146 um = 14,600 um²
+
+The width of 100 um takes the macro row (3 × 16.72 um plus the two channels, 74 um) with room for the tester beside it.
+The final outline follows at RTL freeze from the synthesized area.
+
+Spine width
+-----------
+
+The spine is widest in use just west of the junction, where the buses of slices 0, 1, 3 and 4 pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Wires west of the junction
+     - Count
+   * - ``qw_data``, common to all slices
+     - 384
+   * - ``qw_valid`` and ``qw_credit``, 2 per slice
+     - 8
+   * - ``res_valid``, ``res_data`` and ``res_ready``, 138 per slice
+     - 552
+   * - ``scan_in`` and ``scan_out``, 8 per slice
+     - 32
+   * - reset, ``scan_en`` and the clock trunk
+     - 3
+   * - Total
+     - 979
+
+The horizontal layers in the spine are M2, M4 and M6.
+M2 has seven tracks in each 0.27 um row, one of them under the power rail.
+The M6 straps are assumed to follow the kit's block grid (a pair of 0.288 um straps every 4.32 um), which takes about one sixth of the M6 tracks.
+The global router keeps back a quarter of each layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Layer
+     - Tracks in 40 um
+     - Signal tracks
+   * - M2
+     - 148 rows × 6
+     - 888
+   * - M4
+     - 40 um / 0.048 um
+     - 833
+   * - M6
+     - 40 um / 0.064 um, less straps
+     - 520
+   * - Total
+     - after the router's quarter
+     - 1,681
+
+The 979 wires take 58% of the 1,681 usable tracks along the 210 um west of the junction.
+At 30 um the same wires would take 78%, before the repeaters and the vertical taps to the slice pins take their share, so the spine is 40 um.
+
+Die outline
+-----------
+
+The lower row holds six columns of 100 um with five 10 um channels, which gives 650 um.
+The height is two rows of 146 um and the 40 um spine, 332 um.
+The upper row holds three columns and two channels, 320 um, so the notch is 330 um by 146 um.
+The L therefore covers 650 × 332 − 330 × 146 = 167,620 um².
+At the assumed average area, the top's 18,000 cells fill 16% of the top column, which leaves room at the junction for the repeaters and register stages of the converging buses.
+
+Port budgets
+------------
+
+All eight slice instances share one set of port budgets.
+Of the 1,176 ps period, 55% (647 ps) is outside the slice and 45% (529 ps) inside.
+The outside part must cover the worst of the eight placements, which is slice 7 for the write bus and the result bus.
+Each slice port is registered at its pin, so the inside part holds little more than the wire between pin and register.
+The set is rebudgeted once from flat timing with extracted parasitics, and timing closes with the rebudgeted set unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 12 15 48
+
+   * - Port group
+     - Direction
+     - Outside
+     - Path outside the slice
+   * - ``qw_valid``, ``qw_data``
+     - in
+     - 647 ps
+     - packer register, up the top column and along the spine, about 480 um to slice 7
+   * - ``res_valid``, ``res_data``
+     - out
+     - 647 ps
+     - along the spine to the top result register at the junction, about 330 um from slice 7
+   * - ``res_ready``
+     - in
+     - 647 ps
+     - from the registered ready of the result FIFO at the junction
+   * - ``qw_credit``
+     - out
+     - 647 ps
+     - to the credit counter of the packer
+   * - ``rst_n``
+     - in
+     - 647 ps
+     - from the top's reset register
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - in, out
+     - 4 ns
+     - shift mode, against the 10 ns shift clock
+
+If flat timing shows that the write bus does not reach slices 0 and 7 within its part, the bus takes a spine register.
+
+IR drop
+-------
+
+The drops of the two levels add, because a slice's rails hang from the top's mesh.
+Of the 3% limit, 1% is given to the slice grid, from its M6 supply pins to the rails, and 2% to the top's grid, from the M8 and M9 mesh to the slices' M6 pins.
+Each SRAM is taken at 3 mW.
+
+Result latency
+--------------
+
+Cycle 0 is the cycle in which a slice drives ``res_valid`` from its output register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Result path without contention
+   * - 0
+     - slice output register
+   * - 1
+     - top result register at the junction
+   * - 2
+     - allocator match registered
+   * - 3
+     - closest-hit register and leaf count updated
+   * - 4
+     - ``hit_valid`` at the port
+   * - 5
+     - ``dist_valid`` at the port, one cycle after the hit record is accepted
+
+The limit is 6 cycles, so one cycle is left for a pipeline register in the spine.
+
+Throughput
+----------
+
+Eight slices at one triangle per 12 cycles give 8 / 12 = 0.667 tests per cycle at ``FMA_UNITS`` = 2.
+A leaf of n triangles in k batches takes n + k cycles of the write bus, one for each triangle and one for each header copy, and the link follows it.
+A leaf of 8 triangles at BATCH_MAX 4 gives 8 / 10 = 0.8 triangles per cycle, above the rate of the slices.
+
+BATCH_MAX is held to 3 to 16.
+Full batches of b triangles give at most b / (b + 1) triangles per cycle, which is 0.75 for b = 3.
+At b = 2 the rate would equal that of the slices with no margin, and any short batch would fall below it.
+No leaf from traversal has more than 16 triangles, so a larger batch would not be used, and 16 is the longest burst that the queue prefetch covers.
+
+Queue prefetch
+--------------
+
+The longest write burst into one slice is 17 cycles, a batch of 16 and its header copy.
+No entry reaches the tester during the burst and the one cycle of read latency after it, 18 cycles in all.
+At a start interval of 12 cycles the tester starts at most two triangles in 18 cycles.
+The three entries held ahead of the tester cover these two starts even when one of the three is a header copy.
+At ``FMA_UNITS`` = 3 the tester can start three triangles in that time, so a header copy among the held entries can delay one start by up to 2 cycles.
+
+Sizing parameter
+================
+
+The size parameter is ``FMA_UNITS``, the number of FMA units in each tester.
+The default and chosen value is 2, and 1 to 3 are accepted.
+Each triangle needs 22 FMA operations and 14 additions, so the start interval is 24 / N cycles and the two adders have 48 / N slots per triangle.
+At N = 3 the slices could test 1.0 triangle per cycle, above what the write bus delivers (section Throughput).
+The result buffer entries use L = 40.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 18 32
+
+   * - ``FMA_UNITS``
+     - Start interval
+     - Adder slots
+     - Result buffer
+     - Cells per slice
+   * - 1
+     - 24 cycles
+     - 48
+     - 3 entries
+     - pending first synthesis
+   * - 2
+     - 12 cycles
+     - 24
+     - 5 entries
+     - pending first synthesis
+   * - 3
+     - 8 cycles
+     - 16
+     - 7 entries
+     - pending first synthesis
+
+RTL freeze is not yet declared.
