@@ -1,0 +1,96 @@
+module rtu_closest_hit (
+    input  wire          clk,
+    input  wire          scan_en,
+    input  wire [7:0]    lane_valid,
+    input  wire [1063:0] lane_data,
+    input  wire [127:0]  slot_ray,
+    input  wire          init_valid,
+    input  wire [2:0]    init_lane,
+    input  wire          init_ray,
+    input  wire [31:0]   init_tmax,
+    input  wire [15:0]   read_select,
+    output wire [128:0]  read_record
+);
+
+    genvar g;
+    genvar r;
+
+    wire [128:0] record [0:15];
+    reg  [128:0] read_value;
+    integer      index;
+
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : g_lane
+            wire [132:0] result;
+            wire         result_hit;
+            wire [31:0]  result_t;
+            wire [31:0]  result_prim;
+            wire [3:0]   result_tag;
+            wire         result_ray;
+            wire         init_lane_match;
+
+            assign result = lane_data[133 * g +: 133];
+            assign result_tag = result[3:0];
+            assign result_hit = lane_valid[g] & result[4];
+            assign result_t = result[36:5];
+            assign result_prim = result[132:101];
+            assign result_ray = slot_ray[16 * g + result_tag];
+            assign init_lane_match = init_valid & (init_lane == g);
+
+            for (r = 0; r < 2; r = r + 1) begin : g_ray
+                reg         hit_q;
+                reg  [31:0] t_q;
+                reg  [31:0] u_q;
+                reg  [31:0] v_q;
+                reg  [31:0] prim_q;
+                wire        closer;
+                wire        take_result;
+                wire        take_init;
+                wire        gated_clk;
+
+                // equal distance goes to the lower primitive ID, so the
+                // outcome does not depend on arrival order
+                assign closer = ~hit_q | (result_t < t_q) | ((result_t == t_q) & (result_prim < prim_q));
+                assign take_result = result_hit & (result_ray == r) & closer;
+                assign take_init = init_lane_match & (init_ray == r);
+
+                // the register loads only through its gate, so no hold path is needed
+                rtu_clock_gate u_gate (
+                    .clk       (clk),
+                    .enable    (take_init | take_result),
+                    .scan_en   (scan_en),
+                    .gated_clk (gated_clk)
+                );
+
+                always @(posedge gated_clk) begin
+                    if (take_init) begin
+                        hit_q <= 1'b0;
+                        t_q <= init_tmax;
+                        u_q <= 32'd0;
+                        v_q <= 32'd0;
+                        prim_q <= 32'd0;
+                    end else begin
+                        hit_q <= 1'b1;
+                        t_q <= result_t;
+                        u_q <= result[68:37];
+                        v_q <= result[100:69];
+                        prim_q <= result_prim;
+                    end
+                end
+
+                assign record[2 * g + r] = {prim_q, v_q, u_q, t_q, hit_q};
+            end
+        end
+    endgenerate
+
+    // one-hot select from the completion logic
+    always @(*) begin
+        read_value = 129'd0;
+        for (index = 0; index < 16; index = index + 1) begin
+            read_value = read_value | ({129{read_select[index]}} & record[index]);
+        end
+    end
+
+    assign read_record = read_value;
+
+endmodule
