@@ -453,7 +453,10 @@ The slice returns one result per triangle, in the order of the triangles in its 
 Lane and leaf tag come from the batch's header copy, and the primitive ID is that of the triangle.
 A miss has the hit bit clear and t = u = v = 0.
 ``res_valid`` and ``res_data`` follow the transfer rules.
-While the slice is in reset, ``qw_credit`` and ``res_valid`` are 0.
+The slice registers ``rst_n`` at its boundary, so its logic is in reset from the second edge that samples ``rst_n`` low until the second edge that samples it high.
+``qw_credit`` and ``res_valid`` are 0 from the second edge that samples ``rst_n`` low until a result or a read occurs after the reset.
+A queue write is taken from the second edge after ``rst_n`` is sampled high, and a write presented earlier is lost.
+The top never writes that early, because it holds its own logic in reset for 8 cycles longer than the slices.
 
 Backpressure
 ============
@@ -538,7 +541,8 @@ CTRL, STATUS and the counters return to their reset values.
 
 The top holds its logic in reset for RESET_HOLD = 8 further cycles after the first ``clk`` edge at which ``rst_n`` is sampled high.
 The slices leave reset before that, so their old credits and results cannot reach the restarted top.
-From the first cycle of the reset until the top leaves it:
+A transfer completed at the first edge that samples ``rst_n`` low is discarded with the leaves in flight.
+From that edge until the top leaves reset:
 
 * ``trv_ready``, ``hit_valid`` and ``dist_valid`` are 0,
 * ``dist_data`` and ``hit_data`` hold their values,

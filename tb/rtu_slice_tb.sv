@@ -167,6 +167,7 @@ module rtu_slice_tb;
 
   // checking state
   int low_run = 0;
+  int reset_age = 1000000;
   bit acted = 1'b0;
   bit prev_rst_n = 1'b0;
   bit prev_wait = 1'b0;
@@ -194,6 +195,12 @@ module rtu_slice_tb;
       end
     end else begin
       low_run = 0;
+    end
+    if (low_run == 1) begin
+      reset_age = 0;
+    end
+    if (reset_age < 1000000) begin
+      reset_age = reset_age + 1;
     end
     quiet = !rst_n && low_run > RESET_GRACE;
     credit = qw_credit === 1'b1;
@@ -236,8 +243,8 @@ module rtu_slice_tb;
     prev_wait = res_valid === 1'b1 && !res_ready;
     prev_data = res_data;
 
-    // the queue is empty after a reset and every credit is back
-    if (!rst_n) begin
+    // the queue is empty after a reset and every credit is back, once the grace edges have passed
+    if ((!rst_n && low_run >= RESET_GRACE) || reset_age == RESET_GRACE) begin
       credits = CREDITS;
       result_index = 0;
       burst_left = 0;
@@ -313,7 +320,8 @@ module rtu_slice_tb;
     end
   endtask
 
-  // reset in mid-traffic; the writes restart in the first cycle after it
+  // reset in mid-traffic; rst_n is registered at the slice pins, so the first write after the reset is allowed at the
+  // second edge that samples rst_n high, and the bench places it exactly there
   task automatic reset_in_traffic(input int length);
     int gap;
     gap = gap_pct;
@@ -322,12 +330,16 @@ module rtu_slice_tb;
     rst_n = 1'b0;
     repeat (length - 1) @(negedge clk);
     write_ptr = 1;
-    write_on = 1'b1;
     @(negedge clk);
     rst_n = 1'b1;
+    write_on = 1'b1;
+    @(posedge clk);
+    if (qw_valid !== 1'b0) begin
+      fail("queue write at the first edge after the reset");
+    end
     @(posedge clk);
     if (qw_valid !== 1'b1) begin
-      fail("no queue write in the first cycle after the reset");
+      fail("no queue write at the second edge after the reset");
     end
     gap_pct = gap;
   endtask

@@ -1,0 +1,146 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+export TMPDIR ?= /tmp
+
+stage = scripts/run_stage.sh
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
+
+slice_orfs = $(orfs) DESIGN_CONFIG=$(CURDIR)/flow/rtu_slice/config.mk WORK_HOME=$(CURDIR)/build/rtu_slice
+slice_results = build/rtu_slice/results/asap7/rtu_slice/base
+slice_stamps = build/rtu_slice/stamps
+slice_inputs = rtl flow/rtu_slice flow/scripts constraints/rtu_slice_func.sdc constraints/rtu_slice_shift.sdc
+
+top_orfs = $(orfs) DESIGN_CONFIG=$(CURDIR)/flow/rufiji_rtu/config.mk WORK_HOME=$(CURDIR)/build/rufiji_rtu
+top_results = build/rufiji_rtu/results/asap7/rufiji_rtu/base
+top_stamps = build/rufiji_rtu/stamps
+top_inputs = rtl flow/rufiji_rtu flow/scripts constraints/rufiji_rtu_func.sdc constraints/rufiji_rtu_shift.sdc
+
+.PHONY: all check model model-check tests test-fp test-models test-latency test-rate test-xprop \
+        bench bench-slice bench-top early early-slice early-top floorplan-check \
+        slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-finish slice-views \
+        top-synth top-floorplan top-place top-cts top-grt top-route top-finish \
+        signoff signoff-slice signoff-top clean
+
+all: signoff
+
+# reference model and its generated cases
+model:
+	python3 model/gen_cases.py
+
+model-check:
+	python3 model/test_fp32.py
+
+# project tests
+tests: model-check test-models test-fp test-latency test-rate test-xprop
+
+test-models:
+	tests/models/run.sh
+
+test-fp:
+	tests/fp/run.sh
+
+test-latency:
+	tests/latency/run.sh
+
+test-rate:
+	tests/rate/run.sh
+
+test-xprop:
+	tests/xprop/run.sh
+
+# sign-off benches on the RTL
+bench: bench-slice bench-top
+
+bench-slice:
+	signoff run signoff/rtu_slice.toml --only lock,design,bench,mutants
+
+bench-top:
+	signoff run signoff/rufiji_rtu.toml --only lock,design,bench,mutants
+
+# slice flow
+slice-synth:
+	$(stage) $(slice_stamps)/synth $(slice_results)/1_synth.odb "$(slice_inputs)" -- \
+	  $(slice_orfs) do-yosys-canonicalize do-yosys do-1_synth
+
+slice-floorplan: slice-synth
+	$(stage) $(slice_stamps)/floorplan $(slice_results)/2_floorplan.odb "$(slice_stamps)/synth" -- \
+	  $(slice_orfs) do-floorplan
+
+slice-place: slice-floorplan
+	$(stage) $(slice_stamps)/place $(slice_results)/3_place.odb "$(slice_stamps)/floorplan" -- \
+	  $(slice_orfs) do-place
+
+slice-cts: slice-place
+	$(stage) $(slice_stamps)/cts $(slice_results)/4_cts.odb "$(slice_stamps)/place" -- \
+	  $(slice_orfs) do-cts
+
+slice-grt: slice-cts
+	$(stage) $(slice_stamps)/grt $(slice_results)/5_1_grt.odb "$(slice_stamps)/cts" -- \
+	  $(slice_orfs) do-5_1_grt
+
+slice-route: slice-grt
+	$(stage) $(slice_stamps)/route $(slice_results)/5_route.odb "$(slice_stamps)/grt" -- \
+	  $(slice_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+slice-finish: slice-route
+	$(stage) $(slice_stamps)/finish $(slice_results)/6_final.gds "$(slice_stamps)/route" -- \
+	  $(slice_orfs) do-finish do-gds
+
+# top flow
+top-synth:
+	$(stage) $(top_stamps)/synth $(top_results)/1_synth.odb "$(top_inputs)" -- \
+	  $(top_orfs) do-yosys-canonicalize do-yosys do-1_synth
+
+top-floorplan: top-synth
+	$(stage) $(top_stamps)/floorplan $(top_results)/2_floorplan.odb "$(top_stamps)/synth" -- \
+	  $(top_orfs) do-floorplan
+
+top-place: top-floorplan
+	$(stage) $(top_stamps)/place $(top_results)/3_place.odb "$(top_stamps)/floorplan" -- \
+	  $(top_orfs) do-place
+
+top-cts: top-place
+	$(stage) $(top_stamps)/cts $(top_results)/4_cts.odb "$(top_stamps)/place" -- \
+	  $(top_orfs) do-cts
+
+top-grt: top-cts
+	$(stage) $(top_stamps)/grt $(top_results)/5_1_grt.odb "$(top_stamps)/cts" -- \
+	  $(top_orfs) do-5_1_grt
+
+top-route: top-grt
+	$(stage) $(top_stamps)/route $(top_results)/5_route.odb "$(top_stamps)/grt" -- \
+	  $(top_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-finish: top-route
+	$(stage) $(top_stamps)/finish $(top_results)/6_final.gds "$(top_stamps)/route" -- \
+	  $(top_orfs) do-finish do-gds
+
+# checks before routing
+early: early-slice early-top
+
+early-slice: slice-place
+	signoff run signoff/rtu_slice.toml --early $(slice_results)/3_place.odb
+
+early-top: top-synth
+	signoff run signoff/rufiji_rtu.toml --early $(top_results)/1_2_yosys.v
+
+floorplan-check: slice-place
+	LEVEL=rtu_slice ODB=$(slice_results)/3_place.odb openroad -exit -no_init scripts/check_floorplan.tcl
+	ODB=$(slice_results)/3_place.odb openroad -exit -no_init scripts/check_vt.tcl
+
+# full sign-off, outside CI
+signoff: signoff-slice signoff-top
+
+signoff-slice: slice-finish
+	signoff run signoff/rtu_slice.toml
+
+signoff-top: top-finish
+	signoff run signoff/rufiji_rtu.toml
+
+# what CI runs
+check: tests bench early floorplan-check
+
+clean:
+	rm -rf build/rtu_slice build/rufiji_rtu build/tests build/signoff
