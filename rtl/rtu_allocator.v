@@ -28,7 +28,7 @@ module rtu_allocator (
     integer      lane;
     integer      entry;
 
-    // lowest set bit at or after the pointer, wrapping; both searches run in
+    // lowest set bit at or after the pointer, wrapping. Both searches run in
     // parallel and the masked one wins when it finds anything
     function [7:0] round_robin;
         input [7:0] candidates;
@@ -111,8 +111,8 @@ module rtu_allocator (
         end
     end
 
-    // the accepted lane is kept one-hot and doubles as the valid bit, so the
-    // crossbar needs no decoder
+    // the accepted lane is kept one-hot and doubles as the valid bit, which
+    // spares the crossbar a decoder
     always @(posedge clk) begin
         if (reset) begin
             match_lane_q <= 64'd0;
@@ -145,8 +145,8 @@ module rtu_allocator (
                 end
             end
 
-            // loaded every cycle and qualified by match_lane_q; the lane
-            // field is not kept
+            // loaded every cycle and qualified by match_lane_q, without the
+            // lane field
             always @(posedge clk) begin
                 if (take[2 * g + 1]) begin
                     match_data_q <= entry_data[136 * (2 * g + 1) + 3 +: 133];

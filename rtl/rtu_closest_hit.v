@@ -48,13 +48,13 @@ module rtu_closest_hit (
                 wire        take_init;
                 wire        gated_clk;
 
-                // equal distance goes to the lower primitive ID, so the
-                // outcome does not depend on arrival order
+                // equal distance goes to the lower primitive ID, which makes
+                // the outcome independent of arrival order
                 assign closer = ~hit_q | (result_t < t_q) | ((result_t == t_q) & (result_prim < prim_q));
                 assign take_result = result_hit & (result_ray == r) & closer;
                 assign take_init = init_lane_match & (init_ray == r);
 
-                // the register loads only through its gate, so no hold path is needed
+                // the register loads only through its gate and needs no hold path
                 rtu_clock_gate u_gate (
                     .clk       (clk),
                     .enable    (take_init | take_result),

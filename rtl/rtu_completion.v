@@ -142,7 +142,7 @@ module rtu_completion (
     end
 
     // lane state ignores this cycle's completion to keep the selection out of
-    // these paths; a freed slot shows one cycle later
+    // these paths. A freed slot shows one cycle later
     always @(*) begin
         for (lane = 0; lane < 8; lane = lane + 1) begin
             free_mask = ~kept[16 * lane +: 16];
@@ -210,8 +210,8 @@ module rtu_completion (
     endgenerate
 
     // round robin over all 128 slots, taken as the pointer's own lane from the
-    // pointer's tag upward, then the other lanes in turn from their lowest tag;
-    // the pointer is kept as one-hot lane and tag masks to keep decoders off
+    // pointer's tag upward, then the other lanes in turn from their lowest tag.
+    // The pointer is kept as one-hot lane and tag masks to keep decoders off
     // this path
     always @(*) begin
         pointer_lane_masked = 16'd0;

@@ -11,8 +11,8 @@ module rtu_crossbar (
     integer      slice;
     integer      lane;
 
-    // the allocator sends at most one result to a lane, so an and-or mux is
-    // enough; the lane field is dropped, since the output position gives it
+    // the allocator sends at most one result to a lane, and an and-or mux is
+    // enough. The lane field is dropped because the output position gives it
     always @(*) begin
         for (lane = 0; lane < 8; lane = lane + 1) begin
             data[lane] = 133'd0;

@@ -1,6 +1,7 @@
 module rtu_link_in (
     input  wire         clk,
     input  wire         reset,
+    input  wire         port_reset,
     input  wire         trv_valid,
     input  wire [383:0] trv_data,
     output wire         trv_ready,
@@ -25,20 +26,26 @@ module rtu_link_in (
     assign accept = trv_valid & ready_q;
     assign main_free = ~main_valid_q | beat_take;
 
-    // ready is registered, so a beat accepted while the main entry is held
-    // goes to the skid entry and ready falls one cycle later
+    // ready is registered, and a beat accepted while the main entry is held
+    // goes to the skid entry before ready falls one cycle later
     assign load_main_from_skid = skid_valid_q & main_free;
     assign load_main_from_link = accept & ~skid_valid_q & main_free;
     assign load_skid = accept & ~skid_valid_q & ~main_free;
     assign skid_valid_next = (skid_valid_q & ~main_free) | load_skid;
 
     always @(posedge clk) begin
-        if (reset) begin
+        if (port_reset) begin
             ready_q <= 1'b0;
+        end else begin
+            ready_q <= ~skid_valid_next;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
             main_valid_q <= 1'b0;
             skid_valid_q <= 1'b0;
         end else begin
-            ready_q <= ~skid_valid_next;
             main_valid_q <= load_main_from_skid | load_main_from_link | (main_valid_q & ~beat_take);
             skid_valid_q <= skid_valid_next;
         end

@@ -1,6 +1,7 @@
 module rtu_out_regs (
     input  wire         clk,
     input  wire         reset,
+    input  wire         port_reset,
     input  wire         scan_en,
     input  wire         load,
     input  wire [135:0] record,
@@ -23,12 +24,12 @@ module rtu_out_regs (
 
     assign hit_taken = hit_valid_q & hit_ready & ~reset;
 
-    // a new leaf is loaded only when both registers are empty, so the distance
-    // of the previous leaf always has room when its hit record is taken
+    // a new leaf is loaded only when both registers are empty, which leaves
+    // room for the distance of the previous leaf when its hit record is taken
     assign output_free = ~hit_valid_q & ~dist_valid_q;
 
     always @(posedge clk) begin
-        if (reset) begin
+        if (port_reset) begin
             hit_valid_q <= 1'b0;
             dist_valid_q <= 1'b0;
         end else begin

@@ -98,8 +98,8 @@ module rtu_packer (
     assign beat_tag = lane_free_tag[4 * beat_lane +: 4];
     assign beat_first = (beat_count > batch_max) ? batch_max : beat_count;
 
-    // header acceptance; the lane flags come from registers that lag an
-    // allocation by one cycle, so headers are taken at most every other cycle
+    // the lane flags lag an allocation by one cycle, which limits header
+    // acceptance to every other cycle
     assign expect_header = triangles_left_q == 5'd0;
     assign lane_ready = lane_free[beat_lane] & ~(beat_start & lane_older_busy[beat_lane]);
     assign header_accept = beat_valid & expect_header & beat_marked & lane_ready & ~header_last_q & p1_take;
@@ -201,7 +201,7 @@ module rtu_packer (
         end
     end
 
-    // bus data is qualified by qw_valid_q, so it loads every cycle
+    // bus data is qualified by qw_valid_q and loads every cycle
     always @(posedge clk) begin
         if (load_next) begin
             qw_data_q <= next_header;
@@ -273,8 +273,9 @@ module rtu_packer (
         end
     endgenerate
 
-    // slice choice for the next header copy, one cycle ahead; header copies
-    // are at least two cycles apart, so the credits it reads are current
+    // the slice for the next header copy is chosen one cycle ahead. Header
+    // copies are at least two cycles apart, which keeps the credits it reads
+    // current
     always @(*) begin
         if (remaining_q != 5'd0) begin
             pending = 1'b1;

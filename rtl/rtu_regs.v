@@ -57,7 +57,7 @@ module rtu_regs (
         .q   (request_sync)
     );
 
-    // the acknowledge level and read data ignore the core reset, so a served
+    // the acknowledge level and read data ignore the core reset, and a served
     // request still completes with its own data across a reset
     assign serve = request_sync & ~ack_q & ~reset;
 

@@ -19,7 +19,7 @@ module rtu_result_fifo (
     wire [1:0]   write_here;
     wire         ready_next;
 
-    // two fixed entries and an age bit, so a pop of either entry moves no data
+    // two fixed entries and an age bit, with no data moved by a pop
     assign write = res_valid & ready_q;
     assign write_slot = valid_q[0];
     assign write_here[0] = write & ~write_slot;

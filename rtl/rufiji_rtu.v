@@ -45,11 +45,16 @@ module rufiji_rtu (
         end
     end
 
-    // rst_n also enters directly, so the top is in reset from the first edge
-    // that samples it low
+    // rst_n also enters directly, which saves a cycle of reset entry
     always @(posedge clk) begin
         core_reset_q <= ~rst_n | ~rst_n_q | (hold_count_q != RESET_HOLD - 4'd1);
     end
+
+    // the port handshake registers also take rst_n itself and offer no
+    // transfer after the edge that first samples it low
+    wire         port_reset;
+
+    assign port_reset = ~rst_n | core_reset_q;
 
     // link input and packer
     wire         beat_valid;
@@ -73,6 +78,7 @@ module rufiji_rtu (
     rtu_link_in u_link_in (
         .clk         (clk),
         .reset       (core_reset_q),
+        .port_reset  (port_reset),
         .trv_valid   (trv_valid),
         .trv_data    (trv_data),
         .trv_ready   (trv_ready),
@@ -321,6 +327,7 @@ module rufiji_rtu (
     rtu_out_regs u_out_regs (
         .clk         (clk),
         .reset       (core_reset_q),
+        .port_reset  (port_reset),
         .scan_en     (scan_en),
         .load        (complete_valid),
         .record      ({read_record, complete_tag, complete_lane}),
