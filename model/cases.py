@@ -444,7 +444,7 @@ def slice_case():
 
 def all_cases():
     cases = [directed(), random_case("random1", 1, 600, 0, 16), random_case("random2", 2, 600, 0, 16),
-             burst(), workload(), random_case("batch16", 16, 2000, 12, 16, batch_max=16)]
+             burst(), workload(), random_case("batch16", 16, 6000, 12, 16, batch_max=16)]
     cases += reset_pair()
     cases.append(slice_case())
     return cases
