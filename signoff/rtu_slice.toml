@@ -2,7 +2,7 @@ include = "signoff/rtu_slice.limits.toml"
 design = "designs/rtu_slice.json"
 
 [files]
-synth = "build/rtu_slice/results/asap7/rtu_slice/base/1_synth.v"
+synth = "build/rtu_slice/results/asap7/rtu_slice/base/1_2_yosys.v"
 odb = "build/rtu_slice/results/asap7/rtu_slice/base/6_final.odb"
 gds = "build/rtu_slice/results/asap7/rtu_slice/base/6_final.gds"
 

@@ -3,7 +3,7 @@ design = "designs/rufiji_rtu.json"
 patience = 4
 
 [files]
-synth = "build/rufiji_rtu/results/asap7/rufiji_rtu/base/1_synth.v"
+synth = "build/rufiji_rtu/results/asap7/rufiji_rtu/base/1_2_yosys.v"
 odb = "build/rufiji_rtu/results/asap7/rufiji_rtu/base/6_final.odb"
 gds = "build/rufiji_rtu/results/asap7/rufiji_rtu/base/6_final.gds"
 
