@@ -22,3 +22,34 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the mapped flops after synthesis and the chains are stitched after global placement"
+
+[[fault]]
+name = "slice_sram_turned"
+patch = "tests/faults/slice_sram_turned.patch"
+build = "sh tests/faults/rebuild.sh rtu_slice do-floorplan"
+command = "env LEVEL=rtu_slice ITEMS=srams ODB=build/rtu_slice/results/asap7/rtu_slice/base/2_floorplan.odb openroad -exit -no_init scripts/check_floorplan.tcl"
+says = "FAIL srams"
+needs = ["build/rtu_slice/results/asap7/rtu_slice/base/1_synth.odb", "build/rtu_slice/results/asap7/rtu_slice/base/2_floorplan.odb"]
+
+[[fault]]
+name = "slice_scan_pins_north"
+patch = "tests/faults/slice_scan_pins_north.patch"
+build = "sh tests/faults/rebuild.sh rtu_slice do-floorplan do-place"
+command = "env LEVEL=rtu_slice ITEMS=port_edge ODB=build/rtu_slice/results/asap7/rtu_slice/base/3_place.odb openroad -exit -no_init scripts/check_floorplan.tcl"
+says = "FAIL port_edge"
+needs = ["build/rtu_slice/results/asap7/rtu_slice/base/1_synth.odb", "build/rtu_slice/results/asap7/rtu_slice/base/3_place.odb"]
+
+[[fault]]
+name = "slice_flop_off_chain"
+patch = "tests/faults/slice_flop_off_chain.patch"
+build = "sh tests/faults/rebuild.sh rtu_slice do-place"
+command = "env LEVEL=rtu_slice ITEMS=chain_members ODB=build/rtu_slice/results/asap7/rtu_slice/base/3_place.odb openroad -exit -no_init scripts/check_floorplan.tcl"
+says = "FAIL chain_members"
+needs = ["build/rtu_slice/results/asap7/rtu_slice/base/2_floorplan.odb", "build/rtu_slice/results/asap7/rtu_slice/base/3_place.odb"]
+
+[[fault]]
+name = "slice_slvt_heavy"
+build = "openroad -exit -no_init tests/faults/slvt_heavy.tcl"
+command = "env ODB=build/rtu_slice/results/asap7/rtu_slice/base/3_place.odb openroad -exit -no_init scripts/check_vt.tcl"
+says = "FAIL slvt"
+needs = ["build/rtu_slice/results/asap7/rtu_slice/base/3_place.odb"]

@@ -29,3 +29,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the mapped flops after synthesis and the chains are stitched after global placement"
+
+[[fault]]
+name = "top_notch_open"
+patch = "tests/faults/top_notch_open.patch"
+build = "sh tests/faults/rebuild.sh rufiji_rtu do-floorplan"
+command = "env LEVEL=rufiji_rtu ITEMS=notch ODB=build/rufiji_rtu/results/asap7/rufiji_rtu/base/2_floorplan.odb openroad -exit -no_init scripts/check_floorplan.tcl"
+says = "FAIL notch"
+needs = ["build/rufiji_rtu/results/asap7/rufiji_rtu/base/1_synth.odb", "build/rufiji_rtu/results/asap7/rufiji_rtu/base/2_floorplan.odb", "build/rtu_slice/views/rtu_slice.lef", "build/rtu_slice/views/rtu_slice_slow.lib"]
