@@ -453,10 +453,9 @@ The slice returns one result per triangle, in the order of the triangles in its 
 Lane and leaf tag come from the batch's header copy, and the primitive ID is that of the triangle.
 A miss has the hit bit clear and t = u = v = 0.
 ``res_valid`` and ``res_data`` follow the transfer rules.
-The slice registers ``rst_n`` at its boundary, so its logic is in reset from the second edge that samples ``rst_n`` low until the second edge that samples it high.
-``qw_credit`` and ``res_valid`` are 0 from the second edge that samples ``rst_n`` low until a result or a read occurs after the reset.
-A queue write is taken from the second edge after ``rst_n`` is sampled high, and a write presented earlier is lost.
-The top never writes that early, because it holds its own logic in reset for 8 cycles longer than the slices.
+The output register loads the oldest finished result when ``res_valid`` is low or ``res_ready`` is high, and ``res_data`` changes only when a new result is loaded.
+It is unknown before the first result after power-up.
+The slice's reset is specified in section Resets, Slice reset.
 
 Backpressure
 ============
@@ -542,7 +541,7 @@ CTRL, STATUS and the counters return to their reset values.
 The top holds its logic in reset for RESET_HOLD = 8 further cycles after the first ``clk`` edge at which ``rst_n`` is sampled high.
 The slices leave reset before that, so their old credits and results cannot reach the restarted top.
 A transfer completed at the first edge that samples ``rst_n`` low is discarded with the leaves in flight.
-From that edge until the top leaves reset:
+After that edge and until the top leaves reset:
 
 * ``trv_ready``, ``hit_valid`` and ``dist_valid`` are 0,
 * ``dist_data`` and ``hit_data`` hold their values,
@@ -554,6 +553,24 @@ The register port sees a core reset as a delay.
 A request served before the reset completes with its own data, and ``reg_ack`` and ``reg_rdata`` are not disturbed.
 A request not yet served is served exactly once after the top leaves reset.
 ``reg_ack`` never rises for a request while the core is in reset.
+
+Slice reset
+-----------
+
+The slice registers ``rst_n`` once at its boundary.
+Let E be the first edge that samples ``rst_n`` low and H the first later edge that samples it high.
+The slice logic is in reset at the edges from E + 1 to H, which is a single edge for a one-cycle reset.
+
+* ``qw_credit`` and ``res_valid`` are 0 after edge E + 1.
+  ``res_valid`` stays 0 until a result is loaded after the reset, and ``qw_credit`` until the slice reads an entry.
+* A queue write at any edge from E to H is lost.
+  The slice takes queue writes from the second edge that samples ``rst_n`` high, edge H + 1.
+* At edge E + 1 the output register can load one more result, which changes ``res_data`` while ``res_valid`` falls.
+  That result is discarded.
+* The reset discards the queue contents, the prefetched entries, every triangle in flight and the buffered results.
+  Afterwards the queue is empty and every credit is with the writer.
+
+In the unit the slices take the top's registered reset, and the top writes no entry before it leaves its own reset (section Core reset), so no write is lost.
 
 Register-port reset
 -------------------

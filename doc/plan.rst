@@ -115,10 +115,13 @@ The tester has ``FMA_UNITS`` FP32 fused multiply-add units and one add unit with
 An FMA takes 4 cycles and an addition 3 cycles, both fully pipelined.
 A static modulo schedule starts one triangle every 24 / ``FMA_UNITS`` cycles and runs the steps of section Operation sequence.
 The sequencer starts a triangle only when it has reserved a slot in the result buffer, so the fixed-latency pipeline never stalls.
-The planned latency from the queue read to the result is about 40 cycles.
+The latency from a triangle's start to its result is set by the schedule (section Schedule).
 Results leave the slice in start order.
 
-Each triangle carries the header fields that its later steps need (kx, ky, kz, the shear constants, tmax, lane and tag) through the pipeline, because triangles of up to four batches can be in flight at once.
+Triangles of several batches can be in flight at once, so each triangle carries the header fields that its later steps need.
+The axis indices are used only at the start, where they permute the components of the vertices and the origin.
+The shear constants and tmax follow the triangle in stage registers that shift at the interval boundary.
+Lane, leaf tag and primitive ID wait in the triangle's entry of the result buffer, which is written at the start.
 
 Watertightness needs edge functions that are exactly antisymmetric in their two vertices.
 Each edge function is therefore formed as the difference of two separately rounded products, and its subtraction runs on an adder and not inside an FMA.
@@ -239,22 +242,274 @@ A hit returns t, u and v, and a miss returns t = u = v = 0.
 Schedule
 --------
 
-The schedule fixes, for each value of ``FMA_UNITS``, the cycle after the triangle's start at which each operation enters a unit, and which unit takes it.
-It follows these rules:
+The schedule fixes, for each value of ``FMA_UNITS``, the cycle in which each operation receives its operands and the unit that takes it.
+It is the same for every triangle, so the tester has no stall and no hazard logic.
+The tester RTL (``rtu_tester``) holds the tables for all three values.
+Cycles are counted as follows:
 
-* An operation enters its unit no earlier than the cycle in which the last of its operands has come out of the unit that produced it.
-* Two operations do not enter one unit in cycles that are equal modulo the start interval.
-* The seed lookup, the exponent scale and the hit decision are integer logic between the FP operations.
-* The schedule is the same for all triangles, so the tester has no stall and no hazard logic.
+* Cycle 0 is the first cycle in which the start bank holds the triangle.
+  The sequencer pops the queue entry and loads the start bank at the end of cycle -1, the start edge, which is always the last cycle of a start interval.
+  Triangles therefore start only on the interval grid.
+* In the operand cycle the operand multiplexer drives the unit inputs, and the unit samples them into its input register at the end of that cycle.
+* In the result cycle the unit output holds the result.
+  It is the operand cycle plus 5 for an FMA and plus 4 for an addition, because the input register comes ahead of the unit latency.
+* A consumer takes a value in its result cycle directly from the unit output, or later from a stage register.
+* The slot is the operand cycle modulo the start interval.
+  Each unit takes at most one operation in each slot, so triangles started on the grid never meet in a unit.
+  Operations of one unit type in the same slot go to unit 0, 1 and 2 in the order of the table.
+* The seed lookup, the checks of the hit decision, the exponent scale and the result write are integer logic, and each reads its inputs and delivers its result in the cycle given.
 
-The schedule table is not yet fixed, and this section will carry it.
+In the table, x, y and z are the components kx, ky and kz, which are permuted when the start bank and the batch context are loaded.
+A[x] is a translated component and Ax a sheared value, as in section Operation sequence.
+The tester forms ``t1 = mul(T, r)`` and applies the sign of det after the scale, as for u and v.
+This gives the bits of ``mul(Ts, r)`` for every hit, because rounding to nearest is symmetric in sign, and a miss returns t = 0.
+
+The result enters the result buffer at the end of cycle L - 1, where L is the latency from the start edge to the result buffer.
+The output register loads it at the end of cycle L at the earliest, so ``res_valid`` rises in cycle L + 1 when the output register is free.
+
+.. list-table:: Latency and result buffer depth
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - ``FMA_UNITS``
+     - L
+     - Result buffer and header store
+   * - 1
+     - 57 cycles
+     - 4 entries
+   * - 2
+     - 52 cycles
+     - 6 entries
+   * - 3
+     - 54 cycles
+     - 8 entries
+
+L is longer than the first estimate of about 40 cycles for two reasons.
+Every dependent step on the critical path, from the translation through the Newton step to the final products, pays one cycle for the registered operand multiplexer.
+The two adders are also reserved modulo the start interval, which delays the determinant chain.
+
+.. list-table:: Schedule at ``FMA_UNITS`` = 2 (start interval 12 cycles)
+   :header-rows: 1
+   :widths: 40 15 10 17 18
+
+   * - Operation
+     - Unit
+     - Slot
+     - Operand cycle
+     - Result cycle
+   * - ``A[x] = sub(v0[x], o[x])``
+     - adder 0
+     - 3
+     - 3
+     - 7
+   * - ``A[y] = sub(v0[y], o[y])``
+     - adder 1
+     - 3
+     - 3
+     - 7
+   * - ``A[z] = sub(v0[z], o[z])``
+     - adder 0
+     - 0
+     - 0
+     - 4
+   * - ``B[x] = sub(v1[x], o[x])``
+     - adder 0
+     - 1
+     - 1
+     - 5
+   * - ``B[y] = sub(v1[y], o[y])``
+     - adder 0
+     - 2
+     - 2
+     - 6
+   * - ``B[z] = sub(v1[z], o[z])``
+     - adder 1
+     - 1
+     - 1
+     - 5
+   * - ``C[x] = sub(v2[x], o[x])``
+     - adder 0
+     - 4
+     - 4
+     - 8
+   * - ``C[y] = sub(v2[y], o[y])``
+     - adder 1
+     - 2
+     - 2
+     - 6
+   * - ``C[z] = sub(v2[z], o[z])``
+     - adder 1
+     - 0
+     - 0
+     - 4
+   * - ``Ax = fma(-Sx, A[z], A[x])``
+     - FMA 0
+     - 7
+     - 7
+     - 12
+   * - ``Ay = fma(-Sy, A[z], A[y])``
+     - FMA 1
+     - 7
+     - 7
+     - 12
+   * - ``Bx = fma(-Sx, B[z], B[x])``
+     - FMA 0
+     - 5
+     - 5
+     - 10
+   * - ``By = fma(-Sy, B[z], B[y])``
+     - FMA 0
+     - 6
+     - 6
+     - 11
+   * - ``Cx = fma(-Sx, C[z], C[x])``
+     - FMA 0
+     - 8
+     - 8
+     - 13
+   * - ``Cy = fma(-Sy, C[z], C[y])``
+     - FMA 1
+     - 6
+     - 6
+     - 11
+   * - ``m1 = mul(Cx, By)``
+     - FMA 0
+     - 1
+     - 13
+     - 18
+   * - ``m2 = mul(Cy, Bx)``
+     - FMA 0
+     - 11
+     - 11
+     - 16
+   * - ``m3 = mul(Ax, Cy)``
+     - FMA 0
+     - 0
+     - 12
+     - 17
+   * - ``m4 = mul(Ay, Cx)``
+     - FMA 1
+     - 1
+     - 13
+     - 18
+   * - ``m5 = mul(Bx, Ay)``
+     - FMA 0
+     - 2
+     - 14
+     - 19
+   * - ``m6 = mul(By, Ax)``
+     - FMA 1
+     - 0
+     - 12
+     - 17
+   * - ``U = sub(m1, m2)``
+     - adder 0
+     - 6
+     - 18
+     - 22
+   * - ``V = sub(m3, m4)``
+     - adder 1
+     - 6
+     - 18
+     - 22
+   * - ``W = sub(m5, m6)``
+     - adder 0
+     - 7
+     - 19
+     - 23
+   * - ``UV = add(U, V)``
+     - adder 0
+     - 10
+     - 22
+     - 26
+   * - ``det = add(UV, W)``
+     - adder 1
+     - 4
+     - 28
+     - 32
+   * - ``p1 = mul(U, A[z])``
+     - FMA 0
+     - 10
+     - 22
+     - 27
+   * - ``p2 = fma(V, B[z], p1)``
+     - FMA 0
+     - 3
+     - 27
+     - 32
+   * - ``p3 = fma(W, C[z], p2)``
+     - FMA 1
+     - 11
+     - 35
+     - 40
+   * - ``T = mul(Sz, p3)``
+     - FMA 0
+     - 4
+     - 40
+     - 45
+   * - ``Pt = mul(tmax, |det|)``
+     - FMA 1
+     - 2
+     - 38
+     - 43
+   * - ``e = fma(-m, r0, 1.0)``
+     - FMA 1
+     - 10
+     - 34
+     - 39
+   * - ``r = fma(r0, e, r0)``
+     - FMA 1
+     - 3
+     - 39
+     - 44
+   * - ``t1 = mul(T, r)``
+     - FMA 0
+     - 9
+     - 45
+     - 50
+   * - ``u1 = mul(U, r)``
+     - FMA 1
+     - 9
+     - 45
+     - 50
+   * - ``v1 = mul(V, r)``
+     - FMA 1
+     - 8
+     - 44
+     - 49
+   * - seed ``r0`` of m
+     - seed table
+     -
+     - 33
+     - 33
+   * - edge ownership for the tie rule
+     - compare
+     -
+     - 14
+     - 14
+   * - edge signs, det and NaN checks
+     - compare
+     -
+     - 33
+     - 33
+   * - ``0 < Ts < Pt`` and NaN checks
+     - compare
+     -
+     - 46
+     - 46
+   * - scale, hit decision and result write
+     - final
+     -
+     - 51
+     - 51
 
 Result buffer
 -------------
 
-The result buffer and the store of per-triangle header fields have ceil((L + 2) × N / 24) + 1 entries, where L is the latency from start to result and N is ``FMA_UNITS``.
+The result buffer and the store of per-triangle header fields have ceil((L + 2) × N / 24) + 1 entries, where N is ``FMA_UNITS``.
+The depths for each N are listed in section Schedule.
 Reservations then do not limit the start rate, and a result can still wait a few cycles at the allocator.
-The slice presents the oldest result on ``res_valid`` and ``res_data`` from its output register and holds it while ``res_ready`` is low.
+The output register loads the oldest finished result when ``res_valid`` is low or ``res_ready`` is high, and holds it while ``res_ready`` is low.
 
 Top level
 =========
@@ -351,7 +606,7 @@ Floorplan
 Slice floorplan
 ---------------
 
-The slice is a rectangle of about 100 um by 146 um (section Slice outline) with all its signal pins on one 100 um edge, the port edge.
+The slice is a rectangle (section Slice outline) with all its signal pins on one of its short edges, the port edge.
 The three SRAMs stand upright (84 um tall) along the opposite edge.
 All signal pins of ``fakeram_256x128`` are on one of its 84 um sides.
 Two macros are mirrored to face one shared channel of about 16 um, and the third faces a separate channel of about 8 um.
@@ -362,11 +617,11 @@ The row of macros takes about 74 um of the width, and the tester fills the area 
 Die
 ---
 
-The die is an L of about 650 um by 332 um, made of two rows of slices with a spine between them.
-The lower row holds, from west to east, slices 3 and 4, the top column (100 um by 146 um) and slices 5, 6 and 7.
+The die is an L made of two rows of slices with a spine between them (section Die outline).
+The lower row holds, from west to east, slices 3 and 4, the top column, which has the outline of a slice, and slices 5, 6 and 7.
 The spine is 40 um tall and runs the full width above the lower row.
 The upper row holds slices 0, 1 and 2 above the west half, with slice 2 directly above the top column.
-The notch in the northeast corner, about 330 um by 146 um, is the L1 and texture block.
+The notch in the northeast corner, three columns wide and one slice tall, is the L1 and texture block.
 It carries placement and routing blockages on all layers.
 Plain channels between slices are 10 um.
 
@@ -380,7 +635,7 @@ The clock, reset and link ports are on the south edge beside the top column, and
 The top column holds the link input and the packer near the south edge.
 The result FIFOs, the allocator, the crossbar, the closest-hit registers and completion sit at its north end, at the junction, where the spine meets the notch corner and the result buses converge.
 The write bus leaves the junction both ways along the spine.
-The farthest slices, 0 and 7, are about 220 um and 330 um from the junction.
+The farthest slices, 0 and 7, are two and three column pitches from the junction, about 240 um and 360 um.
 
 Slices route on M1 to M6.
 The top routes on M2 to M7 in the top column and the spine, and only on M7 over the slices, so top-level wires cross slices vertically.
@@ -406,10 +661,11 @@ Derived sizes and margins
 Slice outline
 -------------
 
-Utilization is taken as OpenROAD reports it, standard cells and macros together over the core area.
-The average ASAP7 cell area of 0.13 um² is an assumption, to be replaced by the synthesized area.
+Utilization is the area of the standard cells, taps included, and of the SRAMs over the core area.
+This is the figure that OpenROAD and the sign-off command report.
+The first estimate took 27,000 cells at an assumed average of 0.13 um² each.
 
-.. list-table::
+.. list-table:: First estimate
    :header-rows: 1
    :widths: 40 60
 
@@ -426,8 +682,17 @@ The average ASAP7 cell area of 0.13 um² is an assumption, to be replaced by the
    * - Outline
      - 100 um × 146 um = 14,600 um²
 
-The width of 100 um takes the macro row (3 × 16.72 um plus the two channels, 74 um) with room for the tester beside it.
-The final outline follows at RTL freeze from the synthesized area.
+The outline of 100 um by 146 um is 53% only in this sense.
+The same cells would fill 34% of the core less the SRAMs.
+
+The first synthesis confirms the average cell area but not the count (section Sizing parameter).
+Its 4,745 um² of standard cells and the SRAMs need a core of (4,745 + 4,213) um² / 0.53 = 16,902 um².
+At the aspect of the first estimate (1.46) that is a core of about 107.6 um by 157.1 um, and with 1.08 um from the core to the edge the slice outline is about 109.8 um by 159.3 um.
+These figures are estimates until placement.
+The scan flip-flops, taps and endcaps are added after synthesis and raise the utilization (56% in the first placement at about this outline).
+The final outline is fixed at RTL freeze from the placed slice with its scan flip-flops.
+
+The width takes the macro row (section Slice floorplan) with room for the tester beside it.
 
 Spine width
 -----------
@@ -478,17 +743,37 @@ The global router keeps back a quarter of each layer.
      - after the router's quarter
      - 1,681
 
-The 979 wires take 58% of the 1,681 usable tracks along the 210 um west of the junction.
+The 979 wires take 58% of the 1,681 usable tracks along the two slice columns west of the junction.
 At 30 um the same wires would take 78%, before the repeaters and the vertical taps to the slice pins take their share, so the spine is 40 um.
 
 Die outline
 -----------
 
-The lower row holds six columns of 100 um with five 10 um channels, which gives 650 um.
-The height is two rows of 146 um and the 40 um spine, 332 um.
-The upper row holds three columns and two channels, 320 um, so the notch is 330 um by 146 um.
-The L therefore covers 650 × 332 − 330 × 146 = 167,620 um².
-At the assumed average area, the top's 18,000 cells fill 16% of the top column, which leaves room at the junction for the repeaters and register stages of the converging buses.
+The die outline follows from the slice outline, W wide and H tall.
+The lower row holds five slices and the top column, each W wide, with five channels of 10 um, and the height is two slice rows and the 40 um spine.
+The upper row holds three columns and two channels, so the notch is 3 W + 30 um wide and H tall.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Dimension
+     - Formula
+     - Current estimate
+   * - Die width
+     - 6 W + 5 × 10 um
+     - 6 × 109.8 um + 50 um = 709 um
+   * - Die height
+     - 2 H + 40 um
+     - 2 × 159.3 um + 40 um = 359 um
+   * - Notch
+     - (3 W + 30 um) × H
+     - 359 um × 159 um
+   * - Area of the L
+     - die less notch
+     - 196,900 um²
+
+At the assumed average area, the top's estimated 18,000 cells fill 13% of the top column, which leaves room at the junction for the repeaters and register stages of the converging buses.
 
 Port budgets
 ------------
@@ -510,11 +795,11 @@ The set is rebudgeted once from flat timing with extracted parasitics, and timin
    * - ``qw_valid``, ``qw_data``
      - in
      - 647 ps
-     - packer register, up the top column and along the spine, about 480 um to slice 7
+     - packer register, up the top column and along the spine, about 520 um to slice 7
    * - ``res_valid``, ``res_data``
      - out
      - 647 ps
-     - along the spine to the top result register at the junction, about 330 um from slice 7
+     - along the spine to the top result register at the junction, about 360 um from slice 7
    * - ``res_ready``
      - in
      - 647 ps
@@ -544,6 +829,7 @@ Each SRAM is taken at 3 mW.
 Result latency
 --------------
 
+The slice's own latency is L + 1 cycles from a triangle's start edge to ``res_valid`` when the output register is free (section Schedule).
 Cycle 0 is the cycle in which a slice drives ``res_valid`` from its output register.
 
 .. list-table::
@@ -565,7 +851,8 @@ Cycle 0 is the cycle in which a slice drives ``res_valid`` from its output regis
    * - 5
      - ``dist_valid`` at the port, one cycle after the hit record is accepted
 
-The limit is 6 cycles, so one cycle is left for a pipeline register in the spine.
+The limit of 6 cycles counts from the slice's ``res_valid`` to ``dist_valid``, so one cycle is left for a pipeline register in the spine.
+The project's latency test (tests/latency) measures 5 cycles on the RTL.
 
 Throughput
 ----------
@@ -591,35 +878,44 @@ At ``FMA_UNITS`` = 3 the tester can start three triangles in that time, so a hea
 Sizing parameter
 ================
 
-The size parameter is ``FMA_UNITS``, the number of FMA units in each tester.
-The default and chosen value is 2, and 1 to 3 are accepted.
+The size parameter is ``FMA_UNITS``, the number of FMA units in each tester, and 1 to 3 are accepted.
 Each triangle needs 22 FMA operations and 14 additions, so the start interval is 24 / N cycles and the two adders have 48 / N slots per triangle.
 At N = 3 the slices could test 1.0 triangle per cycle, above what the write bus delivers (section Throughput).
-The result buffer entries use L = 40.
+
+The cell figures come from the first synthesis of the slice with the project's synthesis script, ASAP7 SS libraries, LVT cells first with SLVT allowed, and the hierarchy flattened, before scan insertion.
+They count standard cells only.
+The synthesis report adds the three SRAMs as three cells of 1,376 um² each (their Liberty area).
+The figures are estimates until placement.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 18 18 18 32
+   :widths: 14 18 14 24 30
 
    * - ``FMA_UNITS``
      - Start interval
      - Adder slots
-     - Result buffer
-     - Cells per slice
+     - Standard cells
+     - Standard-cell area
    * - 1
      - 24 cycles
      - 48
-     - 3 entries
-     - pending first synthesis
+     - 27,478
+     - 3,620 um²
    * - 2
      - 12 cycles
      - 24
-     - 5 entries
-     - pending first synthesis
+     - 35,979
+     - 4,745 um²
    * - 3
      - 8 cycles
      - 16
-     - 7 entries
-     - pending first synthesis
+     - 44,597
+     - 5,870 um²
+
+N = 1 comes nearest the original estimate of 27,000 cells per slice.
+Its start interval of 24 cycles limits eight slices to 8 / 24 = 0.333 tests per cycle, below the specification's sustained throughput of 660 tests per 1,000 cycles.
+Choosing it would cut the function to meet a cell estimate.
+N = 2 is the nearest value that meets every target, and it is the chosen default.
+The planned size is therefore about 36,000 cells per slice, and about 8 × 36,000 = 288,000 cells for the slices of the unit, plus the top.
 
 RTL freeze is not yet declared.

@@ -14,6 +14,23 @@ sdc = ["constraints/rtu_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/rtu_slice_shift.sdc"]
 
+# slice port budgets: 55% of the period outside the slice, one set for all eight placements
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.647]
+output_ns = [0.0, 0.647]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
 [[macro]]
 name = "fakeram_256x128"
 
