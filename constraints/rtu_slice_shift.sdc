@@ -1,0 +1,52 @@
+set clk_period 10000
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the queue SRAM has a typical view only, so it takes twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# scan_en is high for the whole shift, so every flop takes SI and every clock gate is open
+set_case_analysis 1 [get_ports scan_en]
+
+# drive and load at the slice pins
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+
+# the tester drives every pin from its own 10 ns cycle, 4 ns of which lie outside
+set outside 4000
+
+# scan
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core_clock -max $outside $scan_inputs
+set_input_delay {*}$core_clock -min 0 $scan_inputs
+set_output_delay {*}$core_clock -max $outside [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
+
+# queue write
+set queue_inputs [get_ports {qw_valid qw_data[*]}]
+set_input_delay {*}$core_clock -max $outside $queue_inputs
+set_input_delay {*}$core_clock -min 0 $queue_inputs
+set_output_delay {*}$core_clock -max $outside [get_ports qw_credit]
+set_output_delay {*}$core_clock -min 0 [get_ports qw_credit]
+
+# result
+set result_outputs [get_ports {res_valid res_data[*]}]
+set_output_delay {*}$core_clock -max $outside $result_outputs
+set_output_delay {*}$core_clock -min 0 $result_outputs
+set_input_delay {*}$core_clock -max $outside [get_ports res_ready]
+set_input_delay {*}$core_clock -min 0 [get_ports res_ready]
+
+# reset
+set_input_delay {*}$core_clock -max $outside [get_ports rst_n]
+set_input_delay {*}$core_clock -min 0 [get_ports rst_n]

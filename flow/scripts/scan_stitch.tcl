@@ -1,0 +1,82 @@
+set block [ord::get_db_block]
+
+proc scan_order {flops} {
+  # up the west half of a strip and down the east half, so a chain starts and ends at the south edge
+  set by_x [lsort -integer -index 1 $flops]
+  set half [expr {[llength $by_x] / 2}]
+  set west [lsort -integer -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
+  set east [lsort -integer -decreasing -index 2 [lrange $by_x $half end]]
+  return [concat $west $east]
+}
+
+proc net_of {block iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# scan flops with their placed centres
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+set chains [llength [get_ports {scan_in[*]}]]
+if {$chains == 0 || [llength $flops] < $chains} {
+  error "scan: [llength $flops] flops for $chains chains"
+}
+
+# four vertical strips of equal length, west to east
+set flops [lsort -integer -index 1 $flops]
+set per_chain [expr {int(ceil([llength $flops] / double($chains)))}]
+for {set j 0} {$j < $chains} {incr j} {
+  set strip [lrange $flops [expr {$j * $per_chain}] [expr {($j + 1) * $per_chain - 1}]]
+  set order [scan_order $strip]
+
+  # a synchronizer's first stage may go metastable, so it never drives scan_out
+  if {[string match *stage1_q* [[lindex $order end 0] getName]]} {
+    set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
+  }
+
+  set port [$block findBTerm "scan_in\[$j\]"]
+  set previous [$port getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block scan_in_$j]
+    $port connect $previous
+  }
+  set link 0
+  foreach flop $order {
+    set inst [lindex $flop 0]
+    [$inst findITerm SI] connect $previous
+    set previous [net_of $block [$inst findITerm QN] scan_chain_${j}_[incr link]]
+  }
+
+  # scan_out was tied low in the RTL
+  set port [$block findBTerm "scan_out\[$j\]"]
+  set tied [$port getNet]
+  $port disconnect
+  $port connect $previous
+  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+    set loads 0
+    set tie_cells {}
+    foreach iterm [$tied getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend tie_cells [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      foreach cell $tie_cells {
+        odb::dbInst_destroy $cell
+      }
+      odb::dbNet_destroy $tied
+    }
+  }
+  puts "scan: chain $j has [llength $order] flops"
+}
