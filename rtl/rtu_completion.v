@@ -1,4 +1,6 @@
-module rtu_completion (
+module rtu_completion #(
+    parameter RAY_BITS = 2
+) (
     input  wire          clk,
     input  wire          reset,
     input  wire          alloc_valid,
@@ -7,33 +9,36 @@ module rtu_completion (
     input  wire [4:0]    alloc_count,
     input  wire          alloc_start,
     output wire          init_valid,
-    output wire          init_ray,
+    output wire [RAY_BITS - 1:0] init_ray,
     input  wire [7:0]    lane_valid,
     input  wire [1063:0] lane_data,
     output wire [7:0]    lane_free,
     output wire [31:0]   lane_free_tag,
-    output wire [7:0]    lane_older_busy,
+    output wire [7:0]    lane_reuse_busy,
     input  wire          output_free,
     output wire          complete_valid,
     output wire [2:0]    complete_lane,
     output wire [3:0]    complete_tag,
-    output wire [15:0]   complete_select,
+    output wire [7:0]    complete_select,
+    output wire [8 * RAY_BITS - 1:0] complete_ray,
     output wire [127:0]  slot_valid,
-    output wire [127:0]  slot_ray
+    output wire [128 * RAY_BITS - 1:0] slot_ray
 );
+
+    localparam RAY_REGISTERS = 1 << RAY_BITS;
 
     // slot state
     reg  [127:0] valid_q;
-    reg  [127:0] ray_q;
+    reg  [128 * RAY_BITS - 1:0] ray_q;
     reg  [127:0] done_q;
     reg  [4:0]   count_q [0:127];
     reg  [127:0] eligible_q;
-    reg  [7:0]   current_q;
+    reg  [8 * RAY_BITS - 1:0] current_q;
     reg  [7:0]   started_q;
-    reg  [7:0]   lane_ray_q;
+    reg  [8 * RAY_BITS - 1:0] lane_ray_q;
     reg  [7:0]   lane_free_q;
     reg  [3:0]   lane_free_tag_q [0:7];
-    reg  [7:0]   older_busy_q;
+    reg  [7:0]   reuse_busy_q;
     reg  [7:0]   pointer_lane_q;
     reg  [7:0]   pointer_after_q;
     reg  [15:0]  pointer_tags_q;
@@ -46,14 +51,17 @@ module rtu_completion (
     reg  [127:0] vacate;
     reg  [127:0] kept;
     reg  [127:0] valid_next;
-    reg  [127:0] ray_next;
+    reg  [128 * RAY_BITS - 1:0] ray_next;
     reg  [127:0] done_next;
     reg  [4:0]   count_next [0:127];
     reg  [127:0] eligible_next;
-    reg  [7:0]   current_next;
+    reg  [8 * RAY_BITS - 1:0] current_next;
     reg  [7:0]   started_next;
-    reg  [7:0]   older_busy_next;
-    reg  [7:0]   lane_ray_next;
+    reg  [7:0]   reuse_busy_next;
+    reg  [8 * RAY_BITS - 1:0] lane_ray_next;
+    reg  [RAY_REGISTERS - 1:0] ray_busy;
+    reg  [RAY_BITS - 1:0] lane_current;
+    reg  [RAY_BITS - 1:0] ray_index;
     reg  [7:0]   lane_free_next;
     reg  [3:0]   lane_free_tag_next [0:7];
     reg  [15:0]  free_mask;
@@ -70,7 +78,8 @@ module rtu_completion (
     reg  [2:0]   chosen_lane_index;
     reg  [7:0]   lanes_after;
     reg  [3:0]   chosen_tag_index;
-    reg  [15:0]  read_select;
+    integer      ray;
+    integer      step;
     wire         start_effective;
     wire         complete;
     integer      slot;
@@ -106,7 +115,7 @@ module rtu_completion (
     // the first header of a lane after reset always starts a ray
     assign start_effective = alloc_start | ~started_q[alloc_lane];
     assign init_valid = alloc_valid & start_effective;
-    assign init_ray = ~current_q[alloc_lane];
+    assign init_ray = current_q[RAY_BITS * alloc_lane +: RAY_BITS] + 1'b1;
 
     // slot events
     always @(*) begin
@@ -123,18 +132,18 @@ module rtu_completion (
         if (alloc_valid) begin
             started_next[alloc_lane] = 1'b1;
             if (start_effective) begin
-                current_next[alloc_lane] = ~current_q[alloc_lane];
+                current_next[RAY_BITS * alloc_lane +: RAY_BITS] = init_ray;
             end
         end
         for (slot = 0; slot < 128; slot = slot + 1) begin
             kept[slot] = valid_q[slot] | allocate[slot];
             valid_next[slot] = kept[slot] & ~vacate[slot];
             if (allocate[slot]) begin
-                ray_next[slot] = current_next[slot / 16];
+                ray_next[RAY_BITS * slot +: RAY_BITS] = current_next[RAY_BITS * (slot / 16) +: RAY_BITS];
                 count_next[slot] = alloc_count;
                 done_next[slot] = alloc_count == 5'd0;
             end else begin
-                ray_next[slot] = ray_q[slot];
+                ray_next[RAY_BITS * slot +: RAY_BITS] = ray_q[RAY_BITS * slot +: RAY_BITS];
                 count_next[slot] = count_q[slot] - {4'd0, decrement[slot]};
                 done_next[slot] = decrement[slot] ? (count_q[slot] == 5'd1) : done_q[slot];
             end
@@ -147,17 +156,40 @@ module rtu_completion (
         for (lane = 0; lane < 8; lane = lane + 1) begin
             free_mask = ~kept[16 * lane +: 16];
             lane_free_next[lane] = free_mask != 16'd0;
-            older_busy_next[lane] = (kept[16 * lane +: 16] & (ray_next[16 * lane +: 16] ^ {16{current_next[lane]}})) != 16'd0;
-            lane_ray_next[lane] = older_busy_next[lane] ? ~current_next[lane] : current_next[lane];
+
+            // rays with leaves out. A slot allocated this cycle belongs to
+            // the current ray, which neither test below reads, so only the
+            // registered slots are searched
+            lane_current = current_next[RAY_BITS * lane +: RAY_BITS];
+            for (ray = 0; ray < RAY_REGISTERS; ray = ray + 1) begin
+                ray_busy[ray] = 1'b0;
+                for (tag = 0; tag < 16; tag = tag + 1) begin
+                    ray_busy[ray] = ray_busy[ray] | (valid_q[16 * lane + tag] & (ray_q[RAY_BITS * (16 * lane + tag) +: RAY_BITS] == ray[RAY_BITS - 1:0]));
+                end
+            end
+
+            // a ray start takes the next register, which still belongs to
+            // the lane's oldest ray while that ray has leaves out
+            ray_index = lane_current + 1'b1;
+            reuse_busy_next[lane] = ray_busy[ray_index];
+
+            // only the oldest ray with leaves out may complete
+            lane_ray_next[RAY_BITS * lane +: RAY_BITS] = lane_current;
+            for (step = RAY_REGISTERS - 1; step > 0; step = step - 1) begin
+                ray_index = lane_current + step[RAY_BITS - 1:0];
+                if (ray_busy[ray_index]) begin
+                    lane_ray_next[RAY_BITS * lane +: RAY_BITS] = ray_index;
+                end
+            end
+
             lane_free_tag_next[lane] = 4'd0;
             for (tag = 15; tag >= 0; tag = tag - 1) begin
                 if (free_mask[tag]) begin
                     lane_free_tag_next[lane] = tag[3:0];
                 end
             end
-            // a slot of the newer ray waits until the older ray has drained
             for (tag = 0; tag < 16; tag = tag + 1) begin
-                eligible_next[16 * lane + tag] = valid_next[16 * lane + tag] & done_next[16 * lane + tag] & (ray_next[16 * lane + tag] == lane_ray_next[lane]);
+                eligible_next[16 * lane + tag] = valid_next[16 * lane + tag] & done_next[16 * lane + tag] & (ray_next[RAY_BITS * (16 * lane + tag) +: RAY_BITS] == lane_ray_next[RAY_BITS * lane +: RAY_BITS]);
             end
         end
     end
@@ -166,18 +198,18 @@ module rtu_completion (
         if (reset) begin
             valid_q <= 128'd0;
             eligible_q <= 128'd0;
-            current_q <= 8'd0;
+            current_q <= {8 * RAY_BITS{1'b0}};
             started_q <= 8'd0;
             lane_free_q <= 8'd0;
-            older_busy_q <= 8'd0;
-            lane_ray_q <= 8'd0;
+            reuse_busy_q <= 8'd0;
+            lane_ray_q <= {8 * RAY_BITS{1'b0}};
         end else begin
             valid_q <= valid_next;
             eligible_q <= eligible_next;
             current_q <= current_next;
             started_q <= started_next;
             lane_free_q <= lane_free_next;
-            older_busy_q <= older_busy_next;
+            reuse_busy_q <= reuse_busy_next;
             lane_ray_q <= lane_ray_next;
         end
     end
@@ -251,10 +283,6 @@ module rtu_completion (
                 chosen_tag_index = tag[3:0];
             end
         end
-        for (lane = 0; lane < 8; lane = lane + 1) begin
-            read_select[2 * lane] = chosen_lane[lane] & ~lane_ray_q[lane];
-            read_select[2 * lane + 1] = chosen_lane[lane] & lane_ray_q[lane];
-        end
     end
 
     assign complete = output_free & (lane_any != 8'd0) & ~reset;
@@ -290,11 +318,12 @@ module rtu_completion (
     end
 
     assign lane_free = lane_free_q;
-    assign lane_older_busy = older_busy_q;
+    assign lane_reuse_busy = reuse_busy_q;
     assign complete_valid = complete;
     assign complete_lane = chosen_lane_index;
     assign complete_tag = chosen_tag_index;
-    assign complete_select = read_select;
+    assign complete_select = chosen_lane;
+    assign complete_ray = lane_ray_q;
     assign slot_valid = valid_q;
     assign slot_ray = ray_q;
 

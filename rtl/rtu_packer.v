@@ -8,7 +8,7 @@ module rtu_packer (
     input  wire [4:0]   batch_max,
     input  wire [7:0]   lane_free,
     input  wire [31:0]  lane_free_tag,
-    input  wire [7:0]   lane_older_busy,
+    input  wire [7:0]   lane_reuse_busy,
     input  wire [7:0]   qw_credit,
     output wire [7:0]   qw_valid,
     output wire [383:0] qw_data,
@@ -101,7 +101,7 @@ module rtu_packer (
     // the lane flags lag an allocation by one cycle, which limits header
     // acceptance to every other cycle
     assign expect_header = triangles_left_q == 5'd0;
-    assign lane_ready = lane_free[beat_lane] & ~(beat_start & lane_older_busy[beat_lane]);
+    assign lane_ready = lane_free[beat_lane] & ~(beat_start & lane_reuse_busy[beat_lane]);
     assign header_accept = beat_valid & expect_header & beat_marked & lane_ready & ~header_last_q & p1_take;
     assign discard = beat_valid & expect_header & ~beat_marked;
     assign triangle_take = beat_valid & ~expect_header & p1_take;

@@ -28,6 +28,9 @@ module rufiji_rtu (
 
     localparam [3:0] RESET_HOLD = 4'd8;
 
+    // closest-hit registers per lane: 1 << RAY_BITS
+    localparam RAY_BITS = 2;
+
     // core reset: registered for the slices, stretched for the top
     reg          rst_n_q;
     reg  [3:0]   hold_count_q;
@@ -64,7 +67,7 @@ module rufiji_rtu (
     wire [4:0]   batch_max;
     wire [7:0]   lane_free;
     wire [31:0]  lane_free_tag;
-    wire [7:0]   lane_older_busy;
+    wire [7:0]   lane_reuse_busy;
     wire [7:0]   qw_credit;
     wire [7:0]   qw_valid;
     wire [383:0] qw_data;
@@ -98,7 +101,7 @@ module rufiji_rtu (
         .batch_max       (batch_max),
         .lane_free       (lane_free),
         .lane_free_tag   (lane_free_tag),
-        .lane_older_busy (lane_older_busy),
+        .lane_reuse_busy (lane_reuse_busy),
         .qw_credit       (qw_credit),
         .qw_valid        (qw_valid),
         .qw_data         (qw_data),
@@ -258,14 +261,15 @@ module rufiji_rtu (
     wire [1063:0] lane_data;
     wire [7:0]    lane_hit;
     wire          init_valid;
-    wire          init_ray;
+    wire [RAY_BITS - 1:0] init_ray;
     wire          output_free;
     wire          complete_valid;
     wire [2:0]    complete_lane;
     wire [3:0]    complete_tag;
-    wire [15:0]   complete_select;
+    wire [7:0]    complete_select;
+    wire [8 * RAY_BITS - 1:0] complete_ray;
     wire [127:0]  slot_valid;
-    wire [127:0]  slot_ray;
+    wire [128 * RAY_BITS - 1:0] slot_ray;
     wire [128:0]  read_record;
 
     rtu_allocator u_allocator (
@@ -286,7 +290,9 @@ module rufiji_rtu (
         .lane_data   (lane_data)
     );
 
-    rtu_closest_hit u_closest_hit (
+    rtu_closest_hit #(
+        .RAY_BITS (RAY_BITS)
+    ) u_closest_hit (
         .clk         (clk),
         .scan_en     (scan_en),
         .lane_valid  (lane_valid),
@@ -297,10 +303,13 @@ module rufiji_rtu (
         .init_ray    (init_ray),
         .init_tmax   (alloc_tmax),
         .read_select (complete_select),
+        .read_ray    (complete_ray),
         .read_record (read_record)
     );
 
-    rtu_completion u_completion (
+    rtu_completion #(
+        .RAY_BITS (RAY_BITS)
+    ) u_completion (
         .clk             (clk),
         .reset           (core_reset_q),
         .alloc_valid     (alloc_valid),
@@ -314,12 +323,13 @@ module rufiji_rtu (
         .lane_data       (lane_data),
         .lane_free       (lane_free),
         .lane_free_tag   (lane_free_tag),
-        .lane_older_busy (lane_older_busy),
+        .lane_reuse_busy (lane_reuse_busy),
         .output_free     (output_free),
         .complete_valid  (complete_valid),
         .complete_lane   (complete_lane),
         .complete_tag    (complete_tag),
         .complete_select (complete_select),
+        .complete_ray    (complete_ray),
         .slot_valid      (slot_valid),
         .slot_ray        (slot_ray)
     );
