@@ -4,7 +4,7 @@ import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from fp32 import from_float, to_float  # noqa: E402
+from fp32 import ONE, fma, from_float, mul, rcp_seed, to_float  # noqa: E402
 from tester import evaluate  # noqa: E402
 from unit import Unit, leaf_batches, pack_header, pack_triangle, result_fields  # noqa: E402
 
@@ -14,6 +14,7 @@ PINF = 0x7F800000
 NINF = 0xFF800000
 DENORMAL = 0x00000123
 NEG_ZERO = 0x80000000
+SIGN_BIT = 0x80000000
 
 
 def f(value):
@@ -417,16 +418,479 @@ def reset_pair():
     return [first, second]
 
 
+# arithmetic corners for the slice case
+
+def fp(sign, exponent, fraction=0):
+    return (sign << 31) | ((exponent + 127) << 23) | (fraction & 0x7FFFFF)
+
+
+def plane_header(lane, sx=0, sy=0, sz=None, tmax=PINF, org=(0, 0, 0)):
+    # sheared coordinates equal the vertex coordinates when sx = sy = 0 and the origin is zero
+    return {"org": org, "sx": sx, "sy": sy, "sz": f(1.0) if sz is None else sz, "tmax": tmax,
+            "kx": 0, "ky": 1, "kz": 2, "lane": lane}
+
+
+def plane_triangle(points, zs, prim):
+    v = [(points[i][0], points[i][1], zs[i]) for i in range(3)]
+    return tri(v[0], v[1], v[2], prim)
+
+
+def is_hit(header, triangle):
+    return evaluate(dict(header, tag=0), triangle)["hit"]
+
+
+def surround(rng, radius):
+    # three points whose angular gaps are all below 180 degrees, so the origin is inside
+    angle = rng.uniform(0, 2 * math.pi)
+    points = []
+    for step in range(3):
+        theta = angle + step * 2 * math.pi / 3 + rng.uniform(-0.5, 0.5)
+        r = radius * rng.uniform(0.5, 2.0)
+        points.append([r * math.cos(theta), r * math.sin(theta)])
+    return points
+
+
+def translate_alignment(rng):
+    # v - origin with exponent differences of 23 to 28, both operand orders, on every translate operation
+    leaves = []
+    prim = 0x10000
+    # the smaller operand's fraction: exactly one (a tie at some differences), one ulp above, or random
+    fractions = [lambda: 0, lambda: 1, lambda: rng.getrandbits(23)]
+    index = 0
+    for difference in range(23, 29):
+        for component in range(3):
+            for larger in ("vertex", "origin"):
+                for subtract in (True, False):
+                    for small_fraction in fractions:
+                        for large_power in (True, False):
+                            vertex = index % 3
+                            index += 1
+                            for attempt in range(50):
+                                points = surround(rng, 2.0)
+                                zs = [rng.uniform(1.0, 8.0) for _ in range(3)]
+                                target = [points[k] + [zs[k]] for k in range(3)]
+                                value = target[vertex][component]
+                                sign = 1 if value < 0 else 0
+                                exponent = int(math.floor(math.log2(abs(value))))
+                                large = fp(0, exponent, 0 if large_power else rng.getrandbits(23))
+                                small = fp(0, exponent - difference, small_fraction())
+                                origin = [f(rng.uniform(-4.0, 4.0)) for _ in range(3)]
+                                if larger == "vertex":
+                                    chosen = large | (sign << 31)
+                                    origin[component] = small | ((sign if subtract else 1 - sign) << 31)
+                                else:
+                                    origin[component] = large | ((1 - sign) << 31)
+                                    chosen = small | (((1 - sign) if subtract else sign) << 31)
+                                vertices = []
+                                for k in range(3):
+                                    coordinates = [f(to_float(origin[i]) + target[k][i]) for i in range(3)]
+                                    if k == vertex:
+                                        coordinates[component] = chosen
+                                    vertices.append(tuple(coordinates))
+                                triangle = tri(vertices[0], vertices[1], vertices[2], prim)
+                                header = plane_header(index % 8, org=tuple(origin), tmax=f(1000.0))
+                                if is_hit(header, triangle):
+                                    break
+                            else:
+                                raise AssertionError("translate alignment: no hit for difference %d" % difference)
+                            leaves.append((header, [triangle]))
+                            prim += 1
+    return leaves
+
+
+def fma_range(rng):
+    # results below 2^-126 and above the range in every FMA operation of the shear, edge, distance and normalize steps
+    leaves = []
+    prim = 0x20000
+    one = f(1.0)
+    lane = 0
+
+    def add(header, triangles):
+        nonlocal lane
+        leaves.append((dict(header, lane=lane % 8), triangles))
+        lane += 1
+
+    # shear: product below the range with a zero addend, cancellation below the range, product above the range
+    for vertex in range(3):
+        for axis in range(2):
+            for sign in range(2):
+                for kind in ("product", "cancel", "overflow"):
+                    # the vertex lies on the line x = 0 (or y = 0), the other two on its far side
+                    height = rng.choice([-1.0, 1.0]) * rng.uniform(0.5, 2.0)
+                    spread = [rng.uniform(0.5, 2.0) for _ in range(4)]
+                    near = [(0, f(height)), (f(spread[0]), f(-height * spread[1])), (f(-spread[2]), f(-height * spread[3]))]
+                    if axis == 1:
+                        near = [(y, x) for x, y in near]
+                    points = [None, None, None]
+                    for step in range(3):
+                        points[(vertex + step) % 3] = near[step]
+                    zs = [f(rng.uniform(1.0, 4.0)) for _ in range(3)]
+                    shear = [0, 0]
+                    point = list(points[vertex])
+                    if kind == "product":
+                        shear[axis] = fp(sign, -70, rng.getrandbits(23))
+                        zs[vertex] = fp(0, -60, rng.getrandbits(23))
+                    elif kind == "cancel":
+                        shear[axis] = fp(sign, -52, rng.getrandbits(23))
+                        zs[vertex] = fp(0, -52, rng.getrandbits(23))
+                        product = to_float(shear[axis]) * to_float(zs[vertex])
+                        point[axis] = from_float(product)
+                    else:
+                        shear[axis] = fp(sign, 100, rng.getrandbits(23))
+                        zs[vertex] = fp(0, 40, rng.getrandbits(23))
+                    points[vertex] = tuple(point)
+                    header = plane_header(0, sx=shear[0], sy=shear[1])
+                    add(header, [plane_triangle(points, zs, prim)])
+                    prim += 1
+
+    # edge products: vertex i on the y axis and vertex j on the x axis, so only x_i * y_j leaves the range
+    for i in range(3):
+        for j in range(3):
+            if i == j:
+                continue
+            k = 3 - i - j
+            for kind in ("under", "under", "over"):
+                sx = rng.choice([-1.0, 1.0]) * rng.uniform(0.5, 2.0)
+                sy = rng.choice([-1.0, 1.0]) * rng.uniform(0.5, 2.0)
+                if kind == "under":
+                    small_x = fp(rng.getrandbits(1), -rng.randint(64, 100), rng.getrandbits(23))
+                    small_y = fp(rng.getrandbits(1), -rng.randint(64, 100), rng.getrandbits(23))
+                    far = 1.0
+                else:
+                    small_x = fp(rng.getrandbits(1), 65, rng.getrandbits(23))
+                    small_y = fp(rng.getrandbits(1), 65, rng.getrandbits(23))
+                    far = 2.0 ** 66
+                points = [None, None, None]
+                points[i] = (small_x, f(sy))
+                points[j] = (f(sx), small_y)
+                a = rng.uniform(0.5, 2.0) * far
+                points[k] = (f(-sx * a), f(-sy * a))
+                zs = [f(rng.uniform(1.0, 4.0)) for _ in range(3)]
+                add(plane_header(0), [plane_triangle(points, zs, prim)])
+                prim += 1
+
+    # scaled test product tmax * |det|
+    for kind in range(8):
+        points = surround(rng, 0.05 if kind < 4 else 2.0)
+        points = [(f(x), f(y)) for x, y in points]
+        zs = [f(rng.uniform(1.0, 4.0)) for _ in range(3)]
+        if kind < 4:
+            tmax = fp(0, -126 + kind, rng.getrandbits(23))
+        elif kind < 7:
+            tmax = fp(0, 127, rng.getrandbits(23))
+        else:
+            tmax = 0x7F7FFFFF
+        add(plane_header(0, tmax=tmax), [plane_triangle(points, zs, prim)])
+        prim += 1
+
+    # distance chain: p1 = U * Az, p2 and p3 by fma, T = Sz * p3
+    for kind in ("p1", "p2", "p3", "t", "p1 over", "t over"):
+        for repeat in range(2):
+            radius = {"p1": 0.1, "p1 over": 4.0, "t": 0.01}.get(kind, 1.0)
+            points = [(f(x), f(y)) for x, y in surround(rng, radius)]
+            sz = one
+            if kind == "p1":
+                zs = [fp(0, -rng.randint(120, 126), rng.getrandbits(23)) for _ in range(3)]
+            elif kind == "p1 over":
+                zs = [fp(0, 127, rng.getrandbits(23)) for _ in range(3)]
+            elif kind == "t":
+                zs = [f(rng.uniform(1.0, 4.0)) for _ in range(3)]
+                sz = fp(0, -125, rng.getrandbits(23))
+            elif kind == "t over":
+                zs = [f(rng.uniform(1024.0, 4096.0)) for _ in range(3)]
+                sz = fp(0, 126, rng.getrandbits(23))
+            else:
+                zs = [fp(0, -100, rng.getrandbits(23)) for _ in range(3)]
+                if kind == "p2":
+                    zs[0] = fp(0, -103, rng.getrandbits(23))
+                detail = evaluate(dict(plane_header(0), tag=0), plane_triangle(points, zs, prim))
+                if kind == "p2":
+                    p1 = to_float(mul(detail["u"], zs[0]))
+                    zs[1] = f(-p1 / to_float(detail["v"]))
+                else:
+                    p2 = to_float(fma(detail["v"], zs[1], mul(detail["u"], zs[0])))
+                    zs[2] = f(-p2 / to_float(detail["w"]))
+            add(plane_header(0, sz=sz), [plane_triangle(points, zs, prim)])
+            prim += 1
+
+    # normalize: U * r, V * r and T * r just below 2^-126 when the determinant significand is near 2
+    for kind in ("u", "v", "t"):
+        for repeat in range(3):
+            width = rng.uniform(1.6, 1.95)
+            small = fp(0, -62, rng.getrandbits(20))
+            tiny = fp(0, -64, 0)
+            flat_points = [(f(-width), 0), (0, tiny | SIGN_BIT), (small, tiny)]
+            if kind == "v":
+                flat_points = [flat_points[2], flat_points[0], flat_points[1]]
+            zs = [one, one, one]
+            sz = one
+            if kind == "t":
+                flat_points = [(f(x), f(y)) for x, y in surround(rng, 2.0 ** -20)]
+                detail = evaluate(dict(plane_header(0), tag=0), plane_triangle(flat_points, zs, prim))
+                sz = f(2.0 ** -126 * 1.01 / abs(to_float(detail["T"])))
+            add(plane_header(0, sz=sz), [plane_triangle(flat_points, zs, prim)])
+            prim += 1
+    return leaves
+
+
+def adder_range(rng):
+    # translate, edge and determinant sums below 2^-126 and above the range on both adders
+    leaves = []
+    prim = 0x28000
+    lane = 0
+    for vertex in range(3):
+        for component in range(3):
+            for kind in ("under", "over"):
+                for attempt in range(50):
+                    points = surround(rng, 2.0)
+                    target = [points[k] + [rng.uniform(1.0, 8.0)] for k in range(3)]
+                    origin = [f(rng.uniform(-4.0, 4.0)) for _ in range(3)]
+                    if kind == "under":
+                        origin[component] = fp(rng.getrandbits(1), -126, rng.getrandbits(22))
+                        chosen = origin[component] + rng.randint(1, 1 << 20)
+                    else:
+                        sign = rng.getrandbits(1)
+                        origin[component] = fp(sign, 127, rng.getrandbits(23))
+                        chosen = fp(1 - sign, 127, rng.getrandbits(23))
+                    vertices = []
+                    for k in range(3):
+                        coordinates = [f(to_float(origin[i]) + target[k][i]) for i in range(3)]
+                        if k == vertex:
+                            coordinates[component] = chosen
+                        vertices.append(tuple(coordinates))
+                    triangle = tri(vertices[0], vertices[1], vertices[2], prim)
+                    header = plane_header(lane % 8, org=tuple(origin), tmax=f(1000.0))
+                    if kind == "over" or is_hit(header, triangle):
+                        break
+                leaves.append((header, [triangle]))
+                lane += 1
+                prim += 1
+
+    # an edge through the ray whose two products differ by less than 2^-126, so the edge is flushed to zero
+    header = plane_header(3)
+    triangles = []
+    for edge in range(3):
+        found = 0
+        while found < 3:
+            scale_ = 2.0 ** -62
+            p = [rng.uniform(0.5, 2.0) * rng.choice([-1, 1]) for _ in range(2)]
+            ratio = rng.uniform(0.5, 2.0)
+            first = (f(p[0] * scale_), f(p[1] * scale_))
+            second = [f(-p[0] * ratio * scale_), f(-p[1] * ratio * scale_)]
+            second[rng.getrandbits(1)] += rng.randint(-2, 2)
+            left = to_float(mul(second[0], first[1]))
+            right = to_float(mul(second[1], first[0]))
+            if not 0 < abs(left - right) < 2.0 ** -126:
+                continue
+            far = (f(-(p[1] + rng.uniform(-0.3, 0.3)) * rng.choice([-1, 1])), f((p[0] + rng.uniform(-0.3, 0.3)) * rng.choice([-1, 1])))
+            ordered = [None, None, None]
+            ordered[(edge + 1) % 3] = first
+            ordered[(edge + 2) % 3] = tuple(second)
+            ordered[edge] = far
+            triangles.append(plane_triangle(ordered, [f(2.0)] * 3, prim))
+            prim += 1
+            found += 1
+    leaves.append((header, triangles))
+
+    # edge products near 2^127 with opposite signs, and edges near 2^127 summed in the determinant
+    big = 2.0 ** 63.7
+    over = [plane_triangle([(f(-big), f(-big)), (f(big), f(-big)), (f(0), f(big))], [f(2.0)] * 3, prim),
+            plane_triangle([(f(-big), f(-1)), (f(big), f(-1)), (f(0), f(big))], [f(2.0)] * 3, prim + 1),
+            plane_triangle([(f(-1), f(-big)), (f(1), f(-big)), (f(big), f(big))], [f(2.0)] * 3, prim + 2)]
+    leaves.append((plane_header(4), over))
+    return leaves
+
+
+def edge_cancellations(rng):
+    # an edge through or next to the ray, so the edge subtraction or the shear fma cancels most bits
+    leaves = []
+    prim = 0x30000
+    for index in range(48):
+        direction = unit_vector(rng)
+        origin = [rng.uniform(-8, 8) for _ in range(3)]
+        header = ray_header(index % 8, origin, direction, 1000.0)
+        t = rng.uniform(1.0, 20.0)
+        hit_point = [origin[i] + t * direction[i] for i in range(3)]
+        along = unit_vector(rng)
+        offset = 10 ** rng.uniform(-7, -3) * rng.choice([-1, 1])
+        side = unit_vector(rng)
+        b = [hit_point[i] + rng.uniform(0.5, 3) * along[i] + offset * side[i] for i in range(3)]
+        c = [hit_point[i] - rng.uniform(0.5, 3) * along[i] for i in range(3)]
+        a = [hit_point[i] + rng.uniform(0.5, 3) * side[i] * rng.choice([-1, 1]) for i in range(3)]
+        if index % 4 == 3:
+            # a vertex on the ray line, so its sheared x and y cancel in the fma
+            a = [hit_point[i] + rng.uniform(-1e-5, 1e-5) for i in range(3)]
+        vertices = [a, b, c]
+        rng.shuffle(vertices)
+        leaves.append((header, [tri(vec(*vertices[0]), vec(*vertices[1]), vec(*vertices[2]), prim)]))
+        prim += 1
+    return leaves
+
+
+def integer_grid(rng):
+    # coordinates of 12 to 14 significant bits, so the products are often exact ties or short of one by a sticky bit
+    leaves = []
+    prim = 0x40000
+    for leaf in range(20):
+        shear = [0, 0]
+        if leaf % 2:
+            shear = [f(rng.randint(-15, 15) / 16.0), f(rng.randint(-15, 15) / 16.0)]
+        header = plane_header(leaf % 8, sx=shear[0], sy=shear[1], tmax=f(2.0 ** 20))
+        triangles = []
+        while len(triangles) < 12:
+            radius = 2 ** rng.randint(11, 13)
+            points = []
+            for x, y in surround(rng, radius):
+                points.append((f(round(x)), f(round(y))))
+            zs = [f(rng.randint(1 << 10, 1 << 14)) for _ in range(3)]
+            triangle = plane_triangle(points, zs, prim)
+            if is_hit(header, triangle) or rng.random() < 0.1:
+                triangles.append(triangle)
+                prim += 1
+        leaves.append((header, triangles))
+    return leaves
+
+
+def infinite_coordinates(rng):
+    # an infinite sheared coordinate reaches the ownership compares, but its edge is then infinite or NaN and never zero
+    leaves = []
+    prim = 0x50000
+    header = plane_header(5, tmax=PINF)
+    triangles = []
+    for vertex in range(3):
+        for axis in range(3):
+            for infinity in (PINF, NINF):
+                points = [(f(-1), f(-1)), (f(1), f(-1)), (f(0), f(1))]
+                zs = [f(2.0), f(2.0), f(2.0)]
+                coordinates = [list(points[k]) + [zs[k]] for k in range(3)]
+                coordinates[vertex][axis] = infinity
+                triangles.append(tri(tuple(coordinates[0]), tuple(coordinates[1]), tuple(coordinates[2]), prim))
+                prim += 1
+    # two vertices at the same infinite height, and a shear that overflows to infinity
+    triangles.append(tri((f(-1), PINF, f(2)), (f(1), PINF, f(2)), vec(0, -1, 2), prim))
+    triangles.append(tri((NINF, f(1), f(2)), (NINF, f(-1), f(2)), vec(1, 0, 2), prim + 1))
+    leaves.append((header, triangles))
+    sheared = plane_header(6, sx=fp(0, 120), sy=fp(1, 120), tmax=PINF)
+    leaves.append((sheared, [tri(vec(-1, -1, 2), (f(1), f(-1), fp(0, 20)), vec(0, 1, 2), prim + 2)]))
+    return leaves
+
+
+def tie_edges(rng):
+    # one edge exactly through the ray, in each edge position, rising, falling and horizontal both ways, both windings
+    leaves = []
+    prim = 0x58000
+    triangles = []
+    for edge in range(3):
+        for direction in ((1, 2), (-3, 1), (2, -1), (-1, -2), (1, 0), (-1, 0), (0, 1), (0, -1)):
+            for side in (1, -1):
+                first = rng.randint(1, 4)
+                second = rng.randint(1, 4)
+                start = (f(-first * direction[0]), f(-first * direction[1]))
+                end = (f(second * direction[0]), f(second * direction[1]))
+                reach = rng.randint(1, 4)
+                along = rng.randint(-2, 2)
+                third = (f(side * -direction[1] * reach + along * direction[0]), f(side * direction[0] * reach + along * direction[1]))
+                ordered = [None, None, None]
+                ordered[(edge + 1) % 3] = start
+                ordered[(edge + 2) % 3] = end
+                ordered[edge] = third
+                triangles.append(plane_triangle(ordered, [f(rng.randint(1, 8))] * 3, prim))
+                prim += 1
+    for start in range(0, len(triangles), 16):
+        leaves.append((plane_header(start // 16 % 8, tmax=f(100.0)), triangles[start:start + 16]))
+    return leaves
+
+
+def infinite_operands(rng):
+    # an infinite first operand of a distance product while the other operand stays small
+    leaves = []
+    prim = 0x5C000
+    for sign in (0, 1):
+        points = [(f(x), f(y)) for x, y in surround(rng, 0.1)]
+        triangle = plane_triangle(points, [f(1.0)] * 3, prim)
+        leaves.append((plane_header(sign, sz=PINF | (sign << 31), tmax=PINF), [triangle]))
+        prim += 1
+    # one edge product overflows, so that edge is infinite while the other two stay finite
+    big = f(1.5 * 2.0 ** 64)
+    for edge in range(3):
+        for sign in (1, -1):
+            small = f(2.0 ** -4 * rng.uniform(1.0, 1.9))
+            near = [(f(-1.0 * sign), big | (SIGN_BIT if sign < 0 else 0)), (big | (SIGN_BIT if sign < 0 else 0), f(-1.0 * sign)),
+                    (small | (SIGN_BIT if sign > 0 else 0), small | (SIGN_BIT if sign > 0 else 0))]
+            ordered = [None, None, None]
+            ordered[(edge + 1) % 3] = near[0]
+            ordered[(edge + 2) % 3] = near[1]
+            ordered[edge] = near[2]
+            zs = [f(2.0 ** -4 * rng.uniform(1.0, 1.9)) for _ in range(3)]
+            leaves.append((plane_header(edge + 2), [plane_triangle(ordered, zs, prim)]))
+            prim += 1
+    return leaves
+
+
+def seed_sensitive(detail):
+    # a seed one unit off in its last place changes r for this determinant
+    m = 0x3F800000 | (detail["det"] & 0x7FFFFF)
+    seed = rcp_seed(m)
+
+    def newton(r0):
+        return fma(r0, fma(m ^ SIGN_BIT, r0, ONE), r0)
+
+    r = newton(seed)
+    return newton(seed + 256) != r or newton(seed - 256) != r
+
+
+def seed_segments(rng, per_segment):
+    # random hits, each of the 64 seed segments taken by several determinants that expose a seed error
+    leaves = []
+    prim = 0x60000
+    counts = [0] * 64
+    lane = 0
+    while min(counts) < per_segment:
+        direction = unit_vector(rng)
+        origin = [rng.uniform(-20, 20) for _ in range(3)]
+        header = ray_header(lane % 8, origin, direction, float("inf"), use_axis_3=rng.random() < 0.2)
+        triangles = []
+        for attempt in range(400):
+            if len(triangles) == 16:
+                break
+            triangle = random_triangle(rng, origin, direction, 100.0, prim, 1.0)
+            detail = evaluate(dict(header, tag=0), triangle)
+            if not detail["hit"]:
+                continue
+            segment = (detail["det"] >> 17) & 63
+            if counts[segment] >= per_segment or not seed_sensitive(detail):
+                continue
+            counts[segment] += 1
+            triangles.append(triangle)
+            prim += 1
+        if triangles:
+            leaves.append((header, triangles))
+            lane += 1
+    return leaves
+
+
 def slice_case():
     s = Stream("slice", 16)
     rng = random.Random(99)
     source = directed()
     extra = random_case("slice random", 1234, 120, 1, 16)
-    batches = []
     total = 0
     # the shifted and reversed-axis edge groups repeat the others, so the slice skips them
-    leaves = [leaf for leaf, label in zip(source.leaves, source.labels) if label not in ("shifted", "minus z")]
-    for header, triangles in leaves + extra.leaves:
+    leaves = []
+    for header, triangles in [leaf for leaf, label in zip(source.leaves, source.labels) if label not in ("shifted", "minus z")] + extra.leaves:
+        leaves.append((header, triangles))
+        total += len(triangles)
+        if total >= 300:
+            break
+    # each group draws from its own generator, so a change to one group leaves the others as they are
+    groups = [translate_alignment, fma_range, adder_range, edge_cancellations, integer_grid, infinite_coordinates,
+              tie_edges, infinite_operands, lambda rng: seed_segments(rng, 8)]
+    for index, group in enumerate(groups):
+        leaves += group(random.Random(2027 + index))
+    batches = []
+    for header, triangles in leaves:
+        if "ray_start" not in header:
+            header = dict(header, ray_start=1, count=len(triangles))
         s.leaf(header, triangles, header["ray_start"] == 1)
         tag = rng.randrange(16)
         start = 0
@@ -434,9 +898,6 @@ def slice_case():
             size = rng.randint(1, min(16, len(triangles) - start))
             batches.append((header, tag, triangles[start:start + size]))
             start += size
-        total += len(triangles)
-        if total >= 300:
-            break
     s.slice_batches = batches
     s.slice_only = True
     return s

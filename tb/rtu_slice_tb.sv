@@ -214,8 +214,9 @@ module rtu_slice_tb;
         fail($sformatf("credit %0d or result %0d during reset, rst_n low for %0d edges", credit, result, low_run));
       end
 
-      // valid held and data stable while waiting
-      if (rst_n && prev_rst_n && prev_wait && (res_valid !== 1'b1 || res_data !== prev_data)) begin
+      // valid held and data stable while waiting; a one-edge rst_n pulse still clears the output register one edge
+      // after it has ended, because the slice registers rst_n
+      if (rst_n && prev_rst_n && reset_age > RESET_GRACE + 1 && prev_wait && (res_valid !== 1'b1 || res_data !== prev_data)) begin
         fail($sformatf("result output changed while waiting for res_ready: %h, was %h", res_data, prev_data));
       end
 
@@ -309,7 +310,7 @@ module rtu_slice_tb;
     @(negedge clk);
     while (write_ptr <= entry_count || result_index < result_count || credits != CREDITS) begin
       @(negedge clk);
-      if (cycle - start > 20000) begin
+      if (cycle - start > 20000 + 24 * result_count) begin
         fail($sformatf("%0s: the stream did not drain (%0d of %0d results, %0d credits)", label, result_index, result_count, credits));
         finish_test();
       end
