@@ -6,8 +6,10 @@ The plan went through three independent reviews before design work, each given o
 They worked concrete cases through it and reported the faults that they could show.
 Rows R1 to R8 are those faults.
 Rows A to E are faults found later in rules that the design added, each with its failing case.
+Row F is a fault that the top testbench found after the RTL was written, and its fix changed the architecture.
 All fixes are part of Rufiji-RTU specification or Rufiji-RTU interface.
 Coverage marked open has not been run yet.
+Testbench runs marked as passing pass in the sign-off command's bench check.
 
 .. list-table::
    :header-rows: 1
@@ -22,59 +24,60 @@ Coverage marked open has not been run yet.
      - All eight lanes start new rays together.
        Each ray-start header waited at the packer until the lane's previous ray had drained, and the in-order link stopped with it, so all slices idled once per wave (about 0.54 tests per cycle).
      - high
-     - Two closest-hit registers per lane, with each leaf slot recording its register.
-       A ray start waits only while the ray before the previous one has leaves in flight.
+     - Four closest-hit registers per lane, chosen by a 2-bit ray index in each leaf slot.
+       A ray start waits only while the ray three before it still has leaves in flight.
      - Top testbench, test=workload, with rays started in waves and the tests per 1,000 cycles measured.
-       Open.
+       Passes.
    * - R2
      - Lane 0 sends a leaf of four triangles to one slice and then a leaf of one triangle to another.
        The short leaf finished about 35 cycles first and waited behind the long one under in-order completion, far beyond the specification's latency limit.
      - high
      - Within a ray a leaf completes as soon as its count is zero, round-robin among completed slots.
-       Leaves of a lane's next ray complete only after all leaves of its previous ray.
+       A lane completes its rays oldest first.
      - tests/latency, with two leaves of one lane in flight and the short one finishing first.
-       Open.
+       Passes.
    * - R3
      - One lane sends more than eight leaves back to back.
        With eight slots per lane the ninth header held the link for about 45 cycles.
      - medium
      - Sixteen leaf slots per lane with a 4-bit leaf tag in result bits 6:3, and STATUS split into two registers.
      - Top testbench, test=burst.
-       Open.
+       Passes.
    * - R4
      - BATCH_MAX could be set from 0 to 31.
        At 0 the packer takes no triangle and hangs, at 1 or 2 the header copies hold the write bus below the rate of the slices, and at 10 or more a write burst starved a tester that held two entries ahead.
      - medium
      - BATCH_MAX is limited to 3 to 16, and a write outside the range stores the nearest bound.
        The queue holds three entries ahead of the tester.
-     - Top testbench, test=registers (writes of 0, 1, 2, 3, 16, 17 and 31 read back) and test=batch16 (tester rate at BATCH_MAX 16).
-       Open.
+     - Top testbench, test=registers (writes of 0, 1, 2, 3, 16, 17 and 31 read back) and test=batch16 (tester rate at BATCH_MAX 16), and the slice testbench, test=rate (whole-batch write bursts).
+       All pass.
    * - R5
      - At ``FMA_UNITS`` = 3 a four-entry result buffer, each entry held for about 41 cycles, allowed one start per 10.25 cycles instead of one per 8.
      - medium
      - The result buffer and the per-triangle header store have ceil((L + 2) × N / 24) + 1 entries.
      - tests/rate at ``FMA_UNITS`` = 1, 2 and 3.
-       Open.
+       Passes.
    * - R6
      - A core reset just after the core raised the register-port acknowledge cleared it.
        The port then acknowledged while the core was in reset, or the core served the read again and changed ``reg_rdata`` while ``reg_clk`` sampled it.
      - high
      - The request synchronizer, the acknowledge level and the read-data register ignore the core reset, the acknowledge falls only when the synchronized request is low, and the core serves no request in reset.
      - Top testbench, test=reg_sweep, with a core reset in each core cycle of one ``reg_clk`` period after the acknowledge and reset lengths of 1 to 20 cycles.
-       Open.
+       Passes.
    * - R7
      - All signal pins of ``fakeram_256x128`` are on one 84 um side.
        Three macros side by side with their pins toward the tester cannot be placed in the slice.
      - medium
      - Upright macros, two mirrored to share one channel and the third with a separate one, read-data ends toward the tester, channels open for hold buffers.
-     - Slice floorplan and placement run, with pin access and hold results.
-       Open.
+     - Slice run slice-2, through floorplan, placement and clock tree synthesis.
+       The SRAMs are placed as planned, the global route of the placed slice has no overflow, and hold is met after clock tree synthesis with 1,456 hold buffers.
+       Covered in part, because the slice is not yet routed, so pin access is not yet shown.
    * - R8
      - A 30 um spine would carry the buses west of the junction on about four fifths of its usable horizontal tracks before repeaters take their share.
      - medium
      - The spine is 40 um, as derived in Rufiji-RTU specification, section Spine width.
      - Global route of the top, with the congestion map at the junction and in the spine.
-       Open.
+       Open until the top is routed globally.
    * - A
      - A core reset arrives in the middle of a leaf record, and traversal sends the rest of the record afterwards.
        The restarted packer takes the next triangle beat as a header.
@@ -82,28 +85,37 @@ Coverage marked open has not been run yet.
      - A header carries the marker bit 383.
        After a core reset the packer discards beats until a marked header arrives.
      - Top testbench, test=core_reset.
-       Open.
+       Passes.
    * - B
      - The distance and the hit record left together, so traversal could accept the distance and treat the ray as finished while the register file had not yet taken the hit record.
      - high
      - The distance is presented only after its hit record has been accepted, which costs one cycle of latency.
      - Top testbench, test=backpressure, and tests/latency for the added cycle.
-       Open.
+       Both pass.
    * - C
      - A core reset of one cycle lets the top restart while the slices still return credits and results from before the reset, so a queue is overfilled and old results merge into new leaves.
      - high
      - The top holds its logic in reset for 8 cycles after the reset input rises, and the slices are reset first from the registered reset.
      - Top testbench, test=core_reset.
-       Open.
+       Passes.
    * - D
      - A hit whose t rounds to exactly tmax ties with the t that the ray start wrote into the register, and the tie is decided by the primitive ID left in the register by an earlier ray, so the hit can be lost.
      - medium
      - A register without a hit takes any hit.
-     - Top testbench, test=directed.
-       Open.
+     - Top testbench, test=directed, which contains this case.
+       Passes.
    * - E
      - For a determinant above 2^126 in magnitude, the reciprocal of det flushes to zero, and the tester reports a hit at distance 0.
      - high
      - The reciprocal is taken of the significand of det, and the exponent is applied to t, u and v by an exact scale.
-     - Top testbench, test=directed.
-       Open.
+     - Top testbench, test=directed, which contains this case.
+       Passes.
+   * - F
+     - Random lanes send leaves of 12 to 16 triangles at BATCH_MAX 16, with a ray start on about one leaf in four.
+       With two registers per lane a ray start waited for the ray before the previous one, whose last leaf sat near the back of queues holding about 2,000 entries.
+       The link stopped, and the slices drained and idled during the wait (647 tests per 1,000 cycles against 660).
+     - high
+     - Four closest-hit registers per lane instead of two, as in the fix of R1, with completion oldest ray first per lane.
+       With a ray start on three leaves in four or more the rate still falls below the target (Rufiji-RTU specification, section Throughput).
+     - Top testbench, test=batch16.
+       Passes.

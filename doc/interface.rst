@@ -206,8 +206,7 @@ The unit checks the header marker only where it expects a header.
 There a beat with bit 383 clear is accepted and discarded, and the unit keeps expecting a header.
 Where it expects a triangle, it takes any beat as a triangle.
 
-After a core reset, the first header of each lane must start a ray.
-The unit's behaviour for a lane whose first header after reset does not is not specified.
+After a core reset, the first header of each lane starts a ray whether or not its ray-start bit is set.
 
 Hit record and closest distance
 ===============================
@@ -269,7 +268,7 @@ Each leaf produces one hit record and then one distance.
 * The distance of a leaf is presented no earlier than the cycle after its hit record has been accepted.
 * Whether the hit record of the next completion is presented before the previous distance has been accepted is not specified, and a testbench must accept both.
 * Within one ray, leaves complete in any order as soon as all their triangles have returned.
-* All leaves of a ray complete before any leaf of the same lane's next ray.
+* All leaves of a ray complete before any leaf of the same lane's next ray, so a lane's rays complete oldest first.
 * The order between lanes is free.
 
 A completion in the same cycle as a merge into the same register can show the register before or after that merge.
@@ -506,8 +505,9 @@ Requests that meet
    * - A hit whose t equals the t of a register without a hit (t can round to tmax)
      - The register takes the hit, because a register without a hit takes any hit.
    * - A ray-start header while the lane still has leaves in flight
-     - Leaves of the current ray keep merging into their register, which becomes the register of the previous ray.
-       The ray start sets the other register and is accepted unless that register still has leaves of the ray before, in which case it waits at the packer.
+     - Leaves of the older rays keep merging into their own registers.
+       The ray start takes the next of the lane's four registers and is accepted unless the ray three before it still has a leaf in flight.
+       In that case it waits at the packer, and the link stops.
    * - A header for a lane with all 16 tags in use
      - The header waits at the packer until a tag is free, and the link stops.
    * - All slice queues too full for the next batch

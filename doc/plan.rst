@@ -532,15 +532,15 @@ After a core reset it expects a header, so the rest of a record cut by the reset
 Rays and leaf slots
 -------------------
 
-Each lane has sixteen leaf slots, one for each 4-bit leaf tag, and two closest-hit registers.
-One register belongs to the lane's current ray and the other to the ray before it.
-A slot holds the count of the leaf's triangles still out and the register that the leaf uses.
-A header takes the lowest free tag of its lane and loads the count.
+Each lane has sixteen leaf slots, one for each 4-bit leaf tag, and four closest-hit registers, which its rays use in turn.
+A slot holds the count of the leaf's triangles still out and a 2-bit ray index, which names the register that the leaf's results merge into.
+A header takes the lowest free tag of its lane and loads the count and the lane's ray index, which for a ray-start header is already the new one.
 
-A header with the ray-start flag switches the lane to its other register and sets that register to no hit, t = tmax of the header, u = v = 0 and primitive ID 0.
-Before it can do so, all leaves of the ray before the current one must have left, because those leaves use that register.
-The packer therefore holds a header while its lane has no free slot, and holds a ray-start header while the lane still has a leaf on the register that it would reuse.
-A leaf of one ray never merges into another ray's register, and a ray start does not stop the link while the previous ray drains.
+A header with the ray-start flag moves the lane to its next register (ray index plus one, modulo four) and sets that register to no hit, t = tmax of the header, u = v = 0 and primitive ID 0.
+The first header of a lane after a core reset always counts as a ray start.
+The register that a new ray takes was last used by the ray three before it.
+The packer therefore holds a ray-start header while the lane still has a leaf of that ray in flight, and holds any header while its lane has no free slot.
+A leaf of one ray never merges into another ray's register, and a ray start stops the link only when the lane already has three older rays with leaves in flight.
 
 Allocator and crossbar
 ----------------------
@@ -573,8 +573,9 @@ Completion and outputs
 ----------------------
 
 A slot whose count is zero is complete.
-Within one ray, a leaf is eligible as soon as it is complete, in any order, because traversal counts completions for each lane and the distance returned is the closest so far.
-A leaf of a lane's newer ray is eligible only when the lane has no leaf of the older ray in flight.
+A complete slot is eligible when no slot of an older ray of the same lane is in flight.
+A lane therefore completes its rays oldest first.
+Within one ray, leaves complete in any order, because traversal counts completions for each lane and the distance returned is the closest so far.
 Completion picks among the eligible slots of all 128 round-robin.
 
 The picked leaf loads the hit output register with the content of its ray's register and with the leaf's tag, and its slot is freed in the same cycle.
@@ -773,7 +774,9 @@ The upper row holds three columns and two channels, so the notch is 3 W + 30 um 
      - die less notch
      - 196,900 um²
 
-At the assumed average area, the top's estimated 18,000 cells fill 13% of the top column, which leaves room at the junction for the repeaters and register stages of the converging buses.
+The original estimate for the top was 18,000 cells.
+A first synthesis of the top with the slice as a black box, four closest-hit registers per lane and no scan insertion gives about 49,100 cells and 7,200 um² of standard cells, an estimate until placement.
+That fills about 41% of the top column, which still leaves room at the junction for the repeaters and register stages of the converging buses.
 
 Port budgets
 ------------
@@ -866,6 +869,65 @@ Full batches of b triangles give at most b / (b + 1) triangles per cycle, which 
 At b = 2 the rate would equal that of the slices with no margin, and any short batch would fall below it.
 No leaf from traversal has more than 16 triangles, so a larger batch would not be used, and 16 is the longest burst that the queue prefetch covers.
 
+These rates hold only while ray starts do not stop the link.
+A ray-start header waits at the packer while the ray three before it on its lane still has a leaf in flight (section Rays and leaf slots), and the link stops behind it.
+With leaves of 12 to 16 triangles at BATCH_MAX 16 the queues hold about 2,000 entries, and the last leaf of an older ray can sit near the back of them.
+With two registers per lane a ray start waited for the ray before the previous one, and the slices drained and idled during the wait.
+Four registers per lane give an older ray three ray starts of time to drain.
+
+The table gives the tests per 1,000 cycles measured with the top testbench, the real slices and ``FMA_UNITS`` = 2, with two and with four registers per lane.
+The rows named by a testbench run are the committed runs, which measure over a window of the input beats that leaves out the drain at the end of the run.
+The other rows are traffic built for this measurement with the case generator's random-lane routine at other ray-start rates, and are not kept in tests/cases.
+
+.. list-table:: Throughput against ray-start rate
+   :header-rows: 1
+   :widths: 40 18 21 21
+
+   * - Traffic
+     - Ray start
+     - Two registers
+     - Four registers
+   * - test=batch16, random lanes, leaves of 12 to 16, BATCH_MAX 16
+     - 1 leaf in 4
+     - 647.3
+     - 666.7
+   * - built, as test=batch16
+     - 1 leaf in 2
+     - 511.5
+     - 667.7
+   * - built, as test=batch16
+     - 3 leaves in 4
+     - 431.3
+     - 650.3
+   * - built, as test=batch16
+     - every leaf
+     - 372.9
+     - 631.4
+   * - built, random lanes, leaves of 4 to 8, BATCH_MAX 4
+     - 1 leaf in 4
+     - 546.8
+     - 666.6
+   * - built, as the row above
+     - 1 leaf in 2
+     - 456.1
+     - 660.4
+   * - built, as the row above
+     - 3 leaves in 4
+     - 382.8
+     - 644.7
+   * - built, as the row above
+     - every leaf
+     - 311.5
+     - 596.7
+   * - test=workload, lanes start rays in waves
+     - about 1 leaf in 4
+     - 666.7
+     - 666.4
+
+Four registers do not remove the limit.
+When a ray starts on three leaves in four or more, the rate with four registers stays below the throughput target (section Targets) at both batch sizes.
+The target is set on the testbench workload, which meets it.
+
 Queue prefetch
 --------------
 
@@ -916,6 +978,6 @@ N = 1 comes nearest the original estimate of 27,000 cells per slice.
 Its start interval of 24 cycles limits eight slices to 8 / 24 = 0.333 tests per cycle, below the specification's sustained throughput of 660 tests per 1,000 cycles.
 Choosing it would cut the function to meet a cell estimate.
 N = 2 is the nearest value that meets every target, and it is the chosen default.
-The planned size is therefore about 36,000 cells per slice, and about 8 × 36,000 = 288,000 cells for the slices of the unit, plus the top.
+The planned size is therefore about 36,000 cells per slice, and with the top (section Die outline) the unit is about 8 × 36,000 + 49,000 = 337,000 cells.
 
 RTL freeze is not yet declared.
