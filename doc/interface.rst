@@ -257,7 +257,7 @@ Hit record and closest distance
 The hit record holds the closest-hit register of the leaf's ray at the leaf's completion.
 A ray start sets that register to no hit, t = tmax of the ray-start header, u = v = 0 and primitive ID 0, so a ray without a hit returns that content.
 Merged hits then change it by the closest-hit rule of Rufiji-RTU specification, section Closest-hit update.
-A leaf takes the lowest tag of its lane that is free when its header is accepted, and the tag is free again when the leaf's hit record is loaded into the output register.
+A leaf takes the lowest tag of its lane that was free in the cycle before its header is accepted, and the tag is free again when the leaf's hit record is loaded into the output register.
 
 Ordering and latency
 ====================
