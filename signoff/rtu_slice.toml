@@ -70,3 +70,11 @@ build = "openroad -exit -no_init tests/faults/slvt_heavy.tcl"
 command = "env ODB=build/rtu_slice/results/asap7/rtu_slice/base/3_place.odb openroad -exit -no_init scripts/check_vt.tcl"
 says = "FAIL slvt"
 needs = ["build/rtu_slice/results/asap7/rtu_slice/base/3_place.odb"]
+
+[[fault]]
+name = "slice_scan_enable_open"
+patch = "tests/faults/slice_scan_enable_open.patch"
+build = "sh tests/faults/rebuild.sh rtu_slice do-place"
+command = "env SLICE_ODB=build/rtu_slice/results/asap7/rtu_slice/base/3_place.odb tests/scan/run.sh slice"
+says = "scan: FAIL slice: 1 of 4 chains shift wrongly"
+needs = ["build/rtu_slice/results/asap7/rtu_slice/base/2_floorplan.odb", "build/rtu_slice/results/asap7/rtu_slice/base/3_place.odb"]

@@ -1,0 +1,66 @@
+export DESIGN_NAME = rufiji_rtu
+export DESIGN_NICKNAME = rufiji_rtu
+export PLATFORM = asap7
+
+export PROJECT_DIR := $(realpath $(dir $(DESIGN_CONFIG))/../..)
+export TOP_FLOW_DIR = $(PROJECT_DIR)/flow/rufiji_rtu
+
+# sources, with the slice as a hardened macro
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/, \
+  rufiji_rtu.v \
+  rtu_link_in.v \
+  rtu_packer.v \
+  rtu_result_fifo.v \
+  rtu_allocator.v \
+  rtu_crossbar.v \
+  rtu_closest_hit.v \
+  rtu_completion.v \
+  rtu_out_regs.v \
+  rtu_regs.v \
+  rtu_reg_port.v \
+  rtu_sync2.v \
+  rtu_clock_gate.v)
+export SDC_FILE = $(PROJECT_DIR)/constraints/rufiji_rtu_func.sdc
+
+# slice views, from the slice's own run
+SLICE_VIEWS ?= $(PROJECT_DIR)/build/rtu_slice/views
+SLICE_LEF ?= $(SLICE_VIEWS)/rtu_slice.lef
+SLICE_LIB ?= $(SLICE_VIEWS)/rtu_slice_slow.lib
+export ADDITIONAL_LEFS = $(SLICE_LEF)
+export ADDITIONAL_LIBS = $(SLICE_LIB)
+
+# synthesis
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/scripts/synth.tcl
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# DFFHQx4 has Q and no scan twin, so flops map to DFFHQN only
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# floorplan
+# Die and core are derived from the slice abstract's size in the pre-floorplan hook: six slice
+# columns with channels of at least 10 um, and two slice rows with a spine of at least 40 um.
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/die_area.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/place_slices.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_scan_stitch.tcl
+
+# parasitics and routing layers
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/parasitics.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+export SKIP_REPORT_METRICS = 1
