@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 export TMPDIR ?= /tmp
 
@@ -18,7 +18,7 @@ top_stamps = build/rufiji_rtu/stamps
 top_inputs = rtl flow/rufiji_rtu flow/scripts constraints/rufiji_rtu_func.sdc constraints/rufiji_rtu_shift.sdc
 
 .PHONY: all check model model-check tests test-fp test-models test-latency test-rate test-xprop \
-        bench bench-slice bench-top early early-slice early-top floorplan-check \
+        bench bench-slice bench-top early early-slice early-top floorplan-check scan-check \
         slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-finish slice-views \
         top-synth top-floorplan top-place top-cts top-grt top-route top-finish \
         signoff signoff-slice signoff-top clean
@@ -54,10 +54,10 @@ test-xprop:
 bench: bench-slice bench-top
 
 bench-slice:
-	signoff run signoff/rtu_slice.toml --only lock,design,bench,mutants
+	signoff run signoff/rtu_slice.toml --only lock,design,bench,coverage,mutants
 
 bench-top:
-	signoff run signoff/rufiji_rtu.toml --only lock,design,bench,mutants
+	signoff run signoff/rufiji_rtu.toml --only lock,design,bench,coverage,mutants
 
 # slice flow
 slice-synth:
@@ -130,6 +130,9 @@ floorplan-check: slice-place
 	LEVEL=rtu_slice ODB=$(slice_results)/3_place.odb openroad -exit -no_init scripts/check_floorplan.tcl
 	ODB=$(slice_results)/3_place.odb openroad -exit -no_init scripts/check_vt.tcl
 
+scan-check: slice-place
+	SLICE_ODB=$(slice_results)/3_place.odb tests/scan/run.sh slice
+
 # full sign-off, outside CI
 signoff: signoff-slice signoff-top
 
@@ -140,7 +143,7 @@ signoff-top: top-finish
 	signoff run signoff/rufiji_rtu.toml
 
 # what CI runs
-check: tests bench early floorplan-check
+check: tests bench early floorplan-check scan-check
 
 clean:
 	rm -rf build/rtu_slice build/rufiji_rtu build/tests build/signoff
