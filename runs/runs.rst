@@ -1,0 +1,85 @@
+Runs
+====
+
+Each row is one flow run of the commit named.
+Timing is at SS with 5% derates unless the row says otherwise, in ps.
+Hold is the worst of the corners loaded.
+Area is standard cells with taps, without SRAMs or slices, in um2.
+Records of the runs that decided something are in the files named.
+slice-1, slice-2 and top-2 ran on the RTL of the commit named with flow scripts that were committed later, with changes, in 2bb07cd and 95debae.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - fma-1
+     - d0be611
+     - placement (one FMA)
+     - +203
+     - 0
+     - not run
+     - not run
+     - not run
+     - 827
+     - fma.rst
+   * - slice-1
+     - d0be611
+     - placement
+     - +68.6
+     - 0
+     - -6.5 (before repair)
+     - 0
+     - not run
+     - 5,258
+     - slice-1.rst
+   * - slice-2
+     - d0be611
+     - detailed route, SS only
+     - +166.4
+     - 0
+     - -13.45
+     - 0
+     - 0
+     - 5,560
+     - slice-2.rst
+   * - slice-3
+     - 2bb07cd
+     - detailed route, SS and FF
+     - +174.7
+     - 0
+     - -14.6 (FF)
+     - 0
+     - 0
+     - 5,967
+     - slice-3.rst
+   * - top-2
+     - 11ff82a
+     - global route, placeholder slice
+     - +14.1
+     - 0
+     - +30.1
+     - 0
+     - not run
+     - 7,898
+     - top-2.rst
+   * - top-4
+     - 977e407
+     - placement, placeholder slice
+     - -17.2
+     - -47.4
+     - -6.1
+     - not run
+     - not run
+     - 9,865
+     - top-4.rst
+
+The bench and mutant runs that decided something are in bench-batch16.rst and mutants-slice.rst, and the synthesis at each FMA_UNITS in sizing.rst.
