@@ -29,8 +29,10 @@ module rtu_allocator (
     integer      entry;
 
     // lowest set bit at or after the pointer, wrapping. Both searches run in
-    // parallel and the masked one wins when it finds anything
-    function [7:0] round_robin;
+    // parallel and the masked one wins when it finds anything. The function
+    // is automatic because the grant and accept blocks both call it, and
+    // Yosys turns the locals of a static one into nets that both calls drive
+    function automatic [7:0] round_robin;
         input [7:0] candidates;
         input [2:0] pointer;
         reg   [7:0] masked;

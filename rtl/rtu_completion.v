@@ -80,6 +80,7 @@ module rtu_completion #(
     reg  [3:0]   chosen_tag_index;
     integer      ray;
     integer      step;
+    integer      start_lane;
     wire         start_effective;
     wire         complete;
     integer      slot;
@@ -131,10 +132,16 @@ module rtu_completion #(
         started_next = started_q;
         if (alloc_valid) begin
             started_next[alloc_lane] = 1'b1;
-            if (start_effective) begin
-                current_next[RAY_BITS * alloc_lane +: RAY_BITS] = init_ray;
+        end
+
+        // the lane is decoded here because Yosys writes a part select at a
+        // variable offset as a shift that Verilator reads as zero past lane 0
+        for (start_lane = 0; start_lane < 8; start_lane = start_lane + 1) begin
+            if (init_valid & (alloc_lane == start_lane[2:0])) begin
+                current_next[RAY_BITS * start_lane +: RAY_BITS] = init_ray;
             end
         end
+
         for (slot = 0; slot < 128; slot = slot + 1) begin
             kept[slot] = valid_q[slot] | allocate[slot];
             valid_next[slot] = kept[slot] & ~vacate[slot];

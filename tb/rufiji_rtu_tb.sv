@@ -43,6 +43,11 @@ module rufiji_rtu_tb;
     forever #(REG_PERIOD / 2.0) reg_clk = ~reg_clk;
   end
 
+  // the register host drives just after reg_clk edges, so the design takes a slightly later copy
+  // of reg_clk and every register-port flop sees those inputs at the same edge
+  wire reg_clk_dut;
+  assign #0.05 reg_clk_dut = reg_clk;
+
   // design
   logic rst_n = 1'b0;
   logic reg_rst_n = 1'b0;
@@ -68,7 +73,7 @@ module rufiji_rtu_tb;
   rufiji_rtu dut (
     .clk(clk),
     .rst_n(rst_n),
-    .reg_clk(reg_clk),
+    .reg_clk(reg_clk_dut),
     .reg_rst_n(reg_rst_n),
     .trv_valid(trv_valid),
     .trv_data(trv_data),
