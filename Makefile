@@ -5,12 +5,19 @@ NUM_CORES ?= 8
 export TMPDIR ?= /tmp
 
 stage = scripts/run_stage.sh
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
+# ORFS runs its steps one after another, so it gets no share of this make's job slots
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
 
 slice_orfs = $(orfs) DESIGN_CONFIG=$(CURDIR)/flow/rtu_slice/config.mk WORK_HOME=$(CURDIR)/build/rtu_slice
 slice_results = build/rtu_slice/results/asap7/rtu_slice/base
 slice_stamps = build/rtu_slice/stamps
-slice_inputs = rtl flow/rtu_slice flow/scripts constraints/rtu_slice_func.sdc constraints/rtu_slice_shift.sdc
+slice_rtl = $(addprefix rtl/, rtu_slice.v rtu_slice_queue.v rtu_queue_ram.v rtu_tester.v rtu_tester_seq.v \
+  rtu_result_buf.v rtu_fma.v rtu_fadd.v rtu_rcp_seed.v rtu_clock_gate.v)
+slice_signoff_scripts = flow/rtu_slice/eco_extract.tcl flow/rtu_slice/eco.tcl flow/rtu_slice/views.tcl
+slice_inputs = $(slice_rtl) $(filter-out $(slice_signoff_scripts),$(sort $(wildcard flow/rtu_slice/*))) \
+  flow/scripts/synth.tcl flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl \
+  constraints/rtu_slice_func.sdc constraints/rtu_slice_shift.sdc
+slice_views = build/rtu_slice/views
 
 top_orfs = $(orfs) DESIGN_CONFIG=$(CURDIR)/flow/rufiji_rtu/config.mk WORK_HOME=$(CURDIR)/build/rufiji_rtu
 top_results = build/rufiji_rtu/results/asap7/rufiji_rtu/base
@@ -19,7 +26,7 @@ top_inputs = rtl flow/rufiji_rtu flow/scripts constraints/rufiji_rtu_func.sdc co
 
 .PHONY: all check model model-check tests test-fp test-models test-latency test-rate test-xprop \
         bench bench-slice bench-top early early-slice early-top floorplan-check scan-check \
-        slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-finish slice-views \
+        slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-finish slice-views \
         top-synth top-floorplan top-place top-cts top-grt top-route top-finish \
         signoff signoff-slice signoff-top clean
 
@@ -84,18 +91,33 @@ slice-route: slice-grt
 	$(stage) $(slice_stamps)/route $(slice_results)/5_route.odb "$(slice_stamps)/grt" -- \
 	  $(slice_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-slice-finish: slice-route
-	$(stage) $(slice_stamps)/finish $(slice_results)/6_final.gds "$(slice_stamps)/route" -- \
+slice-eco: slice-route
+	$(stage) $(slice_stamps)/eco_extract $(slice_results)/5_3_fillcell.spef "$(slice_stamps)/route flow/rtu_slice/eco_extract.tcl" -- \
+	  $(slice_orfs) run RUN_SCRIPT=$(CURDIR)/flow/rtu_slice/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(stage) $(slice_stamps)/eco $(slice_results)/5_4_eco.odb "$(slice_stamps)/eco_extract flow/rtu_slice/eco.tcl" -- \
+	  $(slice_orfs) run RUN_SCRIPT=$(CURDIR)/flow/rtu_slice/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+slice-finish: slice-eco
+	$(stage) $(slice_stamps)/finish $(slice_results)/6_final.gds "$(slice_stamps)/eco" -- \
 	  $(slice_orfs) do-finish do-gds
+
+# abstract and timing views for the top, one corner a session
+slice-views: slice-finish
+	for corner in slow fast typical; do \
+	  $(stage) $(slice_stamps)/views_$$corner $(slice_views)/rtu_slice_$$corner.lib \
+	    "$(slice_stamps)/finish flow/rtu_slice/views.tcl" -- \
+	    env VIEW_CORNER=$$corner SLICE_VIEWS=$(CURDIR)/$(slice_views) \
+	    $(slice_orfs) run RUN_SCRIPT=$(CURDIR)/flow/rtu_slice/views.tcl RUN_LOG_NAME_STEM=6_views_$$corner; \
+	done
 
 # top flow
 top-synth:
-	$(stage) $(top_stamps)/synth $(top_results)/1_synth.odb "$(top_inputs)" -- \
-	  $(top_orfs) do-yosys-canonicalize do-yosys do-1_synth
+	$(stage) $(top_stamps)/synth $(top_results)/1_2_yosys.v "$(top_inputs)" -- \
+	  $(top_orfs) do-yosys-canonicalize do-yosys
 
-top-floorplan: top-synth
-	$(stage) $(top_stamps)/floorplan $(top_results)/2_floorplan.odb "$(top_stamps)/synth" -- \
-	  $(top_orfs) do-floorplan
+top-floorplan: top-synth slice-views
+	$(stage) $(top_stamps)/floorplan $(top_results)/2_floorplan.odb "$(top_stamps)/synth $(slice_stamps)/views_slow" -- \
+	  $(top_orfs) do-1_synth do-floorplan
 
 top-place: top-floorplan
 	$(stage) $(top_stamps)/place $(top_results)/3_place.odb "$(top_stamps)/floorplan" -- \

@@ -32,6 +32,3 @@ Horizontal nets crossing the spine were counted at six places:
 
 Against about 1,880 usable horizontal tracks this is 56% west of the junction and 61% at it, below the plan's 64%.
 The run covers design review row R8 at global route before the clock tree.
-
-.. image:: top_place.png
-   :width: 600

@@ -26,8 +26,22 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/rufiji_rtu_func.sdc
 SLICE_VIEWS ?= $(PROJECT_DIR)/build/rtu_slice/views
 SLICE_LEF ?= $(SLICE_VIEWS)/rtu_slice.lef
 SLICE_LIB ?= $(SLICE_VIEWS)/rtu_slice_slow.lib
-export ADDITIONAL_LEFS = $(SLICE_LEF)
-export ADDITIONAL_LIBS = $(SLICE_LIB)
+export ADDITIONAL_LEFS = $(wildcard $(SLICE_LEF))
+export ADDITIONAL_LIBS = $(wildcard $(SLICE_LIB)) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+
+# Synthesis takes the slice as a black box from its RTL ports, so the top can be synthesized and
+# checked before the slice has views. Floorplan and later stages need the views.
+export VERILOG_FILES += $(addprefix $(PROJECT_DIR)/rtl/, \
+  rtu_slice.v \
+  rtu_slice_queue.v \
+  rtu_queue_ram.v \
+  rtu_tester.v \
+  rtu_tester_seq.v \
+  rtu_result_buf.v \
+  rtu_fma.v \
+  rtu_fadd.v \
+  rtu_rcp_seed.v)
+export SYNTH_BLACKBOXES = rtu_slice
 
 # synthesis
 export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/scripts/synth.tcl

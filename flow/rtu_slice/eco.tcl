@@ -1,0 +1,177 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+source $::env(FASTROUTE_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# As in the flow, scan_en is left free so that the shift paths are repaired with the functional ones.
+set ::clock_tree_built 1
+read_sdc $::env(SLICE_SDC)
+unset_case_analysis [get_ports scan_en]
+source $::env(LAYER_PARASITICS_FILE)
+
+# one extraction, read for each corner
+proc read_corners {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc report_corners {stage} {
+  foreach corner $::env(CORNERS) {
+    puts [format "eco %s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $stage $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+    report_checks -path_delay min -corner $corner -group_path_count 10 -endpoint_path_count 1 -format end
+  }
+}
+
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    set names {}
+    foreach pin [$net getITerms] {
+      lappend names [[$pin getInst] getName]/[[$pin getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+read_corners $::env(RESULTS_DIR)/5_3_fillcell.spef
+report_corners before
+
+# repair on the routed database
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before [net_pins $block]
+
+remove_fillers
+global_route -start_incremental
+
+# The chains are stitched after the flow has buffered the ports, so each scan_out is driven
+# straight from its last flop. A buffer at the pin separates it from the outside load.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+foreach port [$block getBTerms] {
+  if {![regexp {^scan_out\[(\d+)\]$} [$port getName] -> index]} {
+    continue
+  }
+  set inner [$port getNet]
+  set outer [odb::dbNet_create $block scan_out_port_$index]
+  set buffer [odb::dbInst_create $block $port_buffer scan_out_buffer_$index]
+  set pin_box [$port getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  $port disconnect
+  $port connect $outer
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm Y] connect $outer
+}
+
+# The three SRAM clock pins hang on one register leaf, and its farthest flops then exceed the
+# clock slew limit at the typical corner. A buffer of their own takes them off that leaf.
+set sram_clock_x 0
+set sram_clock_y 0
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    set leaf [[$pin getNet] getName]
+    set sram_clock_x [expr {$sram_clock_x + [[$pin getBBox] xCenter]}]
+    set sram_clock_y [expr {$sram_clock_y + [[$pin getBBox] yCenter]}]
+    lappend srams [$inst getName]
+  }
+}
+set loads {}
+foreach pin [get_pins -of_objects [get_nets $leaf]] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeram_256x128"} {
+    lappend loads $pin
+  }
+}
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets $leaf] -load_pins $loads \
+  -buffer_name sram_clock_buffer -net_name sram_clock
+set sram_clock_net [[[$block findInst [lindex $srams 0]] findITerm clk] getNet]
+foreach pin [$sram_clock_net getITerms] {
+  if {[$pin isOutputSignal]} {
+    set count [llength $srams]
+    [$pin getInst] setLocation [expr {$sram_clock_x / $count}] [expr {$sram_clock_y / $count}]
+    [$pin getInst] setPlacementStatus PLACED
+    puts "eco: [[$pin getInst] getName] drives [$sram_clock_net getName] from $leaf"
+  }
+}
+
+repair_design -slew_margin 10 -verbose
+repair_timing -setup -setup_margin 0 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Cells that repair left alone are locked, so that only new and resized cells are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name]
+      && [dict get $masters_before $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# new wiring for every net whose pins changed or moved
+set pins_after [net_pins $block]
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name]
+      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  incr changed
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL"} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+dict for {name pins} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $changed new or resized cells, [dict size $touched] nets rerouted"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
+# the finish stage of the flow reads 5_route.odb
+file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+read_corners $::env(RESULTS_DIR)/5_4_eco.spef
+report_corners after
+report_check_types -max_slew -max_capacitance -violators
