@@ -81,5 +81,45 @@ slice-1, slice-2 and top-2 ran on the RTL of the commit named with flow scripts 
      - not run
      - 9,865
      - top-4.rst
+   * - slice-4
+     - 2bb07cd
+     - detailed route, SS and FF
+     - +18.5 (func)
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0
+     - 5,967
+     - slice-5.rst
+   * - slice-5
+     - abf0f1b
+     - hold ECO on the routed slice
+     - +18.5 (func)
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 5,990
+     - slice-5.rst
+   * - slice-6
+     - abf0f1b
+     - GDS, views and sign-off run
+     - +22.1 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 0 (36 of 176 windows)
+     - 5,889
+     - slice-6.rst
+   * - top-9
+     - abf0f1b
+     - placement on the routed slice's views
+     - -33.3
+     - -124.1
+     - -3.3
+     - not run
+     - not run
+     - 9,717
+     - top-9.rst
 
 The bench and mutant runs that decided something are in bench-batch16.rst and mutants-slice.rst, and the synthesis at each FMA_UNITS in sizing.rst.
