@@ -7,32 +7,37 @@ It is implemented in ASAP7 at 850 MHz with OpenROAD-flow-scripts and the project
 
 <img src="runs/top_place.png" width="480" alt="placed top level: the L-shaped die with eight slices, the spine and the notch">
 
-The picture is the placed top level of run top-2 (slices grey, the L1 and texture notch hatched, flip-flops orange, other cells blue).
+The picture is the placed top level of run top-9 on the routed slice's views (slices grey, the L1 and texture notch hatched, flip-flops orange, other cells blue).
 
 **The design is not signed off.**
 No `signoff run` of either level has given SIGNOFF PASS, and RTL freeze is not declared.
-The open items are listed in `signoff/pending` and below.
+The slice is routed and has been through one full sign-off run (run slice-6), which failed four checks.
+The top is placed but has no clock tree or routing yet, so its sign-off, flat timing on extracted parasitics and the rebudget of the slice ports are still to come.
+The open items are listed in `signoff/pending`.
 
 ## Targets and measured results
 
-Figures from the flow are the flow's own timing (not the sign-off command's), at SS with 5% derates.
-Figures that rest on the SRAM's typical-only timing view are estimates.
+Figures marked sign-off come from `signoff run`, the others from the flow's own timing at SS with 5% derates.
+Timing through the SRAMs rests on their typical-only view with a 10% derate, so those figures are estimates.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at SS, slice | 1.176 ns, setup slack not negative | +174.7 ps after detailed route | slice-3 | 2bb07cd |
-| Hold at SS and FF, slice | not negative | -14.6 ps at FF (SRAM write data), -2.2 ps at SS, before the hold ECO | slice-3 | 2bb07cd |
-| Core clock at SS, top | 1.176 ns | -17.2 ps at placement, ideal clock, placeholder slice view | top-4 | 977e407 |
-| Sustained throughput | at least 660 tests per 1,000 cycles | 666.4 (workload), 666.7 (batch16 at BATCH_MAX 16) | top bench | 977e407 |
-| Result latency without contention | at most 6 cycles | 5 cycles | tests/latency | 977e407 |
-| Slice start interval at FMA_UNITS 1, 2, 3 | 24, 12, 8 cycles | 24, 12, 8 | tests/rate | d0be611 |
-| Slice utilization at RTL freeze | 53% | 53% at synthesis, 56% placed, 60% after hold repair | slice-1, slice-3 | 2bb07cd |
-| Plain channels between slices | at most 12 um | 10.314 um | top-2 | 95debae |
-| SLVT share | at most 25% of cells | slice 5.0%, top 4.8% | slice-1, top-4 | 977e407 |
-| Static IR drop | 3% per rail (1% slice, 2% top) | not run | | |
-| Cells per slice | about 27,000 (estimate) | 35,982 at synthesis | sizing | d0be611 |
-| Cells at the top | about 18,000 (estimate) | 60,532 at synthesis | top-4 | 977e407 |
-| Scan | full scan, 36 chains | 4 chains per slice, chains 32 to 35 at the top, shift simulation passes | tests/scan | 95debae |
+| Setup at SS, slice, modes func and shift | not negative at 1.176 ns | +22.1 ps (sign-off) | slice-6 | abf0f1b |
+| Hold at SS and FF, slice | not negative | +9.3 ps at FF (sign-off) | slice-6 | abf0f1b |
+| Setup at SS, top | not negative at 1.176 ns | -33.3 ps at placement, ideal clock | top-9 | abf0f1b |
+| Hold, top | not negative | -3.3 ps at placement, before repair | top-9 | abf0f1b |
+| Sustained throughput | at least 660 tests per 1,000 cycles | 666.4 (workload), 666.7 (batch16 at BATCH_MAX 16) | top bench | 5242252 |
+| Result latency without contention | at most 6 cycles | 5 cycles | tests/latency | 5242252 |
+| Slice start interval at FMA_UNITS 1, 2, 3 | 24, 12, 8 cycles | 24, 12, 8 | tests/rate | 5242252 |
+| Slice utilization at RTL freeze | 53% | 53% at synthesis, 60.3% routed (sign-off) | slice-6 | abf0f1b |
+| Plain channels between slices | at most 12 um | 10.31 um | top-9 | abf0f1b |
+| SLVT share | at most 25% of cells | slice 5.2%, top 7.5% | slice-3, top-9 | abf0f1b |
+| Static IR drop, slice | 1% (3% in all with the top) | 0.48% (sign-off) | slice-6 | abf0f1b |
+| Static IR drop, top | 2% | not run | | |
+| Slice port budgets against flat timing | one set for all eight slices | smallest setup margin +0.106 ns, placed databases, estimated parasitics | flat timing, first table | cf3d3af |
+| Cells per slice | about 27,000 (estimate) | 35,979 at synthesis | slice-6 | abf0f1b |
+| Cells at the top | about 18,000 (estimate) | 60,218 at synthesis | top-9 | abf0f1b |
+| Scan | full scan, 36 chains | 4 chains per slice, chains 32 to 35 at the top; shift simulation passes | tests/scan | 95debae |
 
 FMA_UNITS is 2.
 One unit per tester comes nearest the cell estimate but cannot reach the throughput target (runs/sizing.rst).
