@@ -285,7 +285,63 @@ def directed():
         raise AssertionError("huge determinant: %s" % fields)
     tiny = tri(vec(-2.0 ** -62, -2.0 ** -63, 0.5), vec(2.0 ** -62, -2.0 ** -63, 0.5), vec(0.0, 2.0 ** -63, 0.5), 601)
     s.leaf(header, [tiny], ray_start=True)
+
+    # a hit whose distance overflows to infinity. The limit is tmax * |det| with tmax infinite and |det|
+    # below one, so only the infinite operand makes it infinite
+    small = [(x * 2.0 ** -10, y * 2.0 ** -10) for x, y in [(-1.0, -1.0), (0.5, 1.0), (0.25, 0.0)]]
+    far = flat(small, 2.0 ** 40, 430)
+    far_header = plane_header(0, sz=f(2.0 ** 100), tmax=PINF)
+    if not is_hit(far_header, far) or evaluate(dict(far_header, tag=0), far)["t"] != PINF:
+        raise AssertionError("directed far hit")
+
+    # the specials again, spread by the packer over every slice and both start slots
+    for repeat in range(16):
+        lane = repeat % 8
+        pair = [far] if repeat % 2 == 0 else [flat(good, -2.0, 431), far]
+        s.leaf(dict(far_header, lane=lane), pair, ray_start=True, label="repeat")
+        for name, special, want in specials:
+            pair = [special, reference] if repeat % 2 == 0 else [reference, special]
+            s.leaf(axis_ray(lane, 100.0), pair, ray_start=True, label="repeat")
+            lane = (lane + 1) % 8
+        for name, header, want in header_specials:
+            s.leaf(dict(header, lane=lane), [flat(good, 2.0, 420), reference], ray_start=True, label="repeat")
+            lane = (lane + 1) % 8
+
+    closest_key_pairs(s)
     return s
+
+
+def closest_key_pairs(s):
+    # a triangle with det = 1 and edge functions 0.25, 0.25 and 0.5, so that t equals its z exactly
+    points = [(-1.0, -1.0), (0.5, 1.0), (0.25, 0.0)]
+
+    # the base alternates with its complement, so every bit above the first difference is seen both
+    # at zero and at one (exponents 124 and 131 are complements)
+    keys = []
+    for bit in range(62, -1, -1):
+        base_t, base_prim = (0x3E25A5A5, 0x5AC3A55A) if bit % 2 == 0 else (0x41DA5A5A, 0xA53C5AA5)
+        if bit >= 32:
+            low = (base_t & ~(1 << (bit - 32)), base_prim)
+            high = (base_t | (1 << (bit - 32)), base_prim)
+        else:
+            low = (base_t, base_prim & ~(1 << bit))
+            high = (base_t, base_prim | (1 << bit))
+        keys.append((bit, low, high))
+
+    # each lane steps through its ray registers, so every key pair meets every register of every lane
+    for step in range(len(keys) * 4):
+        bit, low, high = keys[step // 4]
+        for lane in range(8):
+            header = plane_header(lane, tmax=PINF)
+            triangles = [flat(points, to_float(t), prim) for t, prim in (high, low, high)]
+            results = s.leaf(header, triangles, ray_start=True, label="keys")
+            for result, (t, prim) in zip(results, (high, low, high)):
+                fields = result_fields(result)
+                if not fields["hit"] or fields["t"] != t or fields["prim"] != prim:
+                    raise AssertionError("closest-hit key bit %d: %s" % (bit, fields))
+            first = ((high[0] << 32) | high[1]) ^ ((low[0] << 32) | low[1])
+            if first.bit_length() - 1 != bit or s.unit.rays[-1].prim != low[1] or s.unit.rays[-1].t != low[0]:
+                raise AssertionError("closest-hit key bit %d pair" % bit)
 
 
 # random geometry
@@ -875,9 +931,10 @@ def slice_case():
     source = directed()
     extra = random_case("slice random", 1234, 120, 1, 16)
     total = 0
-    # the shifted and reversed-axis edge groups repeat the others, so the slice skips them
+    # the shifted and reversed-axis edge groups, the repeated specials and the closest-hit keys only
+    # concern the top, so the slice skips them
     leaves = []
-    for header, triangles in [leaf for leaf, label in zip(source.leaves, source.labels) if label not in ("shifted", "minus z")] + extra.leaves:
+    for header, triangles in [leaf for leaf, label in zip(source.leaves, source.labels) if label not in ("shifted", "minus z", "repeat", "keys")] + extra.leaves:
         leaves.append((header, triangles))
         total += len(triangles)
         if total >= 300:
