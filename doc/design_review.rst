@@ -69,15 +69,16 @@ Testbench runs marked as passing pass in the sign-off command's bench check.
        Three macros side by side with their pins toward the tester cannot be placed in the slice.
      - medium
      - Upright macros, two mirrored to share one channel and the third with a separate one, read-data ends toward the tester, channels open for hold buffers.
-     - Slice run slice-2, through floorplan, placement and clock tree synthesis.
-       The SRAMs are placed as planned, the global route of the placed slice has no overflow, and hold is met after clock tree synthesis with 1,456 hold buffers.
-       Covered in part, because the slice is not yet routed, so pin access is not yet shown.
+     - Slice runs slice-4 to slice-6, routed with the SRAMs placed as planned.
+       Detailed routing ends with no violation, and the slice's sign-off run passes routing, DRC, LVS and hold at both corners after the hold ECO.
+       Passes.
    * - R8
      - A 30 um spine would carry the buses west of the junction on about four fifths of its usable horizontal tracks before repeaters take their share.
      - medium
      - The spine is 40 um, as derived in Rufiji-RTU specification, section Spine width.
      - Global route of the top, with the congestion map at the junction and in the spine.
-       Open until the top is routed globally.
+       Top run top-2, a global route of the placed top with a placeholder slice view before the clock tree: no overflow, and 56% of the usable horizontal tracks west of the junction and 61% at it.
+       Covered in part, because the top is not yet routed with its clock tree and the slice's own views.
    * - A
      - A core reset arrives in the middle of a leaf record, and traversal sends the rest of the record afterwards.
        The restarted packer takes the next triangle beat as a header.
