@@ -79,5 +79,6 @@ Sign-off status
 
 The design is not yet signed off.
 Each level has a sign-off configuration, signoff/rtu_slice.toml for the slice and signoff/rufiji_rtu.toml for the top, and the project's scripts cover flat timing across both levels, the scan shift simulation through all chains, the four-state simulation and the targets that the sign-off command does not measure.
-No sign-off run has passed at either level yet.
-Until one does, each miss is listed in signoff/pending with its figure.
+The slice passes its full sign-off run (SIGNOFF PASS), so its GDS, abstract and per-corner Liberty views can be used by the other shader cores.
+The top is placed but not yet routed, and its misses are listed in signoff/pending with their figures.
+The slice's hold margin at its SRAM inputs is 2.1 ps at FF, so flat timing at the top must be rerun on the final netlists before the slice views are taken as final.

@@ -121,5 +121,15 @@ slice-1, slice-2 and top-2 ran on the RTL of the commit named with flow scripts 
      - not run
      - 9,717
      - top-9.rst
+   * - slice-7
+     - 1e30f9e
+     - ECO, GDS, views and recorded sign-off run
+     - +51.8 (sign-off)
+     - 0
+     - +2.1 (sign-off)
+     - 0
+     - 0
+     - 5,892
+     - slice-7.rst
 
 The bench and mutant runs that decided something are in bench-batch16.rst and mutants-slice.rst, and the synthesis at each FMA_UNITS in sizing.rst.

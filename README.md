@@ -10,9 +10,9 @@ It is implemented in ASAP7 at 850 MHz with OpenROAD-flow-scripts and the project
 The picture is the placed top level of run top-9 on the routed slice's views (slices grey, the L1 and texture notch hatched, flip-flops orange, other cells blue).
 
 **The design is not signed off.**
-No `signoff run` of either level has given SIGNOFF PASS, and RTL freeze is not declared.
-The slice is routed and has been through one full sign-off run (run slice-6), which failed four checks.
-The top is placed but has no clock tree or routing yet, so its sign-off, flat timing on extracted parasitics and the rebudget of the slice ports are still to come.
+The slice `rtu_slice` gives SIGNOFF PASS (run slice-7, 29 checks passed).
+The top `rufiji_rtu` is placed on the slice's views but has no clock tree or routing yet, so its sign-off, flat timing on extracted parasitics and the rebudget of the slice ports are still to come.
+RTL freeze is not declared.
 The open items are listed in `signoff/pending`.
 
 ## Targets and measured results
@@ -22,20 +22,20 @@ Timing through the SRAMs rests on their typical-only view with a 10% derate, so 
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup at SS, slice, modes func and shift | not negative at 1.176 ns | +22.1 ps (sign-off) | slice-6 | abf0f1b |
-| Hold at SS and FF, slice | not negative | +9.3 ps at FF (sign-off) | slice-6 | abf0f1b |
+| Setup, slice, modes func and shift, SS, TT and FF | not negative at 1.176 ns | +51.8 ps (sign-off, SIGNOFF PASS) | slice-7 | 1e30f9e |
+| Hold, slice | not negative | +2.1 ps at FF (sign-off) | slice-7 | 1e30f9e |
 | Setup at SS, top | not negative at 1.176 ns | -33.3 ps at placement, ideal clock | top-9 | abf0f1b |
 | Hold, top | not negative | -3.3 ps at placement, before repair | top-9 | abf0f1b |
 | Sustained throughput | at least 660 tests per 1,000 cycles | 666.4 (workload), 666.7 (batch16 at BATCH_MAX 16) | top bench | 5242252 |
 | Result latency without contention | at most 6 cycles | 5 cycles | tests/latency | 5242252 |
 | Slice start interval at FMA_UNITS 1, 2, 3 | 24, 12, 8 cycles | 24, 12, 8 | tests/rate | 5242252 |
-| Slice utilization at RTL freeze | 53% | 53% at synthesis, 60.3% routed (sign-off) | slice-6 | abf0f1b |
+| Slice utilization at RTL freeze | 53% | 53% at synthesis, 60.3% routed (sign-off); RTL freeze not declared | slice-7 | 1e30f9e |
 | Plain channels between slices | at most 12 um | 10.31 um | top-9 | abf0f1b |
 | SLVT share | at most 25% of cells | slice 5.2%, top 7.5% | slice-3, top-9 | abf0f1b |
-| Static IR drop, slice | 1% (3% in all with the top) | 0.48% (sign-off) | slice-6 | abf0f1b |
+| Static IR drop, slice | 1% (3% in all with the top) | 0.43% (sign-off) | slice-7 | 1e30f9e |
 | Static IR drop, top | 2% | not run | | |
 | Slice port budgets against flat timing | one set for all eight slices | smallest setup margin +0.106 ns, placed databases, estimated parasitics | flat timing, first table | cf3d3af |
-| Cells per slice | about 27,000 (estimate) | 35,979 at synthesis | slice-6 | abf0f1b |
+| Cells per slice | about 27,000 (estimate) | 35,979 at synthesis | slice-7 | 1e30f9e |
 | Cells at the top | about 18,000 (estimate) | 60,218 at synthesis | top-9 | abf0f1b |
 | Scan | full scan, 36 chains | 4 chains per slice, chains 32 to 35 at the top; shift simulation passes | tests/scan | 95debae |
 
