@@ -382,6 +382,8 @@ In mode shift ``scan_en`` is 1 and both clocks run at 10 ns.
 The clock gates pass the clock while ``scan_en`` is 1.
 In mode func ``scan_en`` must be 0.
 The RTL drives ``scan_out`` low, and the chains exist only after scan insertion.
+After insertion, ``scan_out[31:0]`` pass through an AND with ``scan_en`` at the west edge, so they stay low in mode func.
+The slice chain ends are then timed to these ports in mode shift only, where they have 4 ns.
 
 Slice ports
 ===========

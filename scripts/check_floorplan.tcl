@@ -184,6 +184,43 @@ proc output_net {inst} {
 
 # Loads reached from a net through buffers and inverters (and clock gates, with gates set), each
 # with the parity of the inversions on the way. Output ports come back as bterms.
+# True when the net comes from the scan_en port, directly or through buffers.
+proc from_scan_en {net} {
+  for {set steps 0} {$net ne "NULL" && $steps < 100} {incr steps} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_en"} {
+        return 1
+      }
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [cell_kind [[$iterm getInst] getMaster]] eq "buffer"} {
+        foreach input [[$iterm getInst] getITerms] {
+          if {[$input isInputSignal]} {
+            set next [$input getNet]
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  return 0
+}
+
+# A two-input AND whose other input is scan_en passes a chain end to its port in mode shift.
+proc is_scan_out_gate {inst iterm} {
+  if {![regexp {^AND2x} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set others {}
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal] && [$input getMTerm] ne [$iterm getMTerm]} {
+      lappend others $input
+    }
+  }
+  return [expr {[llength $others] == 1 && [from_scan_en [[lindex $others 0] getNet]]}]
+}
+
 proc loads_of {net {gates 0}} {
   set found {}
   set pending [list [list $net 0]]
@@ -211,6 +248,8 @@ proc loads_of {net {gates 0}} {
         lappend pending [list [output_net $inst] $parity]
       } elseif {$kind eq "inverter"} {
         lappend pending [list [output_net $inst] [expr {1 - $parity}]]
+      } elseif {[is_scan_out_gate $inst $iterm]} {
+        lappend pending [list [output_net $inst] $parity]
       } elseif {$gates && $kind eq "gate" && [$mterm getName] eq "CLK"} {
         lappend pending [list [output_net $inst] $parity]
       } else {

@@ -192,3 +192,55 @@ for {set j 0} {$j < $core_chains} {incr j} {
 set chain [expr {$first_chain + $core_chains}]
 set part [stitch $block $chain [along_curve $register_flops $left $bottom $span $curve_order]]
 puts [format "scan: chain %d has %d reg_clk flops, %.2f mm between flops" $chain [llength $part] [link_length $part $dbu]]
+
+# The slice chains end on scan_out[0..31] at the west edge, up to 700 um from the slices. Each
+# goes through an AND with scan_en placed at its port, so these outputs are held low in mode
+# func (a chain end toggles on every functional clock) and their paths are timed in mode shift
+# only, against the shift budget. The gate is the one cell between a slice and its port.
+set scan_en_net [[$block findBTerm scan_en] getNet]
+foreach iterm [$scan_en_net getITerms] {
+  # the port buffer that placement put on scan_en drives the tree, so the gates hang on its output
+  if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal]} {
+        set scan_en_net [$output getNet]
+      }
+    }
+    break
+  }
+}
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+if {$gate_master eq "NULL"} {
+  error "scan: no AND2x2_ASAP7_75t_L for the scan_out gates"
+}
+for {set chain 0} {$chain < $first_chain} {incr chain} {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set chain_end [$port getNet]
+  # the slice pin, or the port buffer behind it
+  set drivers 0
+  foreach iterm [$chain_end getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr drivers
+    }
+  }
+  if {$drivers != 1} {
+    error "scan: scan_out\[$chain\] has $drivers drivers"
+  }
+  set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+  set gated [odb::dbNet_create $block scan_out_gated_$chain]
+  $port disconnect
+  $port connect $gated
+  [$gate findITerm A] connect $chain_end
+  [$gate findITerm B] connect $scan_en_net
+  [$gate findITerm Y] connect $gated
+  foreach pin [$port getBPins] {
+    set box [$pin getBBox]
+    $gate setLocation [$box xMin] [$box yMin]
+    break
+  }
+  $gate setPlacementStatus PLACED
+}
+puts "scan: scan_out\[0..[expr {$first_chain - 1}]\] gated by scan_en"
+
+# the gates take the supply rules that the power grid stored
+global_connect

@@ -27,6 +27,40 @@ proc output_of {inst} {
   return NULL
 }
 
+# True when the gate's input other than PIN comes from the scan_en port, directly or through buffers.
+proc other_input_from_scan_en {inst pin} {
+  set others {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne $pin} {
+      lappend others $iterm
+    }
+  }
+  if {[llength $others] != 1} {
+    return 0
+  }
+  set net [[lindex $others 0] getNet]
+  for {set steps 0} {$net ne "NULL" && $steps < 100} {incr steps} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_en"} {
+        return 1
+      }
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal] && ![$master isBlock] && [regexp {^(BUF|HB\d)} [$master getName]]} {
+        foreach input [[$iterm getInst] getITerms] {
+          if {[$input isInputSignal]} {
+            set next [$input getNet]
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  return 0
+}
+
 # the next chain element after a net, through buffers and inverters: {kind object inversions}
 proc next_elements {net} {
   set found {}
@@ -58,6 +92,9 @@ proc next_elements {net} {
         lappend pending [list [[output_of $inst] getNet] $inversions]
       } elseif {[regexp {^(INV|CKINV)} [$master getName]]} {
         lappend pending [list [[output_of $inst] getNet] [expr {$inversions + 1}]]
+      } elseif {[regexp {^AND2x} [$master getName]] && [other_input_from_scan_en $inst $pin]} {
+        # the scan_out gate, open while scan_en is 1
+        lappend pending [list [[output_of $inst] getNet] $inversions]
       }
     }
   }
