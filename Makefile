@@ -22,7 +22,10 @@ slice_views = build/rtu_slice/views
 top_orfs = $(orfs) DESIGN_CONFIG=$(CURDIR)/flow/rufiji_rtu/config.mk WORK_HOME=$(CURDIR)/build/rufiji_rtu
 top_results = build/rufiji_rtu/results/asap7/rufiji_rtu/base
 top_stamps = build/rufiji_rtu/stamps
-top_inputs = rtl flow/rufiji_rtu flow/scripts constraints/rufiji_rtu_func.sdc constraints/rufiji_rtu_shift.sdc
+top_inputs = rtl flow/rufiji_rtu/config.mk flow/scripts/synth.tcl constraints/rufiji_rtu_func.sdc
+top_floorplan_inputs = $(addprefix flow/rufiji_rtu/, die_area.tcl floorplan.tcl place_slices.tcl pins.tcl pdn.tcl) \
+  flow/scripts/top_geometry.tcl flow/scripts/scan_swap.tcl
+top_place_inputs = flow/scripts/top_scan_stitch.tcl flow/rufiji_rtu/parasitics.tcl
 
 .PHONY: all check model model-check tests test-fp test-models test-latency test-rate test-xprop \
         bench bench-slice bench-top early early-slice early-top floorplan-check scan-check \
@@ -116,15 +119,15 @@ top-synth:
 	  $(top_orfs) do-yosys-canonicalize do-yosys
 
 top-floorplan: top-synth slice-views
-	$(stage) $(top_stamps)/floorplan $(top_results)/2_floorplan.odb "$(top_stamps)/synth $(slice_stamps)/views_slow" -- \
+	$(stage) $(top_stamps)/floorplan $(top_results)/2_floorplan.odb "$(top_stamps)/synth $(slice_stamps)/views_slow $(slice_stamps)/views_fast $(top_floorplan_inputs)" -- \
 	  $(top_orfs) do-1_synth do-floorplan
 
 top-place: top-floorplan
-	$(stage) $(top_stamps)/place $(top_results)/3_place.odb "$(top_stamps)/floorplan" -- \
+	$(stage) $(top_stamps)/place $(top_results)/3_place.odb "$(top_stamps)/floorplan $(top_place_inputs)" -- \
 	  $(top_orfs) do-place
 
 top-cts: top-place
-	$(stage) $(top_stamps)/cts $(top_results)/4_cts.odb "$(top_stamps)/place" -- \
+	$(stage) $(top_stamps)/cts $(top_results)/4_cts.odb "$(top_stamps)/place flow/rufiji_rtu/cts_post.tcl" -- \
 	  $(top_orfs) do-cts
 
 top-grt: top-cts
@@ -136,7 +139,7 @@ top-route: top-grt
 	  $(top_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-finish: top-route
-	$(stage) $(top_stamps)/finish $(top_results)/6_final.gds "$(top_stamps)/route" -- \
+	$(stage) $(top_stamps)/finish $(top_results)/6_final.gds "$(top_stamps)/route flow/rufiji_rtu/final_pre.tcl" -- \
 	  $(top_orfs) do-finish do-gds
 
 # checks before routing

@@ -829,6 +829,12 @@ The drops of the two levels add, because a slice's rails hang from the top's mes
 Of the 3% limit, 1% is given to the slice grid, from its M6 supply pins to the rails, and 2% to the top's grid, from the M8 and M9 mesh to the slices' M6 pins.
 Each SRAM is taken at 3 mW.
 
+The top's drop is analysed with the chip's supply bumps as the only sources.
+The bumps stand on a 45 um array over the block, VDD and VSS alternating as on a checkerboard, so each rail has a bump every 64 um on the diagonals.
+A bump's 16 um pad covers one or two M9 straps of its rail, which it feeds at three points along each.
+Bumps over the notch belong to the L1 and texture block and are not counted.
+scripts/bump_sources.tcl prints these feed points from the top's floorplan for the sign-off configuration, 52 bumps and 227 points for VDD, 52 bumps and 211 points for VSS.
+
 Result latency
 --------------
 

@@ -65,9 +65,25 @@ export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 
+# repair at both corners, each with the slice's view of that corner
+SLICE_FAST_LIB ?= $(SLICE_VIEWS)/rtu_slice_fast.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(wildcard $(SLICE_LIB))
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(wildcard $(SLICE_FAST_LIB))
+
 # placement
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_scan_stitch.tcl
+
+# clock tree: the builder balances each slice's clock pin with the insertion delay that its
+# Liberty view gives; timing is repaired after the tree against the port budgets it sets
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
+export TOP_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 15
+
+# final report: M8 and M9 carry the mesh and need a resistance for the drop analysis
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_pre.tcl
 
 # parasitics and routing layers
 export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/parasitics.tcl
