@@ -641,7 +641,7 @@ The farthest slices, 0 and 7, are two and three column pitches from the junction
 Slices route on M1 to M6.
 The top routes on M2 to M7 in the top column and the spine, and only on M7 over the slices, so top-level wires cross slices vertically.
 All horizontal top-level buses run in the spine.
-The write bus may take a pipeline register in the spine, because writes are credit based, and the result path has one spare cycle for a spine register (section Result latency).
+The write bus may take a pipeline register in the spine, because writes are credit based, and the result path has no spare cycle left (section Result latency).
 
 Power and clock
 ===============
@@ -850,18 +850,23 @@ Cycle 0 is the cycle in which a slice drives ``res_valid`` from its output regis
    * - 0
      - slice output register
    * - 1
-     - top result register at the junction
+     - result FIFO entry at the junction
    * - 2
-     - allocator match registered
+     - allocator match registered (the entry it takes and its lane)
    * - 3
-     - closest-hit register and leaf count updated
+     - crossbar register beside the closest-hit registers
    * - 4
-     - ``hit_valid`` at the port
+     - closest-hit register and leaf count updated
    * - 5
+     - ``hit_valid`` at the port
+   * - 6
      - ``dist_valid`` at the port, one cycle after the hit record is accepted
 
-The limit of 6 cycles counts from the slice's ``res_valid`` to ``dist_valid``, so one cycle is left for a pipeline register in the spine.
-The project's latency test (tests/latency) measures 5 cycles on the RTL.
+The limit of 6 cycles counts from the slice's ``res_valid`` to ``dist_valid``, so no cycle is left.
+The crossbar register was added after the first top placement and clock tree.
+Without it the crossbar, the distance compare and the clock-gate enable of the closest-hit registers shared one cycle with about 300 ps of spine wire at its start, and the gate's clock comes earlier than its registers' by the gated branch of the tree (the enable missed by about 400 ps at SS with the first built tree).
+With it the allocator no longer copies the matched entry either, because the FIFO keeps the entry unchanged for the cycle after its pop, which takes the 133-bit select off the arbitration path.
+The project's latency test (tests/latency) measures 6 cycles on the RTL.
 
 Throughput
 ----------

@@ -12,6 +12,7 @@ module rtu_allocator (
     reg  [2:0]   grant_pointer_q [0:7];
     reg  [2:0]   accept_pointer_q [0:7];
     reg  [63:0]  match_lane_q;
+    reg  [15:0]  take_q;
     reg  [7:0]   entry_lane [0:15];
     reg  [7:0]   request [0:7];
     reg  [7:0]   lane_request [0:7];
@@ -125,12 +126,19 @@ module rtu_allocator (
         end
     end
 
+    // the entry taken for each slice, kept for the crossbar's cycle
+    always @(posedge clk) begin
+        if (reset) begin
+            take_q <= 16'd0;
+        end else begin
+            take_q <= take;
+        end
+    end
+
     // pointers move one past the matched index only on an accept
     genvar g;
     generate
         for (g = 0; g < 8; g = g + 1) begin : g_slice
-            reg [132:0] match_data_q;
-
             always @(posedge clk) begin
                 if (reset) begin
                     grant_pointer_q[g] <= 3'd0;
@@ -147,17 +155,12 @@ module rtu_allocator (
                 end
             end
 
-            // loaded every cycle and qualified by match_lane_q, without the
-            // lane field
-            always @(posedge clk) begin
-                if (take[2 * g + 1]) begin
-                    match_data_q <= entry_data[136 * (2 * g + 1) + 3 +: 133];
-                end else begin
-                    match_data_q <= entry_data[136 * (2 * g) + 3 +: 133];
-                end
-            end
-
-            assign match_data[133 * g +: 133] = match_data_q;
+            // The matched entry is read from the result FIFO in the cycle after its pop.
+            // Its data is still there, because the FIFO writes only entries that were
+            // free before the edge, so a new result lands on it one edge later at the
+            // earliest. The lane field is left out.
+            assign match_data[133 * g +: 133] = take_q[2 * g + 1] ? entry_data[136 * (2 * g + 1) + 3 +: 133]
+                                                                 : entry_data[136 * (2 * g) + 3 +: 133];
         end
     endgenerate
 

@@ -1,4 +1,6 @@
 module rtu_crossbar (
+    input  wire          clk,
+    input  wire          reset,
     input  wire [63:0]   match_lane,
     input  wire [1063:0] match_data,
     output wire [7:0]    lane_valid,
@@ -7,6 +9,7 @@ module rtu_crossbar (
 
     reg  [7:0]   select [0:7];
     reg  [7:0]   valid;
+    reg  [7:0]   valid_q;
     reg  [132:0] data [0:7];
     integer      slice;
     integer      lane;
@@ -24,13 +27,29 @@ module rtu_crossbar (
         end
     end
 
+    // Registered at the closest-hit registers, so the merge cycle starts at a flop
+    // beside them and not at the far end of the spine.
+    always @(posedge clk) begin
+        if (reset) begin
+            valid_q <= 8'd0;
+        end else begin
+            valid_q <= valid;
+        end
+    end
+
     genvar g;
     generate
         for (g = 0; g < 8; g = g + 1) begin : g_lanes
-            assign lane_data[133 * g +: 133] = data[g];
+            reg [132:0] data_q;
+
+            always @(posedge clk) begin
+                data_q <= data[g];
+            end
+
+            assign lane_data[133 * g +: 133] = data_q;
         end
     endgenerate
 
-    assign lane_valid = valid;
+    assign lane_valid = valid_q;
 
 endmodule

@@ -284,6 +284,8 @@ module rufiji_rtu (
     );
 
     rtu_crossbar u_crossbar (
+        .clk         (clk),
+        .reset       (core_reset_q),
         .match_lane  (match_lane),
         .match_data  (match_data),
         .lane_valid  (lane_valid),

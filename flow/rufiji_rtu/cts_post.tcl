@@ -1,19 +1,14 @@
 # Port budgets count from the mean arrival of the built tree, so the constraints are read
-# again now. scan_en is left free, so that the scan paths also get hold repair.
+# again now, in mode func. The scan inputs' hold checks hold in this mode too.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
-unset_case_analysis [get_ports scan_en]
-
-# With scan_en free, the slice chain ends would be timed to their ports at the func budget.
-# Their gates are closed in mode func, and mode shift gives them 4 ns, so only hold is
-# repaired through them here.
-set scan_out_gates [get_pins -quiet scan_out_gate_*/A]
-if {[llength $scan_out_gates] != 32} {
-  error "cts_post: [llength $scan_out_gates] scan_out gates, expected 32"
-}
-set_false_path -setup -through $scan_out_gates
 estimate_parasitics -placement
 
-repair_timing_helper
+# The scan links need many hold fixes, for which the delay cells are the cheapest.
+# The platform bars them with its other weak cells, so they are freed here only.
+unset_dont_use [get_lib_cells */HB*]
+
+# setup repair stops after the worst quarter of the failing endpoints, to bound the run time
+repair_timing -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 25 -max_buffer_percent 30 -verbose
 detailed_placement
 check_placement -verbose
