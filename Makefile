@@ -31,7 +31,7 @@ top_place_inputs = flow/scripts/top_scan_stitch.tcl flow/rufiji_rtu/parasitics.t
         bench bench-slice bench-top early early-slice early-top floorplan-check scan-check \
         slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-finish slice-views \
         top-synth top-floorplan top-place top-cts top-grt top-route top-finish \
-        signoff signoff-slice signoff-top clean
+        signoff signoff-slice signoff-top flat targets clean
 
 all: signoff
 
@@ -159,13 +159,37 @@ scan-check: slice-place
 	SLICE_ODB=$(slice_results)/3_place.odb tests/scan/run.sh slice
 
 # full sign-off, outside CI
-signoff: signoff-slice signoff-top
+signoff: signoff-slice signoff-top flat targets
 
 signoff-slice: slice-finish
 	signoff run signoff/rtu_slice.toml
 
 signoff-top: top-finish
 	signoff run signoff/rufiji_rtu.toml
+
+# the project's own checks of the targets that the sign-off command does not measure
+flat: top-finish
+	for mode in func shift; do for corner in slow fast; do \
+	  env TOP_NETLIST=$(top_results)/6_final.v SLICE_NETLIST=$(slice_results)/6_final.v \
+	    TOP_SPEF=$(top_results)/6_final.spef SLICE_SPEF=$(slice_results)/6_final.spef \
+	    MODE=$$mode CORNER=$$corner OUT=build/flat/$$mode-$$corner sta -no_init -exit scripts/flat_timing.tcl; \
+	done; done
+	for mode in func shift; do \
+	  python3 scripts/budget_table.py --setup build/flat/$$mode-slow/ports.csv --hold build/flat/$$mode-fast/ports.csv \
+	    --title "Slice port budgets against flat timing, mode $$mode" --output build/flat/budget-$$mode; \
+	done
+
+targets: top-finish
+	LEVEL=rtu_slice RTL_FREEZE=1 ODB=$(slice_results)/3_place.odb openroad -exit -no_init scripts/check_floorplan.tcl
+	LEVEL=rufiji_rtu ODB=$(top_results)/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl
+	ODB=$(top_results)/6_final.odb openroad -exit -no_init scripts/check_vt.tcl
+	for corner in slow fast; do \
+	  CORNER=$$corner ODB=$(top_results)/6_final.odb SPEF=$(top_results)/6_final.spef \
+	    openroad -exit -no_init scripts/check_clock_pins.tcl; \
+	done
+	python3 scripts/check_ir_sum.py
+	tests/latency/run.sh
+	SLICE_ODB=$(slice_results)/6_final.odb TOP_ODB=$(top_results)/6_final.odb tests/scan/run.sh top
 
 # what CI runs
 check: tests bench early floorplan-check scan-check

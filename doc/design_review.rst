@@ -7,6 +7,8 @@ They worked concrete cases through it and reported the faults that they could sh
 Rows R1 to R8 are those faults.
 Rows A to E are faults found later in rules that the design added, each with its failing case.
 Row F is a fault that the top testbench found after the RTL was written, and its fix changed the architecture.
+Row G is a timing fault that the first top clock tree showed, and its fix took the last spare cycle of the result path.
+The changed result path was reviewed again in the same way, and no fault was found in it.
 All fixes are part of Rufiji-RTU specification or Rufiji-RTU interface.
 Coverage marked open has not been run yet.
 Testbench runs marked as passing pass in the sign-off command's bench check.
@@ -120,3 +122,12 @@ Testbench runs marked as passing pass in the sign-off command's bench check.
        With a ray start on three leaves in four or more the rate still falls below the target (Rufiji-RTU specification, section Throughput).
      - Top testbench, test=batch16.
        Passes.
+   * - G
+     - With the top's clock tree built, the merge cycle (spine wire from the allocator's match register, crossbar, distance compare and the enable of the closest-hit clock gates) missed by about 400 ps at SS, because each gate is clocked ahead of its registers by its gated branch.
+       The arbitration path from the result FIFOs to the 133-bit match copy missed by 31 ps at placement.
+     - high
+     - A crossbar register beside the closest-hit registers, and the allocator keeps only which FIFO entry it took, whose data stay in the FIFO for the next cycle.
+       Result latency is 6 cycles, the limit, so no cycle is left for a spine register.
+     - Top testbench (all runs), tests/latency (6 cycles).
+       Pass.
+       A probe of the FIFOs, allocator and crossbar under random traffic and resets, with a result offered every cycle, found no lost, repeated or changed result in about 200,000 results.

@@ -38,6 +38,12 @@ command = "env LEVEL=rufiji_rtu ITEMS=notch ODB=build/rufiji_rtu/results/asap7/r
 says = "FAIL notch"
 needs = ["build/rufiji_rtu/results/asap7/rufiji_rtu/base/1_synth.odb", "build/rufiji_rtu/results/asap7/rufiji_rtu/base/2_floorplan.odb", "build/rtu_slice/views/rtu_slice.lef", "build/rtu_slice/views/rtu_slice_slow.lib"]
 
+[[fault]]
+name = "ir_sum_over"
+build = "cp tests/cases/ir_sum/over/top/VDD.voltage.csv tests/cases/ir_sum/within/top/VDD.voltage.csv"
+command = "python3 scripts/check_ir_sum.py --slice tests/cases/ir_sum/within/slice --top tests/cases/ir_sum/within/top"
+says = "FAIL ir_sum: VDD over 3.0% of the supply"
+
 [power]
 # supply bumps of the chip's array over the block (45 um pitch, VDD and VSS alternating, 16 um pads),
 # as feed points on the M9 straps under each pad; printed by scripts/bump_sources.tcl from the floorplan

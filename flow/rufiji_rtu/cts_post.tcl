@@ -4,6 +4,12 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 
+# scan_en is constant in mode func, so the resizer would leave it unbuffered on its 12,000
+# loads. It is freed for the electrical repair alone, which builds its buffer tree.
+unset_case_analysis [get_ports scan_en]
+repair_design -verbose
+set_case_analysis 0 [get_ports scan_en]
+
 # The scan links need many hold fixes, for which the delay cells are the cheapest.
 # The platform bars them with its other weak cells, so they are freed here only.
 unset_dont_use [get_lib_cells */HB*]

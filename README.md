@@ -27,7 +27,7 @@ Timing through the SRAMs rests on their typical-only view with a 10% derate, so 
 | Setup at SS, top | not negative at 1.176 ns | -33.3 ps at placement, ideal clock | top-9 | abf0f1b |
 | Hold, top | not negative | -3.3 ps at placement, before repair | top-9 | abf0f1b |
 | Sustained throughput | at least 660 tests per 1,000 cycles | 666.4 (workload), 666.7 (batch16 at BATCH_MAX 16) | top bench | 5242252 |
-| Result latency without contention | at most 6 cycles | 5 cycles | tests/latency | 5242252 |
+| Result latency without contention | at most 6 cycles | 6 cycles | tests/latency | 53638f1 |
 | Slice start interval at FMA_UNITS 1, 2, 3 | 24, 12, 8 cycles | 24, 12, 8 | tests/rate | 5242252 |
 | Slice utilization at RTL freeze | 53% | 53% at synthesis, 60.3% routed (sign-off); RTL freeze not declared | slice-7 | 1e30f9e |
 | Plain channels between slices | at most 12 um | 10.31 um | top-9 | abf0f1b |
