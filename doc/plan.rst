@@ -745,13 +745,18 @@ The global router keeps back a quarter of each layer.
      - 1,681
 
 The 979 wires take 58% of the 1,681 usable tracks along the two slice columns west of the junction.
-At 30 um the same wires would take 78%, before the repeaters and the vertical taps to the slice pins take their share, so the spine is 40 um.
+At 30 um the same wires would take 78%, before the repeaters and the vertical taps to the slice pins take their share, so the spine was planned at 40 um.
+
+The first top run with a clock tree (top-11) did not route at 40 um.
+The global router's overflow sat just east of the junction, where the buses of slices 5 to 7 meet the top column and the spine also holds the crossbar, closest-hit and result FIFO cells at 55% to 63% density with their hold buffers (1,964 of the 3,755 overflowing tracks within 40 um of that corner).
+The bus count alone was right, but the top's own logic and its local wiring share the same tracks near the junction.
+The spine is therefore 60 um, which adds half again to its horizontal tracks and leaves the junction room for that logic.
 
 Die outline
 -----------
 
 The die outline follows from the slice outline, W wide and H tall.
-The lower row holds five slices and the top column, each W wide, with five channels of 10 um, and the height is two slice rows and the 40 um spine.
+The lower row holds five slices and the top column, each W wide, with five channels of 10 um, and the height is two slice rows and the 60 um spine (section Spine width).
 The upper row holds three columns and two channels, so the notch is 3 W + 30 um wide and H tall.
 
 .. list-table::
@@ -765,14 +770,14 @@ The upper row holds three columns and two channels, so the notch is 3 W + 30 um 
      - 6 W + 5 × 10 um
      - 6 × 109.8 um + 50 um = 709 um
    * - Die height
-     - 2 H + 40 um
-     - 2 × 159.3 um + 40 um = 359 um
+     - 2 H + 60 um
+     - 2 × 159.3 um + 60 um = 379 um (380.97 um on the row grid)
    * - Notch
      - (3 W + 30 um) × H
-     - 359 um × 159 um
+     - 361 um × 160 um
    * - Area of the L
      - die less notch
-     - 196,900 um²
+     - 213,300 um²
 
 The original estimate for the top was 18,000 cells.
 A first synthesis of the top with the slice as a black box, four closest-hit registers per lane and no scan insertion gives about 49,100 cells and 7,200 um² of standard cells, an estimate until placement.
@@ -991,4 +996,34 @@ Choosing it would cut the function to meet a cell estimate.
 N = 2 is the nearest value that meets every target, and it is the chosen default.
 The planned size is therefore about 36,000 cells per slice, and with the top (section Die outline) the unit is about 8 × 36,000 + 49,000 = 337,000 cells.
 
-RTL freeze is not yet declared.
+RTL freeze
+----------
+
+RTL freeze is declared at commit 53638f1, the crossbar register of design review row G.
+Later RTL changes need a reason from a report, a review or a failing test.
+
+The slice outline follows from the placed slice with its scan flip-flops, taps and SRAMs, 9,441 um² in run slice-7, at 53% of the core and the aspect of the first estimate (flow/scripts/slice_outline.tcl on the placed database).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width
+     - Height
+     - Area
+   * - Slice core
+     - 110.484 um
+     - 161.460 um
+     - 17,839 um²
+   * - Slice
+     - 112.644 um
+     - 163.620 um
+     - 18,431 um²
+   * - Die
+     - 727.812 um
+     - 389.610 um
+     - 283,563 um²
+
+The die follows from the slice as in section Die outline, with channels of 10.044 um and a spine of 60.21 um.
+The runs of the first full pass (slice-7, top-12) use the earlier slice outline of 109.782 um by 159.3 um, with a die of 711.99 um by 380.97 um, at which the placed slice is at 55.8%.
+The next slice run takes the frozen outline.

@@ -34,10 +34,10 @@ set row_height [expr {[$site getHeight] / double($dbu)}]
 set m5_pitch [expr {[[$tech findLayer M5] getPitch] / double($dbu)}]
 set step [expr {$site_width * $m5_pitch / [gcd [expr {round($site_width * $dbu)}] [expr {round($m5_pitch * $dbu)}]] * $dbu}]
 
-# channels of at least 10 um between slices and a spine of at least 40 um, rounded up to that step and to rows
+# channels of at least 10 um between slices and a spine of at least 60 um, rounded up to that step and to rows
 set column_pitch [expr {ceil(($slice_width + 10.0) / $step - 1e-6) * $step}]
 set channel [expr {$column_pitch - $slice_width}]
-set upper_offset [expr {ceil(($slice_height + 40.0) / $row_height - 1e-6) * $row_height}]
+set upper_offset [expr {ceil(($slice_height + 60.0) / $row_height - 1e-6) * $row_height}]
 
 # six columns, two rows and the spine
 set core_width [expr {ceil((5 * $column_pitch + $slice_width) / $site_width - 1e-6) * $site_width}]

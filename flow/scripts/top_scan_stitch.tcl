@@ -242,5 +242,30 @@ for {set chain 0} {$chain < $first_chain} {incr chain} {
 }
 puts "scan: scan_out\[0..[expr {$first_chain - 1}]\] gated by scan_en"
 
+# The slice chain starts cross the same distance from scan_in[0..31], and the slices' first
+# scan flops check them in mode func too, so each gets the same AND at its port.
+for {set chain 0} {$chain < $first_chain} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set chain_start [$port getNet]
+  set gate [odb::dbInst_create $block $gate_master scan_in_gate_$chain]
+  set gated [odb::dbNet_create $block scan_in_gated_$chain]
+  foreach iterm [$chain_start getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $gated
+    }
+  }
+  [$gate findITerm A] connect $chain_start
+  [$gate findITerm B] connect $scan_en_net
+  [$gate findITerm Y] connect $gated
+  foreach pin [$port getBPins] {
+    set box [$pin getBBox]
+    $gate setLocation [$box xMin] [$box yMin]
+    break
+  }
+  $gate setPlacementStatus PLACED
+}
+puts "scan: scan_in\[0..[expr {$first_chain - 1}]\] gated by scan_en"
+
 # the gates take the supply rules that the power grid stored
 global_connect
