@@ -130,9 +130,11 @@ top-cts: top-place
 	$(stage) $(top_stamps)/cts $(top_results)/4_cts.odb "$(top_stamps)/place flow/rufiji_rtu/cts_post.tcl" -- \
 	  $(top_orfs) do-cts
 
+# The scan links' hold misses (about 15,000 endpoints at the top) made the repair after global
+# routing run for an hour, so it is skipped and hold is left to a scripted ECO on the routed top.
 top-grt: top-cts
 	$(stage) $(top_stamps)/grt $(top_results)/5_1_grt.odb "$(top_stamps)/cts" -- \
-	  $(top_orfs) do-5_1_grt
+	  $(top_orfs) SKIP_INCREMENTAL_REPAIR=1 do-5_1_grt
 
 top-route: top-grt
 	$(stage) $(top_stamps)/route $(top_results)/5_route.odb "$(top_stamps)/grt" -- \

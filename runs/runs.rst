@@ -131,5 +131,25 @@ slice-1, slice-2 and top-2 ran on the RTL of the commit named with flow scripts 
      - 0
      - 5,892
      - slice-7.rst
+   * - top-10
+     - 87c3f12
+     - clock tree, stopped in hold repair (RSZ-0060)
+     - -464 (trees before repair)
+     - not reached
+     - -178 after 14,994 hold buffers
+     - not run
+     - not run
+     - not reached
+     - top-10.rst
+   * - top-11
+     - ce8b99e
+     - global route, stopped at extra iteration 19 of 30
+     - -144 (after the tree)
+     - -731.6
+     - -79
+     - 3,755 (iteration 15)
+     - not run
+     - not reached
+     - top-11.rst
 
 The bench and mutant runs that decided something are in bench-batch16.rst and mutants-slice.rst, and the synthesis at each FMA_UNITS in sizing.rst.
