@@ -176,10 +176,8 @@ flat: top-finish
 	    TOP_SPEF=$(top_results)/6_final.spef SLICE_SPEF=$(slice_results)/6_final.spef \
 	    MODE=$$mode CORNER=$$corner OUT=build/flat/$$mode-$$corner sta -no_init -exit scripts/flat_timing.tcl; \
 	done; done
-	for mode in func shift; do \
-	  python3 scripts/budget_table.py --setup build/flat/$$mode-slow/ports.csv --hold build/flat/$$mode-fast/ports.csv \
-	    --title "Slice port budgets against flat timing, mode $$mode" --output build/flat/budget-$$mode; \
-	done
+	python3 scripts/budget_table.py --setup build/flat/func-slow/ports.csv --hold build/flat/func-fast/ports.csv \
+	  --title "Slice port budgets against flat timing" --output build/flat/budget
 
 targets: top-finish
 	LEVEL=rtu_slice RTL_FREEZE=1 ODB=$(slice_results)/3_place.odb openroad -exit -no_init scripts/check_floorplan.tcl

@@ -49,6 +49,17 @@ def read_spef(path):
     return header, nets, order
 
 
+SCALE = {"F": 1.0, "PF": 1e-12, "FF": 1e-15, "NF": 1e-9, "UF": 1e-6,
+         "OHM": 1.0, "KOHM": 1e3, "MOHM": 1e6}
+
+
+def unit(header, kind):
+    found = re.search(rf"^\*{kind}_UNIT\s+(\S+)\s+(\S+)\s*$", header, re.M)
+    if not found or found.group(2).upper() not in SCALE:
+        sys.exit(f"boundary_spef: no readable *{kind}_UNIT in a header")
+    return float(found.group(1)) * SCALE[found.group(2).upper()]
+
+
 def unmap(token, names):
     if not names or not token.startswith("*"):
         return token
@@ -73,7 +84,10 @@ def main():
 
     instances = options.instances.split()
     header, top_nets, top_order = read_spef(options.top)
-    _, slice_nets, _ = read_spef(options.slice)
+    slice_header, slice_nets, _ = read_spef(options.slice)
+
+    # the joined nets are written in the top's units
+    scale = {"cap": unit(slice_header, "C") / unit(header, "C"), "res": unit(slice_header, "R") / unit(header, "R")}
 
     # slice net of each port
     port_net = {}
@@ -106,7 +120,7 @@ def main():
                 unread.append(f"{instance}/{pin}")
         if outputs and outputs[0][1] not in port_net:
             sys.exit(f"boundary_spef: slice output {outputs[0][1]} has no net in {options.slice}")
-        joined.append(join(top_name, top, parts))
+        joined.append(join(top_name, top, parts, scale))
 
     with open(options.output, "w") as handle:
         handle.write(header.split("*NAME_MAP")[0].split("*PORTS")[0].rstrip() + "\n\n")
@@ -116,7 +130,7 @@ def main():
           f"{len(unread)} slice pins unread inside")
 
 
-def join(name, top, parts):
+def join(name, top, parts, scale):
     conn = []
     caps = []
     resistors = []
@@ -151,7 +165,7 @@ def join(name, top, parts):
             continue
         junction = junctions[f"{instance}:{pin}"]
         offset = 100000 * (index + 1)
-        total += inner["total"]
+        total += inner["total"] * scale["cap"]
 
         def slice_node(node):
             prefix, suffix = split_node(node)
@@ -166,9 +180,9 @@ def join(name, top, parts):
                 continue
             conn.append(" ".join([fields[0], f"{instance}/{fields[1]}"] + fields[2:]))
         for nodes, value in inner["cap"]:
-            caps.append(([slice_node(node) for node in nodes], value))
+            caps.append(([slice_node(node) for node in nodes], f"{float(value) * scale['cap']:g}"))
         for nodes, value in inner["res"]:
-            resistors.append(([slice_node(node) for node in nodes], value))
+            resistors.append(([slice_node(node) for node in nodes], f"{float(value) * scale['res']:g}"))
 
     lines = [f"*D_NET {name} {total:g}", "*CONN"] + conn + ["*CAP"]
     lines += [f"{number} {' '.join(nodes)} {value}" for number, (nodes, value) in enumerate(caps, 1)]

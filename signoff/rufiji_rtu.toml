@@ -44,6 +44,13 @@ build = "cp tests/cases/ir_sum/over/top/VDD.voltage.csv tests/cases/ir_sum/withi
 command = "python3 scripts/check_ir_sum.py --slice tests/cases/ir_sum/within/slice --top tests/cases/ir_sum/within/top"
 says = "FAIL ir_sum: VDD over 3.0% of the supply"
 
+[[fault]]
+name = "clock_pins_slice_late"
+build = "sed -i 's/values(\"122.77217\")/values(\"322.77217\")/' build/rtu_slice/views/rtu_slice_fast.lib"
+command = "env CORNER=fast ODB=build/rufiji_rtu/results/asap7/rufiji_rtu/base/6_final.odb SPEF=build/rufiji_rtu/results/asap7/rufiji_rtu/base/6_final.spef openroad -exit -no_init scripts/check_clock_pins.tcl"
+says = "FAIL clock_pins: fast"
+needs = ["build/rufiji_rtu/results/asap7/rufiji_rtu/base/6_final.odb", "build/rufiji_rtu/results/asap7/rufiji_rtu/base/6_final.spef", "build/rtu_slice/views/rtu_slice_fast.lib"]
+
 [power]
 # supply bumps of the chip's array over the block (45 um pitch, VDD and VSS alternating, 16 um pads),
 # as feed points on the M9 straps under each pad; printed by scripts/bump_sources.tcl from the floorplan

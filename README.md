@@ -11,9 +11,9 @@ The picture is the placed top level of run top-9 on the routed slice's views (sl
 
 **The design is not signed off.**
 The slice `rtu_slice` gives SIGNOFF PASS (run slice-7, 29 checks passed).
-The top `rufiji_rtu` is placed on the slice's views but has no clock tree or routing yet, so its sign-off, flat timing on extracted parasitics and the rebudget of the slice ports are still to come.
-RTL freeze is not declared.
-The open items are listed in `signoff/pending`.
+The top `rufiji_rtu` has been through its first full pass (run top-12): clock tree, global routing without overflow and detailed routing, on a spine widened to 60 um.
+Its misses are listed in `signoff/pending`, led by the hold of the scan links, which the clock tree's skew of about 100 ps leaves for an ECO.
+RTL freeze is declared at commit 53638f1, with the slice and die outlines in the specification (doc/plan.rst, section RTL freeze).
 
 ## Targets and measured results
 
