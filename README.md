@@ -24,19 +24,20 @@ Timing through the SRAMs rests on their typical-only view with a 10% derate, so 
 |---|---|---|---|---|
 | Setup, slice, modes func and shift, SS, TT and FF | not negative at 1.176 ns | +51.8 ps (sign-off, SIGNOFF PASS) | slice-7 | 1e30f9e |
 | Hold, slice | not negative | +2.1 ps at FF (sign-off) | slice-7 | 1e30f9e |
-| Setup at SS, top | not negative at 1.176 ns | -33.3 ps at placement, ideal clock | top-9 | abf0f1b |
-| Hold, top | not negative | -3.3 ps at placement, before repair | top-9 | abf0f1b |
+| Setup at SS, top | not negative at 1.176 ns | -145 ps, mode func, flat timing at global route (top SPEF estimated); shift +377 ps | top-12 | 74330d2 |
+| Hold, top | not negative | -166 ps at FF, mode func, flat timing at global route, nearly all on scan links; shift -68 ps | top-12 | 74330d2 |
 | Sustained throughput | at least 660 tests per 1,000 cycles | 666.4 (workload), 666.7 (batch16 at BATCH_MAX 16) | top bench | 5242252 |
 | Result latency without contention | at most 6 cycles | 6 cycles | tests/latency | 53638f1 |
 | Slice start interval at FMA_UNITS 1, 2, 3 | 24, 12, 8 cycles | 24, 12, 8 | tests/rate | 5242252 |
-| Slice utilization at RTL freeze | 53% | 53% at synthesis, 60.3% routed (sign-off); RTL freeze not declared | slice-7 | 1e30f9e |
-| Plain channels between slices | at most 12 um | 10.31 um | top-9 | abf0f1b |
-| SLVT share | at most 25% of cells | slice 5.2%, top 7.5% | slice-3, top-9 | abf0f1b |
+| Slice utilization at RTL freeze | 53% | frozen outline 112.644 x 163.620 um gives 52.9% on the placed slice; runs so far at the earlier outline, 55.8% placed, 60.3% routed (sign-off) | slice-7 | f983f1b |
+| Plain channels between slices | at most 12 um | 10.31 um | top-12 | f983f1b |
+| SLVT share | at most 25% of cells | slice 5.2%, top 3.7% (2,865 of 76,717 standard cells at global route, scripts/check_vt.tcl) | slice-3, top-12 | f983f1b |
 | Static IR drop, slice | 1% (3% in all with the top) | 0.43% (sign-off) | slice-7 | 1e30f9e |
-| Static IR drop, top | 2% | not run | | |
-| Slice port budgets against flat timing | one set for all eight slices | smallest setup margin +0.106 ns, placed databases, estimated parasitics | flat timing, first table | cf3d3af |
+| Static IR drop, top | 2% (3% with the slice, scripts/check_ir_sum.py) | not run: the top has no final database yet | | |
+| Slice port budgets against flat timing | one set for all eight slices | runs/budget-top12: smallest setup margin +0.146 ns (u_slice7 qw_credit) apart from one misread pin, hold margin -0.110 ns (u_slice5 res_data) | top-12 at global route | 74330d2 |
+| Slice clock pins against the top registers | within 5% of the period (58.8 ps) | SS: slices -89 to -56 ps, FAIL; FF: -43 to +14 ps (scripts/check_clock_pins.tcl, placement parasitics) | top-12 clock tree | f983f1b |
 | Cells per slice | about 27,000 (estimate) | 35,979 at synthesis | slice-7 | 1e30f9e |
-| Cells at the top | about 18,000 (estimate) | 60,218 at synthesis | top-9 | abf0f1b |
+| Cells at the top | about 18,000 (estimate) | 60,218 at synthesis before the crossbar register; 88,843 at global route with 12,624 hold cells | top-12 | f983f1b |
 | Scan | full scan, 36 chains | 4 chains per slice, chains 32 to 35 at the top; shift simulation passes | tests/scan | 95debae |
 
 FMA_UNITS is 2.
