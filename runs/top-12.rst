@@ -43,3 +43,48 @@ Global routing had no overflow::
 
 The repair after global routing found the scan-link hold misses again at -145 ps and TNS -177 ns and added buffers at about 170 a minute, so it was stopped and is skipped in the flow.
 Detailed routing ran with 14 threads (the flow's other stages use 8) after a first attempt at 8 threads was killed by the system at 27.6 GB while four flat-timing sessions ran beside it.
+
+.. image:: top_grt.png
+   :width: 600
+
+Flat timing on the global-routed top (its SPEF estimated from the global route, each slice's extracted SPEF, the joined boundary nets) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Hold TNS
+   * - func
+     - SS
+     - -145 ps
+     - -3.09 ns
+     - -156 ps
+     - -43.3 ns
+   * - func
+     - FF
+     - +198 ps
+     - 0
+     - -166 ps
+     - -186.5 ns
+   * - shift
+     - SS
+     - +377 ps
+     - 0
+     - -68 ps
+     - -4.79 ns
+   * - shift
+     - FF
+     - +661 ps
+     - 0
+     - -43 ps
+     - -6.33 ns
+
+The worst setup path runs from the packer's write-bus register to ``u_slice7``, whose registers are clocked 154 ps ahead of the packer's at SS, and the worst hold paths are scan links between neighbours on different clock branches, which mode func checks as well.
+The table of the slice port groups against this flat timing is budget-top12.rst (written by scripts/budget_table.py).
+Its smallest setup margin is +0.146 ns (``u_slice7`` qw_credit) and its smallest hold margin -0.110 ns (``u_slice5`` res_data, captured by the result FIFO's later clock).
+One entry reads wrongly: ``u_slice0`` qw_credit shows a setup margin of -1.047 ns with a slack of +0.674 ns, because the worst required time at that pin belongs to a path that the table's formula does not fit, and it is not counted.
+The slice ports are not rebudgeted from this table, since the slice clock offsets of up to 89 ps, not the port set, cause its misses, and the tree is to be balanced first.

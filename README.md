@@ -5,13 +5,13 @@ It takes leaf records for eight ray lanes from the traversal unit, spreads their
 The top level `rufiji_rtu` holds the packer, the scatter-back allocator, the closest-hit registers, completion and the register port, and eight instances of the hardened slice `rtu_slice`, each with three 256x128 SRAMs.
 It is implemented in ASAP7 at 850 MHz with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-<img src="runs/top_place.png" width="480" alt="placed top level: the L-shaped die with eight slices, the spine and the notch">
+<img src="runs/top_grt.png" width="480" alt="globally routed top level: the L-shaped die with eight slices, the 60 um spine and the notch">
 
-The picture is the placed top level of run top-9 on the routed slice's views (slices grey, the L1 and texture notch hatched, flip-flops orange, other cells blue).
+The picture is the top level of run top-12 after global routing, drawn by scripts/layout_picture.py from its database (slices grey, the L1 and texture notch hatched, flip-flops orange, other cells blue). The top's logic sits at the junction and along the spine west of it.
 
 **The design is not signed off.**
 The slice `rtu_slice` gives SIGNOFF PASS (run slice-7, 29 checks passed).
-The top `rufiji_rtu` has been through its first full pass (run top-12): clock tree, global routing without overflow and detailed routing, on a spine widened to 60 um.
+The top `rufiji_rtu` of run top-12 has its clock tree and a global route without overflow on a spine widened to 60 um, but its detailed routing did not finish in this pass, so it has no GDS and no sign-off run yet.
 Its misses are listed in `signoff/pending`, led by the hold of the scan links, which the clock tree's skew of about 100 ps leaves for an ECO.
 RTL freeze is declared at commit 53638f1, with the slice and die outlines in the specification (doc/plan.rst, section RTL freeze).
 
