@@ -151,5 +151,15 @@ slice-1, slice-2 and top-2 ran on the RTL of the commit named with flow scripts 
      - not run
      - not reached
      - top-11.rst
+   * - top-12
+     - 69fd2f7
+     - detailed route, stopped in pass 3 of the router after pass 2 left 3,673 violations
+     - -145 (flat, global route)
+     - -3,091
+     - -166 (flat, FF)
+     - 0
+     - 3,673 (router, pass 2)
+     - 11,963
+     - top-12.rst
 
 The bench and mutant runs that decided something are in bench-batch16.rst and mutants-slice.rst, and the synthesis at each FMA_UNITS in sizing.rst.
