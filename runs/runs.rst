@@ -153,12 +153,12 @@ slice-1, slice-2 and top-2 ran on the RTL of the commit named with flow scripts 
      - top-11.rst
    * - top-12
      - 69fd2f7
-     - detailed route, stopped in pass 3 of the router after pass 2 left 3,673 violations
+     - detailed route, 0 violations (no finish or GDS yet)
      - -145 (flat, global route)
      - -3,091
      - -166 (flat, FF)
      - 0
-     - 3,673 (router, pass 2)
+     - 0 (router)
      - 11,963
      - top-12.rst
 

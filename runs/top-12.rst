@@ -43,6 +43,15 @@ Global routing had no overflow::
 
 The repair after global routing found the scan-link hold misses again at -145 ps and TNS -177 ns and added buffers at about 170 a minute, so it was stopped and is skipped in the flow.
 Detailed routing ran with 14 threads (the flow's other stages use 8) after a first attempt at 8 threads was killed by the system at 27.6 GB while four flat-timing sessions ran beside it.
+It took 91 minutes and 31 GB and ended clean::
+
+   [INFO DRT-0195] Start 7th stubborn tiles iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 1172250 um.
+   Total number of vias = 915077.
+
+Its passes left 31,695, 10,751, 3,673 and 176 violations before the last ones.
+The finish stage, the GDS, extraction and the sign-off run of the top were not reached in this pass.
 
 .. image:: top_grt.png
    :width: 600

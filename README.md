@@ -11,7 +11,7 @@ The picture is the top level of run top-12 after global routing, drawn by script
 
 **The design is not signed off.**
 The slice `rtu_slice` gives SIGNOFF PASS (run slice-7, 29 checks passed).
-The top `rufiji_rtu` of run top-12 has its clock tree and a global route without overflow on a spine widened to 60 um, but its detailed routing did not finish in this pass, so it has no GDS and no sign-off run yet.
+The top `rufiji_rtu` of run top-12 has its clock tree and a global route without overflow on a spine widened to 60 um, and its detailed routing ended with no violations, but its finish stage, GDS and sign-off run were not reached in this pass.
 Its misses are listed in `signoff/pending`, led by the hold of the scan links, which the clock tree's skew of about 100 ps leaves for an ECO.
 RTL freeze is declared at commit 53638f1, with the slice and die outlines in the specification (doc/plan.rst, section RTL freeze).
 
