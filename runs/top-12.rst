@@ -51,7 +51,11 @@ It took 91 minutes and 31 GB and ended clean::
    Total number of vias = 915077.
 
 Its passes left 31,695, 10,751, 3,673 and 176 violations before the last ones.
-The finish stage, the GDS, extraction and the sign-off run of the top were not reached in this pass.
+The finish stage wrote the final database, netlist and extracted SPEF, and then stopped in the final report's drop analysis::
+
+   [ERROR PSM-0069] Check connectivity failed on VDD.
+
+So part of the top's VDD grid is not joined to the rest, which is not yet found, and the GDS and the top's sign-off run were not reached in this pass.
 
 .. image:: top_grt.png
    :width: 600
