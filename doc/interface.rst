@@ -381,9 +381,9 @@ Chains 32 to 35 are the top's, and the ``reg_clk`` registers are on chain 35 alo
 In mode shift ``scan_en`` is 1 and both clocks run at 10 ns.
 The clock gates pass the clock while ``scan_en`` is 1.
 In mode func ``scan_en`` must be 0.
-The RTL drives ``scan_out`` low, and the chains exist only after scan insertion.
-After insertion, ``scan_out[31:0]`` pass through an AND with ``scan_en`` at the west edge, so they stay low in mode func.
-The slice chain ends are then timed to these ports in mode shift only, where they have 4 ns.
+The RTL passes ``scan_in[31:0]`` to the slices and their chain ends to ``scan_out[31:0]`` through an AND with ``scan_en``, so the slices' chain inputs and these outputs stay low in mode func.
+The slice chain starts and ends are then timed to these ports in mode shift only, where they have 4 ns.
+The RTL drives ``scan_out[35:32]`` low, and the top's chains 32 to 35 exist only after scan insertion.
 
 Slice ports
 ===========

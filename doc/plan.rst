@@ -1002,6 +1002,17 @@ RTL freeze
 RTL freeze is declared at commit 53638f1, the crossbar register of design review row G.
 Later RTL changes need a reason from a report, a review or a failing test.
 
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason
+   * - The AND gates with ``scan_en`` on the slice chains' inputs and outputs at the top move from the layout's scan stitching into ``rufiji_rtu.v``.
+     - The sign-off run on the layout of run top-12 failed equivalence: with ``scan_en`` held at 0, the 32 slice ``scan_in`` pins were 0 in the layout and the ``scan_in`` ports in the synthesized netlist. With the gates in the RTL both netlists hold them. The function is unchanged in mode func, and the chains are unchanged in mode shift.
+
 The slice outline follows from the placed slice with its scan flip-flops, taps and SRAMs, 9,441 um² in run slice-7, at 53% of the core and the aspect of the first estimate (flow/scripts/slice_outline.tcl on the placed database).
 
 .. list-table::

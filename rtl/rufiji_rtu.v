@@ -140,6 +140,15 @@ module rufiji_rtu (
         end
     endgenerate
 
+    // The slice chains 0 to 31 reach the top's scan ports through an AND with scan_en, so with
+    // scan_en low (functional mode) the slices' chain inputs and the top's chain outputs are held
+    // low: their wires, up to 700 um between a slice and the west edge, are timed in shift only.
+    wire [31:0] slice_scan_in;
+    wire [31:0] slice_scan_out;
+
+    assign slice_scan_in = scan_in[31:0] & {32{scan_en}};
+    assign scan_out[31:0] = slice_scan_out & {32{scan_en}};
+
     rtu_slice u_slice0 (
         .clk       (clk),
         .rst_n     (rst_n_q),
@@ -150,8 +159,8 @@ module rufiji_rtu (
         .res_data  (res_data[135:0]),
         .res_ready (res_ready[0]),
         .scan_en   (scan_en),
-        .scan_in   (scan_in[3:0]),
-        .scan_out  (scan_out[3:0])
+        .scan_in   (slice_scan_in[3:0]),
+        .scan_out  (slice_scan_out[3:0])
     );
 
     rtu_slice u_slice1 (
@@ -164,8 +173,8 @@ module rufiji_rtu (
         .res_data  (res_data[271:136]),
         .res_ready (res_ready[1]),
         .scan_en   (scan_en),
-        .scan_in   (scan_in[7:4]),
-        .scan_out  (scan_out[7:4])
+        .scan_in   (slice_scan_in[7:4]),
+        .scan_out  (slice_scan_out[7:4])
     );
 
     rtu_slice u_slice2 (
@@ -178,8 +187,8 @@ module rufiji_rtu (
         .res_data  (res_data[407:272]),
         .res_ready (res_ready[2]),
         .scan_en   (scan_en),
-        .scan_in   (scan_in[11:8]),
-        .scan_out  (scan_out[11:8])
+        .scan_in   (slice_scan_in[11:8]),
+        .scan_out  (slice_scan_out[11:8])
     );
 
     rtu_slice u_slice3 (
@@ -192,8 +201,8 @@ module rufiji_rtu (
         .res_data  (res_data[543:408]),
         .res_ready (res_ready[3]),
         .scan_en   (scan_en),
-        .scan_in   (scan_in[15:12]),
-        .scan_out  (scan_out[15:12])
+        .scan_in   (slice_scan_in[15:12]),
+        .scan_out  (slice_scan_out[15:12])
     );
 
     rtu_slice u_slice4 (
@@ -206,8 +215,8 @@ module rufiji_rtu (
         .res_data  (res_data[679:544]),
         .res_ready (res_ready[4]),
         .scan_en   (scan_en),
-        .scan_in   (scan_in[19:16]),
-        .scan_out  (scan_out[19:16])
+        .scan_in   (slice_scan_in[19:16]),
+        .scan_out  (slice_scan_out[19:16])
     );
 
     rtu_slice u_slice5 (
@@ -220,8 +229,8 @@ module rufiji_rtu (
         .res_data  (res_data[815:680]),
         .res_ready (res_ready[5]),
         .scan_en   (scan_en),
-        .scan_in   (scan_in[23:20]),
-        .scan_out  (scan_out[23:20])
+        .scan_in   (slice_scan_in[23:20]),
+        .scan_out  (slice_scan_out[23:20])
     );
 
     rtu_slice u_slice6 (
@@ -234,8 +243,8 @@ module rufiji_rtu (
         .res_data  (res_data[951:816]),
         .res_ready (res_ready[6]),
         .scan_en   (scan_en),
-        .scan_in   (scan_in[27:24]),
-        .scan_out  (scan_out[27:24])
+        .scan_in   (slice_scan_in[27:24]),
+        .scan_out  (slice_scan_out[27:24])
     );
 
     rtu_slice u_slice7 (
@@ -248,8 +257,8 @@ module rufiji_rtu (
         .res_data  (res_data[1087:952]),
         .res_ready (res_ready[7]),
         .scan_en   (scan_en),
-        .scan_in   (scan_in[31:28]),
-        .scan_out  (scan_out[31:28])
+        .scan_in   (slice_scan_in[31:28]),
+        .scan_out  (slice_scan_out[31:28])
     );
 
     assign scan_out[35:32] = 4'd0;

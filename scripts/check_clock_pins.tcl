@@ -61,31 +61,12 @@ foreach file $inputs {
 }
 
 # slice insertion delay from its view
-set handle [open $slice_library]
-set text [read $handle]
-close $handle
-if {![regexp {time_unit\s*:\s*"?1(ps|ns)"?\s*;} $text -> unit]} {
-  fail "$slice_library: no time_unit of 1ps or 1ns"
+source $root/scripts/liberty_clock_tree.tcl
+if {[catch {liberty_clock_tree $slice_library clk} slice_tree]} {
+  fail $slice_tree
 }
-set unit_seconds [expr {$unit eq "ps" ? 1e-12 : 1e-9}]
-if {![regexp -indices {pin\s*\(\s*"?clk"?\s*\)\s*\{} $text pin_start]} {
-  fail "$slice_library: no pin clk"
-}
-set depth 0
-for {set index [lindex $pin_start 1]} {$index < [string length $text]} {incr index} {
-  set character [string index $text $index]
-  if {$character eq "\{"} { incr depth }
-  if {$character eq "\}"} { incr depth -1 }
-  if {$depth == 0} break
-}
-set pin_text [string range $text [lindex $pin_start 1] $index]
-foreach side {min max} {
-  set pattern [string map [list SIDE $side] {timing_type\s*:\s*SIDE_clock_tree_path\s*;[^\}]*cell_rise\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*"([-+0-9.eE]+)"\s*\)}]
-  if {![regexp $pattern $pin_text -> value]} {
-    fail "$slice_library: pin clk has no scalar cell_rise for ${side}_clock_tree_path"
-  }
-  set tree($side) [expr {$value * $unit_seconds}]
-}
+set tree(min) [dict get $slice_tree min]
+set tree(max) [dict get $slice_tree max]
 set insertion [expr {($tree(min) + $tree(max)) / 2}]
 
 # test offset on one slice

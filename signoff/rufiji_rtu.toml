@@ -30,6 +30,26 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the mapped flops after synthesis and the chains are stitched after global placement"
 
+# The register port (clock reg_clk) and the core (clock clk) meet in a four-phase handshake
+# (Rufiji-RTU interface, section Register port): the request and the acknowledge each cross into a
+# two-flop synchroniser (rtu_sync2), and the request fields and read data are held while the
+# other side reads them.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_q", "u_regs.ack_q"]
+reason = "request (reg_clk to clk) and acknowledge (clk to reg_clk) levels of the four-phase handshake, each into rtu_sync2"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.addr_q", "u_reg_port.we_q", "u_reg_port.wdata_q"]
+reason = "request fields, loaded when a request starts and held until its acknowledge has come back; the core reads them only while the synchronised request serves it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata_q"]
+to = ["u_reg_port.rdata_q"]
+reason = "read data, loaded by the core as it raises the acknowledge and held while the acknowledge stays high; the port loads it on the synchronised acknowledge"
+
 [[fault]]
 name = "top_notch_open"
 patch = "tests/faults/top_notch_open.patch"

@@ -34,10 +34,11 @@ export POST_SYNTH_TCL = $(SLICE_FLOW_DIR)/synth_post.tcl
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # floorplan
-# Printed by flow/scripts/slice_outline.tcl from the synthesis of the 13:50 RTL: 8,959 um2 of cells
-# and SRAM (LEF outlines) at 53% and the plan's 1.46 aspect give 1,993 sites by 582 rows.
-export DIE_AREA = 0 0 109.782 159.3
-export CORE_AREA = 1.08 1.08 108.702 158.22
+# The outline frozen at RTL freeze (doc/plan.rst, section RTL freeze): flow/scripts/slice_outline.tcl
+# on the placed slice of run slice-7, 9,441 um2 of cells with scan flops and taps and of SRAM (LEF
+# outlines) at 53% and the plan's aspect, give a core of 110.484 x 161.460 um.
+export DIE_AREA = 0 0 112.644 163.62
+export CORE_AREA = 1.08 1.08 111.564 162.54
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
@@ -59,7 +60,9 @@ export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(SLICE_FLOW_DIR)/cts_post.tcl
 export SLICE_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+# Hold inside the slice reads a few ps worse in flat timing at the top than alone (slice-7: +2.1 ps
+# at FF alone), so the slice keeps 15 ps.
+export HOLD_SLACK_MARGIN = 15
 
 # parasitics and routing layers
 export LAYER_PARASITICS_FILE = $(SLICE_FLOW_DIR)/parasitics.tcl

@@ -28,6 +28,9 @@ SLICE_LEF ?= $(SLICE_VIEWS)/rtu_slice.lef
 SLICE_LIB ?= $(SLICE_VIEWS)/rtu_slice_slow.lib
 export ADDITIONAL_LEFS = $(wildcard $(SLICE_LEF))
 export ADDITIONAL_LIBS = $(wildcard $(SLICE_LIB)) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+# the slice's layout, merged into the top's GDS
+SLICE_GDS ?= $(PROJECT_DIR)/build/rtu_slice/results/asap7/rtu_slice/base/6_final.gds
+export ADDITIONAL_GDS = $(wildcard $(SLICE_GDS))
 
 # Synthesis takes the slice as a black box from its RTL ports, so the top can be synthesized and
 # checked before the slice has views. Floorplan and later stages need the views.
@@ -56,7 +59,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP
 
 # floorplan
 # Die and core are derived from the slice abstract's size in the pre-floorplan hook: six slice
-# columns with channels of at least 10 um, and two slice rows with a spine of at least 40 um.
+# columns with channels of at least 10 um, and two slice rows with a spine of at least 60 um.
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/die_area.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
@@ -78,6 +81,8 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_scan_stitch.tcl
 # clock tree: the builder balances each slice's clock pin with the insertion delay that its
 # Liberty view gives; timing is repaired after the tree against the port budgets it sets
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
+export SLICE_SLOW_VIEW = $(SLICE_LIB)
+export SLICE_FAST_VIEW = $(SLICE_FAST_LIB)
 export TOP_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15

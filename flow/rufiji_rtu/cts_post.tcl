@@ -10,6 +10,8 @@ unset_case_analysis [get_ports scan_en]
 repair_design -verbose
 set_case_analysis 0 [get_ports scan_en]
 
+source $::env(TOP_FLOW_DIR)/slice_clock_balance.tcl
+
 # The scan links need many hold fixes, for which the delay cells are the cheapest.
 # The platform bars them with its other weak cells, so they are freed here only.
 unset_dont_use [get_lib_cells */HB*]

@@ -4,10 +4,11 @@ source $::env(PROJECT_DIR)/flow/scripts/top_geometry.tcl
 # obstruction on every routing layer, out to the die edge.
 set notch [list [expr {round($notch_left * $dbu)}] [expr {round($notch_bottom * $dbu)}] [$die xMax] [$die yMax]]
 
-# rows stop at the notch
+# Rows stop at the notch. The row below it stops there too: its top rail would lie on the notch's
+# edge, where the notch's M1 obstruction cuts it, and its cells' supply pins would be left open.
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] >= [lindex $notch 1] && [$box xMax] > [lindex $notch 0]} {
+  if {[$box yMax] >= [lindex $notch 1] && [$box xMax] > [lindex $notch 0]} {
     set name [$row getName]
     set origin_x [$box xMin]
     set origin_y [$box yMin]

@@ -10,7 +10,12 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+# M8 sits where its stacked vias down to M5 miss the other net's M6 straps: at an offset of 2.0
+# each VDD M8 strap lay over a VSS M6 strap, pdngen made no VDD via from M5 to M8, and the spine's and
+# channels' VDD grids were left unjoined (PSM-0069). Counted from the die's lower edge, modulo the
+# M6 pitch of 5.4 um, VSS M6 lies at 1.45 to 1.74 um and VDD M6 at 1.83 to 2.12 um; at an offset
+# of 4.12, VDD M8 lies at 2.2 to 3.8 um and VSS M8 at 0.0 to 1.6 um, clear of the other net.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.12
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

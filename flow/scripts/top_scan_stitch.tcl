@@ -90,6 +90,39 @@ proc along_curve {flops left bottom span curve_order} {
   return $sorted
 }
 
+# Orders flops by the net on their clock pin first: the flops behind one clock gate, or on the
+# ungated clock, stay together, each group along the curve, and the groups follow each other in
+# the curve order of their centres. A link then joins two flops of one branch of the tree, so
+# its hold check sees little skew, where a link between a gated and an ungated branch would see
+# the clock gate's delay and the branch's own insertion (about 100 ps at SS in run top-12).
+proc along_curve_by_clock {flops left bottom span curve_order} {
+  set cells [expr {1 << $curve_order}]
+  array set members {}
+  foreach inst $flops {
+    lappend members([[[$inst findITerm CLK] getNet] getName]) $inst
+  }
+  set keyed {}
+  foreach {net group} [array get members] {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $group {
+      lassign [centre $inst] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $group]
+    set column [expr {($sum_x / $count - $left) * $cells / $span}]
+    set row [expr {($sum_y / $count - $bottom) * $cells / $span}]
+    lappend keyed [list [hilbert_index $column $row $curve_order] $net]
+  }
+  set sorted {}
+  foreach pair [lsort -integer -index 0 $keyed] {
+    lappend sorted {*}[along_curve $members([lindex $pair 1]) $left $bottom $span $curve_order]
+  }
+  puts "scan: [array size members] clock nets among the [llength $flops] flops"
+  return $sorted
+}
+
 proc stitch {block chain order} {
   # a synchronizer's first stage can go metastable, so the nearest other flop takes the end
   for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
@@ -176,12 +209,12 @@ set span [expr {max([tcl::mathfunc::max {*}$xs] - $left, [tcl::mathfunc::max {*}
 set curve_order 10
 
 # Chains 0 to 31 run through the slices. The clk flops are cut into chains 32 to 34 at equal
-# lengths along one Hilbert curve, so each chain covers a compact area with short links, and
-# chain 35 holds the reg_clk flops alone.
+# lengths along one Hilbert curve, group by group of one clock net, so each chain covers a few
+# compact areas with short links, and chain 35 holds the reg_clk flops alone.
 set dbu [$block getDbUnitsPerMicron]
 set first_chain 32
 set core_chains 3
-set core_order [along_curve $core_flops $left $bottom $span $curve_order]
+set core_order [along_curve_by_clock $core_flops $left $bottom $span $curve_order]
 set per_chain [expr {int(ceil([llength $core_order] / double($core_chains)))}]
 for {set j 0} {$j < $core_chains} {incr j} {
   set chain [expr {$first_chain + $j}]
@@ -193,79 +226,5 @@ set chain [expr {$first_chain + $core_chains}]
 set part [stitch $block $chain [along_curve $register_flops $left $bottom $span $curve_order]]
 puts [format "scan: chain %d has %d reg_clk flops, %.2f mm between flops" $chain [llength $part] [link_length $part $dbu]]
 
-# The slice chains end on scan_out[0..31] at the west edge, up to 700 um from the slices. Each
-# goes through an AND with scan_en placed at its port, so these outputs are held low in mode
-# func (a chain end toggles on every functional clock) and their paths are timed in mode shift
-# only, against the shift budget. The gate is the one cell between a slice and its port.
-set scan_en_net [[$block findBTerm scan_en] getNet]
-foreach iterm [$scan_en_net getITerms] {
-  # the port buffer that placement put on scan_en drives the tree, so the gates hang on its output
-  if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-    foreach output [[$iterm getInst] getITerms] {
-      if {[$output isOutputSignal]} {
-        set scan_en_net [$output getNet]
-      }
-    }
-    break
-  }
-}
-set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
-if {$gate_master eq "NULL"} {
-  error "scan: no AND2x2_ASAP7_75t_L for the scan_out gates"
-}
-for {set chain 0} {$chain < $first_chain} {incr chain} {
-  set port [$block findBTerm "scan_out\[$chain\]"]
-  set chain_end [$port getNet]
-  # the slice pin, or the port buffer behind it
-  set drivers 0
-  foreach iterm [$chain_end getITerms] {
-    if {[$iterm isOutputSignal]} {
-      incr drivers
-    }
-  }
-  if {$drivers != 1} {
-    error "scan: scan_out\[$chain\] has $drivers drivers"
-  }
-  set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
-  set gated [odb::dbNet_create $block scan_out_gated_$chain]
-  $port disconnect
-  $port connect $gated
-  [$gate findITerm A] connect $chain_end
-  [$gate findITerm B] connect $scan_en_net
-  [$gate findITerm Y] connect $gated
-  foreach pin [$port getBPins] {
-    set box [$pin getBBox]
-    $gate setLocation [$box xMin] [$box yMin]
-    break
-  }
-  $gate setPlacementStatus PLACED
-}
-puts "scan: scan_out\[0..[expr {$first_chain - 1}]\] gated by scan_en"
-
-# The slice chain starts cross the same distance from scan_in[0..31], and the slices' first
-# scan flops check them in mode func too, so each gets the same AND at its port.
-for {set chain 0} {$chain < $first_chain} {incr chain} {
-  set port [$block findBTerm "scan_in\[$chain\]"]
-  set chain_start [$port getNet]
-  set gate [odb::dbInst_create $block $gate_master scan_in_gate_$chain]
-  set gated [odb::dbNet_create $block scan_in_gated_$chain]
-  foreach iterm [$chain_start getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $gated
-    }
-  }
-  [$gate findITerm A] connect $chain_start
-  [$gate findITerm B] connect $scan_en_net
-  [$gate findITerm Y] connect $gated
-  foreach pin [$port getBPins] {
-    set box [$pin getBBox]
-    $gate setLocation [$box xMin] [$box yMin]
-    break
-  }
-  $gate setPlacementStatus PLACED
-}
-puts "scan: scan_in\[0..[expr {$first_chain - 1}]\] gated by scan_en"
-
-# the gates take the supply rules that the power grid stored
-global_connect
+# The slice chains 0 to 31 pass through the top's ports behind an AND with scan_en that the
+# RTL holds (rufiji_rtu.v), so they need nothing here.
