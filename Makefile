@@ -2,6 +2,9 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 export FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
+# The top's detailed routing is most of its run (91 minutes on 14 threads in run top-12), so it
+# takes the machine's cores but one. Its result depends on the thread count, which is pinned here.
+TOP_ROUTE_CORES ?= 14
 export TMPDIR ?= /tmp
 
 stage = scripts/run_stage.sh
@@ -13,7 +16,7 @@ slice_results = build/rtu_slice/results/asap7/rtu_slice/base
 slice_stamps = build/rtu_slice/stamps
 slice_rtl = $(addprefix rtl/, rtu_slice.v rtu_slice_queue.v rtu_queue_ram.v rtu_tester.v rtu_tester_seq.v \
   rtu_result_buf.v rtu_fma.v rtu_fadd.v rtu_rcp_seed.v rtu_clock_gate.v)
-slice_signoff_scripts = flow/rtu_slice/eco_extract.tcl flow/rtu_slice/eco.tcl flow/rtu_slice/views.tcl
+slice_signoff_scripts = flow/scripts/eco_extract.tcl flow/rtu_slice/eco.tcl flow/rtu_slice/views.tcl
 slice_inputs = $(slice_rtl) $(filter-out $(slice_signoff_scripts),$(sort $(wildcard flow/rtu_slice/*))) \
   flow/scripts/synth.tcl flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl \
   constraints/rtu_slice_func.sdc constraints/rtu_slice_shift.sdc
@@ -30,7 +33,7 @@ top_place_inputs = flow/scripts/top_scan_stitch.tcl flow/rufiji_rtu/parasitics.t
 .PHONY: all check model model-check tests test-fp test-models test-latency test-rate test-xprop \
         bench bench-slice bench-top early early-slice early-top floorplan-check scan-check \
         slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-finish slice-views \
-        top-synth top-floorplan top-place top-cts top-grt top-route top-finish \
+        top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-finish \
         signoff signoff-slice signoff-top flat targets clean
 
 all: signoff
@@ -95,9 +98,9 @@ slice-route: slice-grt
 	  $(slice_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 slice-eco: slice-route
-	$(stage) $(slice_stamps)/eco_extract $(slice_results)/5_3_fillcell.spef "$(slice_stamps)/route flow/rtu_slice/eco_extract.tcl" -- \
-	  $(slice_orfs) run RUN_SCRIPT=$(CURDIR)/flow/rtu_slice/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(stage) $(slice_stamps)/eco $(slice_results)/5_4_eco.odb "$(slice_stamps)/eco_extract flow/rtu_slice/eco.tcl" -- \
+	$(stage) $(slice_stamps)/eco_extract $(slice_results)/5_3_fillcell.spef "$(slice_stamps)/route flow/scripts/eco_extract.tcl" -- \
+	  $(slice_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(stage) $(slice_stamps)/eco $(slice_results)/5_4_eco.odb "$(slice_stamps)/eco_extract flow/rtu_slice/eco.tcl flow/scripts/eco_common.tcl" -- \
 	  $(slice_orfs) run RUN_SCRIPT=$(CURDIR)/flow/rtu_slice/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 slice-finish: slice-eco
@@ -138,10 +141,17 @@ top-grt: top-cts
 
 top-route: top-grt
 	$(stage) $(top_stamps)/route $(top_results)/5_route.odb "$(top_stamps)/grt" -- \
-	  $(top_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  $(top_orfs) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-top-finish: top-route
-	$(stage) $(top_stamps)/finish $(top_results)/6_final.gds "$(top_stamps)/route flow/rufiji_rtu/final_pre.tcl" -- \
+# timing and electrical repair on the routed top, against its extraction
+top-eco: top-route
+	$(stage) $(top_stamps)/eco_extract $(top_results)/5_3_fillcell.spef "$(top_stamps)/route flow/scripts/eco_extract.tcl" -- \
+	  $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(stage) $(top_stamps)/eco $(top_results)/5_4_eco.odb "$(top_stamps)/eco_extract flow/rufiji_rtu/eco.tcl flow/scripts/eco_common.tcl" -- \
+	  $(top_orfs) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/rufiji_rtu/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+top-finish: top-eco
+	$(stage) $(top_stamps)/finish $(top_results)/6_final.gds "$(top_stamps)/eco flow/rufiji_rtu/final_pre.tcl" -- \
 	  $(top_orfs) do-finish do-gds
 
 # checks before routing

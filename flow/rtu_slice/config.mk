@@ -60,9 +60,9 @@ export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(SLICE_FLOW_DIR)/cts_post.tcl
 export SLICE_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
-# Hold inside the slice reads a few ps worse in flat timing at the top than alone (slice-7: +2.1 ps
-# at FF alone), so the slice keeps 15 ps.
-export HOLD_SLACK_MARGIN = 15
+# A margin of 15 ps ran out of hold buffers after the tree (RSZ-0060 at 7,774 buffers, -9.3 ps
+# left on a scan input), so the slice keeps 10 ps.
+export HOLD_SLACK_MARGIN = 10
 
 # parasitics and routing layers
 export LAYER_PARASITICS_FILE = $(SLICE_FLOW_DIR)/parasitics.tcl

@@ -11,42 +11,13 @@ read_sdc $::env(SLICE_SDC)
 unset_case_analysis [get_ports scan_en]
 source $::env(LAYER_PARASITICS_FILE)
 
-# one extraction, read for each corner
-proc read_corners {spef} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-
-proc report_corners {stage} {
-  foreach corner $::env(CORNERS) {
-    puts [format "eco %s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $stage $corner \
-      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
-      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
-    report_checks -path_delay min -corner $corner -group_path_count 10 -endpoint_path_count 1 -format end
-  }
-}
-
-proc net_pins {block} {
-  set pins {}
-  foreach net [$block getNets] {
-    set names {}
-    foreach pin [$net getITerms] {
-      lappend names [[$pin getInst] getName]/[[$pin getMTerm] getName]
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
+source $::env(PROJECT_DIR)/flow/scripts/eco_common.tcl
 
 read_corners $::env(RESULTS_DIR)/5_3_fillcell.spef
 report_corners before
 
 # repair on the routed database
-set masters_before {}
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
+set masters_before [cell_masters $block]
 set pins_before [net_pins $block]
 
 remove_fillers
@@ -107,57 +78,7 @@ repair_design -slew_margin 10 -verbose
 repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
-# Cells that repair left alone are locked, so that only new and resized cells are legalized.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters_before $name]
-      && [dict get $masters_before $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# new wiring for every net whose pins changed or moved
-set pins_after [net_pins $block]
-set touched {}
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters_before $name]
-      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-    continue
-  }
-  incr changed
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if {$net ne "NULL"} {
-      dict set touched [$net getName] 1
-    }
-  }
-}
-dict for {name pins} $pins_after {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    dict set touched $name 1
-  }
-}
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: $changed new or resized cells, [dict size $touched] nets rerouted"
+eco_legalize_and_unroute $block $masters_before $pins_before
 
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1

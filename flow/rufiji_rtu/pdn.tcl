@@ -16,7 +16,10 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # M6 pitch of 5.4 um, VSS M6 lies at 1.45 to 1.74 um and VDD M6 at 1.83 to 2.12 um; at an offset
 # of 4.12, VDD M8 lies at 2.2 to 3.8 um and VSS M8 at 0.0 to 1.6 um, clear of the other net.
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.12
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+# M9 is thin (0.4 ohm a square at sign-off): with straps of 1.6 um every 10.8 um, the sign-off of
+# run top-12 read 3.67% of drop on VSS inside slice 0. They are now 1.8 um every 6.0 um (the
+# widest under the deck's 2 um, with 1.2 um between the nets).
+add_pdn_stripe -grid top -layer M9 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -30,3 +33,8 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # is meant for M7 straps and overlaps its bar cuts at this pitch, so plain cuts are used.
 define_pdn_grid -name slice -voltage_domains CORE -macro -cells rtu_slice -orient {R0 MX}
 add_pdn_connect -grid slice -layers {M6 M9} -cut_pitch 0.114 -dont_use_vias {M7_M6widePWR1p152}
+
+# The top's M8 stops at the slices, whose grid holds the layers of its via stacks, so without
+# these straps the current from a bump spreads sideways over a slice only in the slice's M6.
+add_pdn_stripe -grid slice -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.12
+add_pdn_connect -grid slice -layers {M8 M9} -cut_pitch 0.114

@@ -1,0 +1,52 @@
+# Timing and electrical ECO on the routed top, against the extraction of eco_extract.tcl, with
+# each slice's view of the corner. The repair after global routing leaves what only the routed
+# wires show: slew on long nets and hold on scan links, whose skew the final tree sets.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+source $::env(FASTROUTE_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+# the delay cells serve hold, as after the tree
+unset_dont_use [get_lib_cells */HB*]
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+source $::env(PROJECT_DIR)/flow/scripts/eco_common.tcl
+
+read_corners $::env(RESULTS_DIR)/5_3_fillcell.spef
+report_corners before
+report_check_types -max_slew -max_capacitance -violators
+
+set masters_before [cell_masters $block]
+set pins_before [net_pins $block]
+
+remove_fillers
+global_route -start_incremental
+
+# scan_en is constant in mode func, so it is freed for the electrical repair alone (as after the tree)
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0 -repair_tns 25 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+
+eco_legalize_and_unroute $block $masters_before $pins_before
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
+# the finish stage of the flow reads 5_route.odb
+file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+read_corners $::env(RESULTS_DIR)/5_4_eco.spef
+report_corners after
+report_check_types -max_slew -max_capacitance -violators
