@@ -130,13 +130,13 @@ top-place: top-floorplan
 	  $(top_orfs) do-place
 
 top-cts: top-place
-	$(stage) $(top_stamps)/cts $(top_results)/4_cts.odb "$(top_stamps)/place flow/rufiji_rtu/cts_post.tcl" -- \
+	$(stage) $(top_stamps)/cts $(top_results)/4_cts.odb "$(top_stamps)/place flow/rufiji_rtu/cts_post.tcl flow/rufiji_rtu/slice_clock_balance.tcl scripts/liberty_clock_tree.tcl" -- \
 	  $(top_orfs) do-cts
 
 # The scan links' hold misses (about 15,000 endpoints at the top) made the repair after global
 # routing run for an hour, so it is skipped and hold is left to a scripted ECO on the routed top.
 top-grt: top-cts
-	$(stage) $(top_stamps)/grt $(top_results)/5_1_grt.odb "$(top_stamps)/cts" -- \
+	$(stage) $(top_stamps)/grt $(top_results)/5_1_grt.odb "$(top_stamps)/cts flow/rufiji_rtu/grt_post.tcl" -- \
 	  $(top_orfs) SKIP_INCREMENTAL_REPAIR=1 do-5_1_grt
 
 top-route: top-grt

@@ -650,6 +650,7 @@ Slices have M1 and M2 rails, M5 and M6 straps, and their supply pins on M6.
 Each SRAM's M4 supply pins join M5 straps over it.
 The top adds rails and M5 and M6 straps in the top column and the spine, and an M8 and M9 mesh over the whole L.
 The mesh meets the slices' M6 straps through stacked vias.
+M8 straps are 1.6 um wide every 10.8 um, M9 straps 1.8 um wide every 6.0 um (the deck allows 2 um at most), and M8 runs over the slices too, so that current spreads sideways above a slice and not only in the slice's M6.
 
 The core clock enters on the south edge and is distributed along the spine to the eight slice clock pins and the top's registers.
 The top's tree allows for the insertion delay inside each slice.
@@ -836,9 +837,12 @@ Each SRAM is taken at 3 mW.
 
 The top's drop is analysed with the chip's supply bumps as the only sources.
 The bumps stand on a 45 um array over the block, VDD and VSS alternating as on a checkerboard, so each rail has a bump every 64 um on the diagonals.
-A bump's 16 um pad covers one or two M9 straps of its rail, which it feeds at three points along each.
+A bump's 16 um pad covers two or three M9 straps of its rail, which it feeds at three points along each.
 Bumps over the notch belong to the L1 and texture block and are not counted.
-scripts/bump_sources.tcl prints these feed points from the top's floorplan for the sign-off configuration, 52 bumps and 227 points for VDD, 52 bumps and 211 points for VSS.
+scripts/bump_sources.tcl prints these feed points from the top's floorplan for the sign-off configuration.
+
+The sign-off of run top-12, with M9 straps of 1.6 um every 10.8 um and no M8 over the slices, read 3.67% on VSS (25.7 mV, inside slice 0), against the top's 2%, and could not analyse VDD, whose grid was not in one piece.
+The mesh was then widened as above.
 
 Result latency
 --------------

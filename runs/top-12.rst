@@ -101,3 +101,38 @@ The table of the slice port groups against this flat timing is budget-top12.rst 
 Its smallest setup margin is +0.146 ns (``u_slice7`` qw_credit) and its smallest hold margin -0.110 ns (``u_slice5`` res_data, captured by the result FIFO's later clock).
 One entry reads wrongly: ``u_slice0`` qw_credit shows a setup margin of -1.047 ns with a slack of +0.674 ns, because the worst required time at that pin belongs to a path that the table's formula does not fit, and it is not counted.
 The slice ports are not rebudgeted from this table, since the slice clock offsets of up to 89 ps, not the port set, cause its misses, and the tree is to be balanced first.
+
+Sign-off on the routed top-12
+-----------------------------
+
+The finish stage wrote 6_final.odb, .v and .spef but stopped in its report (PSM-0069, below).
+The GDS was then streamed alone (the flow's do-gds, with the slice-7 layout), and ``signoff run`` ran on it with every check but drc, bench, coverage, mutants, rebuilt, faults and record (signoff 1.6d, 4 threads, 22 minutes).
+It ended SIGNOFF FAIL, with 13 checks passed (lock, placement, design, macros, parasitics, corners, power, gatesim, exceptions, constrained, sdc, routing, levels).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Check
+     - The tool's lines, and the cause
+   * - grid, lvs, ir
+     - ``connected/VDD: 2000 pins and shapes are cut off``; ``opens: VDD (PHY_EDGE_ROW_812_4_Right_6373/VDD on M1 at 711.072 220.590 um ...)``; ``drop/VSS: 3.67 % (at most 2), 25.7 mV at u_slice0``. At an M8 offset of 2.0 each VDD M8 strap lay over a VSS M6 strap, so pdngen made no VDD stack from M5 to M8 and the spine's and channels' VDD grids floated; the row under the notch lost its top rail to the notch's M1 obstruction. VSS drop: M9 straps of 1.6 um every 10.8 um, and no M8 over the slices.
+   * - structure, equiv
+     - ``loop: 32 combinational loops ... (output682)``, ``drivers: 32 nets with drivers that can fight ... scan_out[0]``; ``macros: 32 of 3160 macro inputs differ from the synthesised netlist: u_slice7/scan_in[0] ...``. The layout's scan_out gate left an inner net named as the port, which the written netlist merged with it; the layout's scan_in gates hold the slice inputs at 0 with scan_en at 0, where the synthesized netlist has the ports.
+   * - crossings
+     - ``unlisted/func: 3165 crossings with no [[crossing]] entry``: the register port's handshake had no entries.
+   * - rtl
+     - ``registers: 1628 of 11861 registers' next states differ from the RTL: u_completion.eligible_q[0] ...``, with 15 RTL registers (``u_packer.triangles_left_q[3:0]``, ``u_completion.pointer_lane_q`` bits) and 13 netlist registers without a partner. Equivalence with the synthesized netlist passes for the registers, so the difference lies between the RTL and synthesis; not yet explained.
+   * - slack
+     - func SS setup -132.9 ps (``u_crossbar`` data to a closest-hit clock gate's enable), hold -143 to -145 ps at every corner in both modes, on scan links from a result FIFO entry to a closest-hit register (4,951 of 26,386 endpoints at FF); output hold -12.7 ps on ``dist_data``.
+   * - electrical
+     - ``slew/func/SS: 1508 pins over; worst place15197/A 0.6848 ns (at most 0.32)``, mostly nets driven by hold delay cells (HB4xp67), which the repair after global routing, skipped, would have seen; 14 capacitance misses.
+   * - clocks
+     - ``port_skew/func/SS/clk: 0.07199 ns (at most 0.0588)`` on a result FIFO entry's gated branch, 52 to 136 of 953 port registers over at SS, TT and FF; clock slew 250.9 ps at TT on 12 pins of one result FIFO entry's gated clock.
+   * - size
+     - ``54677 cells (at most 54000), buffers and ties aside; 36000 planned``.
+   * - goals
+     - an error only because the bench was not part of this run.
+
+Figures of the run: setup -0.133 ns, hold -0.145 ns, 262.8 mW, 11,609 um2 of cells, 1,172,300 um of wire, die 271,250 um2.
+What changed for the next run is in the commits that follow: the scan gates in the RTL, the M8 offset, the rows under the notch, the wider M9 and M8 over the slices, the crossing entries, scan chains ordered by clock net, delay buffers at the slice clock pins, an electrical repair after global routing, and an ECO stage on the routed top.

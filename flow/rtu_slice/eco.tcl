@@ -80,19 +80,4 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 eco_legalize_and_unroute $block $masters_before $pins_before
 
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
-
-# the finish stage of the flow reads 5_route.odb
-file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-read_corners $::env(RESULTS_DIR)/5_4_eco.spef
-report_corners after
-report_check_types -max_slew -max_capacitance -violators
+eco_route_and_write

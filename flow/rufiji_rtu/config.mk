@@ -87,6 +87,9 @@ export TOP_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
 
+# electrical repair after global routing, on its parasitics
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_post.tcl
+
 # final report: M8 and M9 carry the mesh and need a resistance for the drop analysis
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_pre.tcl
 

@@ -17,6 +17,6 @@ source $::env(TOP_FLOW_DIR)/slice_clock_balance.tcl
 unset_dont_use [get_lib_cells */HB*]
 
 # setup repair stops after the worst quarter of the failing endpoints, to bound the run time
-repair_timing -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 25 -max_buffer_percent 30 -verbose
+repair_timing -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 25 -max_buffer_percent 30 -skip_gate_cloning -verbose
 detailed_placement
 check_placement -verbose

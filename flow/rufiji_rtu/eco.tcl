@@ -29,24 +29,9 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0 -repair_tns 25 -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 25 -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin 10 -verbose
 
 eco_legalize_and_unroute $block $masters_before $pins_before
 
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
-
-# the finish stage of the flow reads 5_route.odb
-file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-read_corners $::env(RESULTS_DIR)/5_4_eco.spef
-report_corners after
-report_check_types -max_slew -max_capacitance -violators
+eco_route_and_write

@@ -51,7 +51,17 @@ for {set index 0} {$index < 8} {incr index} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $slice/clk] \
       -buffer_name $name -net_name $name
     # beside the pin, 2 um toward the spine, which every slice's pin edge faces
-    set buffer [$block findInst $name]
+    # insert_buffer may add a number to the name, so the buffer is found as the pin's driver
+    set buffered_net [$clock_pin getNet]
+    set buffer ""
+    foreach iterm [$buffered_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq "" || [[$buffer getMaster] getName] ne "BUFx4_ASAP7_75t_L"} {
+      error "slice clock: no delay buffer drives $slice/clk after insert_buffer"
+    }
     set pin_box [$clock_pin getBBox]
     set slice_box [$instance getBBox]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -63,7 +73,6 @@ for {set index 0} {$index < 8} {incr index} {
     lassign [slice_clock_offsets $slice $means] new_slow new_fast
     if {max(abs($new_slow), abs($new_fast)) >= max(abs($slow), abs($fast))} {
       # no better: the pin goes back to its net and the buffer is removed
-      set buffered_net [$clock_pin getNet]
       $clock_pin disconnect
       $clock_pin connect $source_net
       odb::dbInst_destroy $buffer

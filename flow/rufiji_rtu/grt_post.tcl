@@ -1,0 +1,16 @@
+# Electrical repair on the global route's parasitics. The flow's own repair after global routing
+# is skipped (SKIP_INCREMENTAL_REPAIR), since its hold repair ran for an hour on the scan links of
+# run top-12; slew and capacitance are repaired here, with margin, and timing in the ECO stage
+# after detailed routing. In run top-12, 1,508 pins broke the slew limit once routed, most of them
+# on nets driven by hold delay cells, whose placement estimate had been within the limit.
+estimate_parasitics -global_routing
+# scan_en is constant in mode func, so it is freed for the electrical repair alone
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators
