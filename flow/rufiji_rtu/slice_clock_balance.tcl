@@ -3,12 +3,19 @@
 # arrival plus the insertion delay of its Liberty view, were clocked 56 to 89 ps before the top's
 # registers' mean at SS and 43 ps before to 14 ps after it at FF. Each slice pin gets buffers in
 # front of it, one at a time, while each brings the larger of the two offsets nearer zero.
-# Arrivals are the latest over the corners (slow) and the earliest (fast), each against the top
-# registers' mean of the same kind, with the slice's max and min clock tree path of that corner.
+# The offsets follow scripts/check_clock_pins.tcl: a pin counts midway between its early and late
+# arrival, and the slice's insertion delay midway between its view's min and max clock tree
+# path. This session holds both corners, where the latest arrival is the slow corner's late one
+# and the earliest the fast corner's early one; each is taken back to the midpoint through the
+# constraints' derates (1.05 late, 0.95 early), which scale a difference in arrival alike.
 source $::env(PROJECT_DIR)/scripts/liberty_clock_tree.tcl
 # times below are in the user's unit (ps), as get_property gives them
-set ::slice_tree_slow [sta::time_sta_ui [dict get [liberty_clock_tree $::env(SLICE_SLOW_VIEW) clk] max]]
-set ::slice_tree_fast [sta::time_sta_ui [dict get [liberty_clock_tree $::env(SLICE_FAST_VIEW) clk] min]]
+proc tree_midpoint {view} {
+  set tree [liberty_clock_tree $view clk]
+  return [sta::time_sta_ui [expr {([dict get $tree min] + [dict get $tree max]) / 2}]]
+}
+set ::slice_tree_slow [tree_midpoint $::env(SLICE_SLOW_VIEW)]
+set ::slice_tree_fast [tree_midpoint $::env(SLICE_FAST_VIEW)]
 
 proc top_register_clock_means {} {
   set late 0.0
@@ -27,8 +34,8 @@ proc top_register_clock_means {} {
 proc slice_clock_offsets {slice means} {
   lassign $means late_mean early_mean
   set pin [get_pins $slice/clk]
-  set slow [expr {[get_property $pin arrival_max_rise] + $::slice_tree_slow - $late_mean}]
-  set fast [expr {[get_property $pin arrival_min_rise] + $::slice_tree_fast - $early_mean}]
+  set slow [expr {([get_property $pin arrival_max_rise] - $late_mean) / 1.05 + $::slice_tree_slow}]
+  set fast [expr {([get_property $pin arrival_min_rise] - $early_mean) / 0.95 + $::slice_tree_fast}]
   return [list $slow $fast]
 }
 
