@@ -70,6 +70,9 @@ foreach pin [$sram_clock_net getITerms] {
     set count [llength $srams]
     [$pin getInst] setLocation [expr {$sram_clock_x / $count}] [expr {$sram_clock_y / $count}]
     [$pin getInst] setPlacementStatus PLACED
+    # When the SRAMs are a leaf's only loads, that leaf's own buffer is the one that drives them
+    # and moves here; it is legalized with the new cells, not locked in place.
+    dict unset masters_before [[$pin getInst] getName]
     puts "eco: [[$pin getInst] getName] drives [$sram_clock_net getName] from $leaf"
   }
 }

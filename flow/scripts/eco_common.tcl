@@ -97,9 +97,39 @@ proc eco_legalize_and_unroute {block masters_before pins_before} {
 # Routes the touched nets in the incremental global route that the caller started, and in
 # detail; fills, writes 5_4_eco.odb and, for the finish stage, 5_route.odb; then extracts the
 # result and reports it per corner.
+#
+# The router can stop with DRT-1231 (a pin without an access point) on a cell that the ECO did
+# not touch, whose access the new neighbours took (slice, first ECO of the frozen outline). The
+# nets of each such cell then lose their wires too, and the router runs again.
 proc eco_route_and_write {} {
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if {$attempt >= 4 || [llength $pins] == 0} {
+      error "eco: detailed_route failed: $message"
+    }
+    foreach {line pin} $pins {
+      set pin [string map {\\ ""} $pin]
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: detailed_route failed on $pin, which names no instance"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+      puts "eco: $pin had no access point; the nets of [$inst getName] lose their wires"
+    }
+  }
   filler_placement $::env(FILL_CELLS)
   check_placement
   global_connect
