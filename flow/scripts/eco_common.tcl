@@ -114,8 +114,12 @@ proc eco_route_and_write {} {
       error "eco: detailed_route failed: $message"
     }
     foreach {line pin} $pins {
-      set pin [string map {\\ ""} $pin]
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      # the database keeps the escapes of the printed name; try it with and without them
+      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $name]]
+      }
       if {$inst eq "NULL"} {
         error "eco: detailed_route failed on $pin, which names no instance"
       }
