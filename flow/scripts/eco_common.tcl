@@ -41,8 +41,13 @@ proc cell_masters {block} {
 # Cells that repair left alone are locked, so that only new and resized cells are legalized.
 # Then every net whose pins changed or moved loses its wiring, for the incremental global route
 # that the caller started to route again. Returns the number of nets rerouted.
+#
+# New and resized cells keep a site free on each side: abutting an unchanged cell, a new one
+# took the last access point of its scan enable pin in the slice's first ECO at the frozen
+# outline, and detailed routing stopped (DRT-1231).
 proc eco_legalize_and_unroute {block masters_before pins_before} {
   set locked {}
+  set moved {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $masters_before $name]
@@ -50,7 +55,12 @@ proc eco_legalize_and_unroute {block masters_before pins_before} {
         && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
+    } elseif {[$inst getPlacementStatus] ne "FIRM" && ![[$inst getMaster] isBlock]} {
+      lappend moved [get_cells -quiet [$inst getName]]
     }
+  }
+  if {[llength $moved]} {
+    set_placement_padding -instances $moved -left 1 -right 1
   }
   detailed_placement
   foreach inst $locked {
