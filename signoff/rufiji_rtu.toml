@@ -74,117 +74,255 @@ needs = ["build/rufiji_rtu/results/asap7/rufiji_rtu/base/6_final.odb", "build/ru
 [power]
 # supply bumps of the chip's array over the block (45 um pitch, VDD and VSS alternating, 16 um pads),
 # as feed points on the M9 straps under each pad; printed by scripts/bump_sources.tcl from the floorplan
+# VDD: 56 bumps, 492 feed points
 sources.VDD = [
-  ["M9", 27.664, 14.500], ["M9", 27.664, 22.500], ["M9", 27.664, 30.500], ["M9", 16.864, 14.500],
-  ["M9", 16.864, 22.500], ["M9", 16.864, 30.500], ["M9", 114.064, 14.500], ["M9", 114.064, 22.500],
-  ["M9", 114.064, 30.500], ["M9", 200.464, 14.500], ["M9", 200.464, 22.500], ["M9", 200.464, 30.500],
-  ["M9", 297.664, 14.500], ["M9", 297.664, 22.500], ["M9", 297.664, 30.500], ["M9", 286.864, 14.500],
-  ["M9", 286.864, 22.500], ["M9", 286.864, 30.500], ["M9", 384.064, 14.500], ["M9", 384.064, 22.500],
-  ["M9", 384.064, 30.500], ["M9", 470.464, 14.500], ["M9", 470.464, 22.500], ["M9", 470.464, 30.500],
-  ["M9", 567.664, 14.500], ["M9", 567.664, 22.500], ["M9", 567.664, 30.500], ["M9", 556.864, 14.500],
-  ["M9", 556.864, 22.500], ["M9", 556.864, 30.500], ["M9", 654.064, 14.500], ["M9", 654.064, 22.500],
-  ["M9", 654.064, 30.500], ["M9", 70.864, 59.500], ["M9", 70.864, 67.500], ["M9", 70.864, 75.500],
-  ["M9", 60.064, 59.500], ["M9", 60.064, 67.500], ["M9", 60.064, 75.500], ["M9", 157.264, 59.500],
-  ["M9", 157.264, 67.500], ["M9", 157.264, 75.500], ["M9", 254.464, 59.500], ["M9", 254.464, 67.500],
-  ["M9", 254.464, 75.500], ["M9", 243.664, 59.500], ["M9", 243.664, 67.500], ["M9", 243.664, 75.500],
-  ["M9", 340.864, 59.500], ["M9", 340.864, 67.500], ["M9", 340.864, 75.500], ["M9", 330.064, 59.500],
-  ["M9", 330.064, 67.500], ["M9", 330.064, 75.500], ["M9", 427.264, 59.500], ["M9", 427.264, 67.500],
-  ["M9", 427.264, 75.500], ["M9", 524.464, 59.500], ["M9", 524.464, 67.500], ["M9", 524.464, 75.500],
-  ["M9", 513.664, 59.500], ["M9", 513.664, 67.500], ["M9", 513.664, 75.500], ["M9", 610.864, 59.500],
-  ["M9", 610.864, 67.500], ["M9", 610.864, 75.500], ["M9", 600.064, 59.500], ["M9", 600.064, 67.500],
-  ["M9", 600.064, 75.500], ["M9", 697.264, 59.500], ["M9", 697.264, 67.500], ["M9", 697.264, 75.500],
-  ["M9", 27.664, 104.500], ["M9", 27.664, 112.500], ["M9", 27.664, 120.500], ["M9", 16.864, 104.500],
-  ["M9", 16.864, 112.500], ["M9", 16.864, 120.500], ["M9", 114.064, 104.500], ["M9", 114.064, 112.500],
-  ["M9", 114.064, 120.500], ["M9", 200.464, 104.500], ["M9", 200.464, 112.500], ["M9", 200.464, 120.500],
-  ["M9", 297.664, 104.500], ["M9", 297.664, 112.500], ["M9", 297.664, 120.500], ["M9", 286.864, 104.500],
-  ["M9", 286.864, 112.500], ["M9", 286.864, 120.500], ["M9", 384.064, 104.500], ["M9", 384.064, 112.500],
-  ["M9", 384.064, 120.500], ["M9", 470.464, 104.500], ["M9", 470.464, 112.500], ["M9", 470.464, 120.500],
-  ["M9", 567.664, 104.500], ["M9", 567.664, 112.500], ["M9", 567.664, 120.500], ["M9", 556.864, 104.500],
-  ["M9", 556.864, 112.500], ["M9", 556.864, 120.500], ["M9", 654.064, 104.500], ["M9", 654.064, 112.500],
-  ["M9", 654.064, 120.500], ["M9", 70.864, 149.500], ["M9", 70.864, 157.500], ["M9", 70.864, 165.500],
-  ["M9", 60.064, 149.500], ["M9", 60.064, 157.500], ["M9", 60.064, 165.500], ["M9", 157.264, 149.500],
-  ["M9", 157.264, 157.500], ["M9", 157.264, 165.500], ["M9", 254.464, 149.500], ["M9", 254.464, 157.500],
-  ["M9", 254.464, 165.500], ["M9", 243.664, 149.500], ["M9", 243.664, 157.500], ["M9", 243.664, 165.500],
-  ["M9", 340.864, 149.500], ["M9", 340.864, 157.500], ["M9", 340.864, 165.500], ["M9", 330.064, 149.500],
-  ["M9", 330.064, 157.500], ["M9", 330.064, 165.500], ["M9", 427.264, 149.500], ["M9", 427.264, 157.500],
-  ["M9", 427.264, 165.500], ["M9", 524.464, 149.500], ["M9", 524.464, 157.500], ["M9", 524.464, 165.500],
-  ["M9", 513.664, 149.500], ["M9", 513.664, 157.500], ["M9", 513.664, 165.500], ["M9", 610.864, 149.500],
-  ["M9", 610.864, 157.500], ["M9", 610.864, 165.500], ["M9", 600.064, 149.500], ["M9", 600.064, 157.500],
-  ["M9", 600.064, 165.500], ["M9", 697.264, 149.500], ["M9", 697.264, 157.500], ["M9", 697.264, 165.500],
-  ["M9", 27.664, 194.500], ["M9", 27.664, 202.500], ["M9", 27.664, 210.500], ["M9", 16.864, 194.500],
-  ["M9", 16.864, 202.500], ["M9", 16.864, 210.500], ["M9", 114.064, 194.500], ["M9", 114.064, 202.500],
-  ["M9", 114.064, 210.500], ["M9", 200.464, 194.500], ["M9", 200.464, 202.500], ["M9", 200.464, 210.500],
-  ["M9", 297.664, 194.500], ["M9", 297.664, 202.500], ["M9", 297.664, 210.500], ["M9", 286.864, 194.500],
-  ["M9", 286.864, 202.500], ["M9", 286.864, 210.500], ["M9", 384.064, 194.500], ["M9", 470.464, 194.500],
-  ["M9", 567.664, 194.500], ["M9", 556.864, 194.500], ["M9", 654.064, 194.500], ["M9", 70.864, 239.500],
-  ["M9", 70.864, 247.500], ["M9", 70.864, 255.500], ["M9", 60.064, 239.500], ["M9", 60.064, 247.500],
-  ["M9", 60.064, 255.500], ["M9", 157.264, 239.500], ["M9", 157.264, 247.500], ["M9", 157.264, 255.500],
-  ["M9", 254.464, 239.500], ["M9", 254.464, 247.500], ["M9", 254.464, 255.500], ["M9", 243.664, 239.500],
-  ["M9", 243.664, 247.500], ["M9", 243.664, 255.500], ["M9", 340.864, 239.500], ["M9", 340.864, 247.500],
-  ["M9", 340.864, 255.500], ["M9", 330.064, 239.500], ["M9", 330.064, 247.500], ["M9", 330.064, 255.500],
-  ["M9", 27.664, 284.500], ["M9", 27.664, 292.500], ["M9", 27.664, 300.500], ["M9", 16.864, 284.500],
-  ["M9", 16.864, 292.500], ["M9", 16.864, 300.500], ["M9", 114.064, 284.500], ["M9", 114.064, 292.500],
-  ["M9", 114.064, 300.500], ["M9", 200.464, 284.500], ["M9", 200.464, 292.500], ["M9", 200.464, 300.500],
-  ["M9", 297.664, 284.500], ["M9", 297.664, 292.500], ["M9", 297.664, 300.500], ["M9", 286.864, 284.500],
-  ["M9", 286.864, 292.500], ["M9", 286.864, 300.500], ["M9", 70.864, 329.500], ["M9", 70.864, 337.500],
-  ["M9", 70.864, 345.500], ["M9", 60.064, 329.500], ["M9", 60.064, 337.500], ["M9", 60.064, 345.500],
-  ["M9", 157.264, 329.500], ["M9", 157.264, 337.500], ["M9", 157.264, 345.500], ["M9", 254.464, 329.500],
-  ["M9", 254.464, 337.500], ["M9", 254.464, 345.500], ["M9", 243.664, 329.500], ["M9", 243.664, 337.500],
-  ["M9", 243.664, 345.500], ["M9", 340.864, 329.500], ["M9", 340.864, 337.500], ["M9", 340.864, 345.500],
-  ["M9", 330.064, 329.500], ["M9", 330.064, 337.500], ["M9", 330.064, 345.500],
+  ["M9", 29.864, 14.500], ["M9", 29.864, 22.500], ["M9", 29.864, 30.500], ["M9", 23.864, 14.500],
+  ["M9", 23.864, 22.500], ["M9", 23.864, 30.500], ["M9", 17.864, 14.500], ["M9", 17.864, 22.500],
+  ["M9", 17.864, 30.500], ["M9", 119.864, 14.500], ["M9", 119.864, 22.500], ["M9", 119.864, 30.500],
+  ["M9", 113.864, 14.500], ["M9", 113.864, 22.500], ["M9", 113.864, 30.500], ["M9", 107.864, 14.500],
+  ["M9", 107.864, 22.500], ["M9", 107.864, 30.500], ["M9", 209.864, 14.500], ["M9", 209.864, 22.500],
+  ["M9", 209.864, 30.500], ["M9", 203.864, 14.500], ["M9", 203.864, 22.500], ["M9", 203.864, 30.500],
+  ["M9", 197.864, 14.500], ["M9", 197.864, 22.500], ["M9", 197.864, 30.500], ["M9", 299.864, 14.500],
+  ["M9", 299.864, 22.500], ["M9", 299.864, 30.500], ["M9", 293.864, 14.500], ["M9", 293.864, 22.500],
+  ["M9", 293.864, 30.500], ["M9", 287.864, 14.500], ["M9", 287.864, 22.500], ["M9", 287.864, 30.500],
+  ["M9", 389.864, 14.500], ["M9", 389.864, 22.500], ["M9", 389.864, 30.500], ["M9", 383.864, 14.500],
+  ["M9", 383.864, 22.500], ["M9", 383.864, 30.500], ["M9", 377.864, 14.500], ["M9", 377.864, 22.500],
+  ["M9", 377.864, 30.500], ["M9", 479.864, 14.500], ["M9", 479.864, 22.500], ["M9", 479.864, 30.500],
+  ["M9", 473.864, 14.500], ["M9", 473.864, 22.500], ["M9", 473.864, 30.500], ["M9", 467.864, 14.500],
+  ["M9", 467.864, 22.500], ["M9", 467.864, 30.500], ["M9", 569.864, 14.500], ["M9", 569.864, 22.500],
+  ["M9", 569.864, 30.500], ["M9", 563.864, 14.500], ["M9", 563.864, 22.500], ["M9", 563.864, 30.500],
+  ["M9", 557.864, 14.500], ["M9", 557.864, 22.500], ["M9", 557.864, 30.500], ["M9", 659.864, 14.500],
+  ["M9", 659.864, 22.500], ["M9", 659.864, 30.500], ["M9", 653.864, 14.500], ["M9", 653.864, 22.500],
+  ["M9", 653.864, 30.500], ["M9", 647.864, 14.500], ["M9", 647.864, 22.500], ["M9", 647.864, 30.500],
+  ["M9", 71.864, 59.500], ["M9", 71.864, 67.500], ["M9", 71.864, 75.500], ["M9", 65.864, 59.500],
+  ["M9", 65.864, 67.500], ["M9", 65.864, 75.500], ["M9", 59.864, 59.500], ["M9", 59.864, 67.500],
+  ["M9", 59.864, 75.500], ["M9", 161.864, 59.500], ["M9", 161.864, 67.500], ["M9", 161.864, 75.500],
+  ["M9", 155.864, 59.500], ["M9", 155.864, 67.500], ["M9", 155.864, 75.500], ["M9", 149.864, 59.500],
+  ["M9", 149.864, 67.500], ["M9", 149.864, 75.500], ["M9", 251.864, 59.500], ["M9", 251.864, 67.500],
+  ["M9", 251.864, 75.500], ["M9", 245.864, 59.500], ["M9", 245.864, 67.500], ["M9", 245.864, 75.500],
+  ["M9", 239.864, 59.500], ["M9", 239.864, 67.500], ["M9", 239.864, 75.500], ["M9", 341.864, 59.500],
+  ["M9", 341.864, 67.500], ["M9", 341.864, 75.500], ["M9", 335.864, 59.500], ["M9", 335.864, 67.500],
+  ["M9", 335.864, 75.500], ["M9", 329.864, 59.500], ["M9", 329.864, 67.500], ["M9", 329.864, 75.500],
+  ["M9", 431.864, 59.500], ["M9", 431.864, 67.500], ["M9", 431.864, 75.500], ["M9", 425.864, 59.500],
+  ["M9", 425.864, 67.500], ["M9", 425.864, 75.500], ["M9", 419.864, 59.500], ["M9", 419.864, 67.500],
+  ["M9", 419.864, 75.500], ["M9", 521.864, 59.500], ["M9", 521.864, 67.500], ["M9", 521.864, 75.500],
+  ["M9", 515.864, 59.500], ["M9", 515.864, 67.500], ["M9", 515.864, 75.500], ["M9", 509.864, 59.500],
+  ["M9", 509.864, 67.500], ["M9", 509.864, 75.500], ["M9", 611.864, 59.500], ["M9", 611.864, 67.500],
+  ["M9", 611.864, 75.500], ["M9", 605.864, 59.500], ["M9", 605.864, 67.500], ["M9", 605.864, 75.500],
+  ["M9", 599.864, 59.500], ["M9", 599.864, 67.500], ["M9", 599.864, 75.500], ["M9", 701.864, 59.500],
+  ["M9", 701.864, 67.500], ["M9", 701.864, 75.500], ["M9", 695.864, 59.500], ["M9", 695.864, 67.500],
+  ["M9", 695.864, 75.500], ["M9", 689.864, 59.500], ["M9", 689.864, 67.500], ["M9", 689.864, 75.500],
+  ["M9", 29.864, 104.500], ["M9", 29.864, 112.500], ["M9", 29.864, 120.500], ["M9", 23.864, 104.500],
+  ["M9", 23.864, 112.500], ["M9", 23.864, 120.500], ["M9", 17.864, 104.500], ["M9", 17.864, 112.500],
+  ["M9", 17.864, 120.500], ["M9", 119.864, 104.500], ["M9", 119.864, 112.500], ["M9", 119.864, 120.500],
+  ["M9", 113.864, 104.500], ["M9", 113.864, 112.500], ["M9", 113.864, 120.500], ["M9", 107.864, 104.500],
+  ["M9", 107.864, 112.500], ["M9", 107.864, 120.500], ["M9", 209.864, 104.500], ["M9", 209.864, 112.500],
+  ["M9", 209.864, 120.500], ["M9", 203.864, 104.500], ["M9", 203.864, 112.500], ["M9", 203.864, 120.500],
+  ["M9", 197.864, 104.500], ["M9", 197.864, 112.500], ["M9", 197.864, 120.500], ["M9", 299.864, 104.500],
+  ["M9", 299.864, 112.500], ["M9", 299.864, 120.500], ["M9", 293.864, 104.500], ["M9", 293.864, 112.500],
+  ["M9", 293.864, 120.500], ["M9", 287.864, 104.500], ["M9", 287.864, 112.500], ["M9", 287.864, 120.500],
+  ["M9", 389.864, 104.500], ["M9", 389.864, 112.500], ["M9", 389.864, 120.500], ["M9", 383.864, 104.500],
+  ["M9", 383.864, 112.500], ["M9", 383.864, 120.500], ["M9", 377.864, 104.500], ["M9", 377.864, 112.500],
+  ["M9", 377.864, 120.500], ["M9", 479.864, 104.500], ["M9", 479.864, 112.500], ["M9", 479.864, 120.500],
+  ["M9", 473.864, 104.500], ["M9", 473.864, 112.500], ["M9", 473.864, 120.500], ["M9", 467.864, 104.500],
+  ["M9", 467.864, 112.500], ["M9", 467.864, 120.500], ["M9", 569.864, 104.500], ["M9", 569.864, 112.500],
+  ["M9", 569.864, 120.500], ["M9", 563.864, 104.500], ["M9", 563.864, 112.500], ["M9", 563.864, 120.500],
+  ["M9", 557.864, 104.500], ["M9", 557.864, 112.500], ["M9", 557.864, 120.500], ["M9", 659.864, 104.500],
+  ["M9", 659.864, 112.500], ["M9", 659.864, 120.500], ["M9", 653.864, 104.500], ["M9", 653.864, 112.500],
+  ["M9", 653.864, 120.500], ["M9", 647.864, 104.500], ["M9", 647.864, 112.500], ["M9", 647.864, 120.500],
+  ["M9", 71.864, 149.500], ["M9", 71.864, 157.500], ["M9", 71.864, 165.500], ["M9", 65.864, 149.500],
+  ["M9", 65.864, 157.500], ["M9", 65.864, 165.500], ["M9", 59.864, 149.500], ["M9", 59.864, 157.500],
+  ["M9", 59.864, 165.500], ["M9", 161.864, 149.500], ["M9", 161.864, 157.500], ["M9", 161.864, 165.500],
+  ["M9", 155.864, 149.500], ["M9", 155.864, 157.500], ["M9", 155.864, 165.500], ["M9", 149.864, 149.500],
+  ["M9", 149.864, 157.500], ["M9", 149.864, 165.500], ["M9", 251.864, 149.500], ["M9", 251.864, 157.500],
+  ["M9", 251.864, 165.500], ["M9", 245.864, 149.500], ["M9", 245.864, 157.500], ["M9", 245.864, 165.500],
+  ["M9", 239.864, 149.500], ["M9", 239.864, 157.500], ["M9", 239.864, 165.500], ["M9", 341.864, 149.500],
+  ["M9", 341.864, 157.500], ["M9", 341.864, 165.500], ["M9", 335.864, 149.500], ["M9", 335.864, 157.500],
+  ["M9", 335.864, 165.500], ["M9", 329.864, 149.500], ["M9", 329.864, 157.500], ["M9", 329.864, 165.500],
+  ["M9", 431.864, 149.500], ["M9", 431.864, 157.500], ["M9", 431.864, 165.500], ["M9", 425.864, 149.500],
+  ["M9", 425.864, 157.500], ["M9", 425.864, 165.500], ["M9", 419.864, 149.500], ["M9", 419.864, 157.500],
+  ["M9", 419.864, 165.500], ["M9", 521.864, 149.500], ["M9", 521.864, 157.500], ["M9", 521.864, 165.500],
+  ["M9", 515.864, 149.500], ["M9", 515.864, 157.500], ["M9", 515.864, 165.500], ["M9", 509.864, 149.500],
+  ["M9", 509.864, 157.500], ["M9", 509.864, 165.500], ["M9", 611.864, 149.500], ["M9", 611.864, 157.500],
+  ["M9", 611.864, 165.500], ["M9", 605.864, 149.500], ["M9", 605.864, 157.500], ["M9", 605.864, 165.500],
+  ["M9", 599.864, 149.500], ["M9", 599.864, 157.500], ["M9", 599.864, 165.500], ["M9", 701.864, 149.500],
+  ["M9", 701.864, 157.500], ["M9", 701.864, 165.500], ["M9", 695.864, 149.500], ["M9", 695.864, 157.500],
+  ["M9", 695.864, 165.500], ["M9", 689.864, 149.500], ["M9", 689.864, 157.500], ["M9", 689.864, 165.500],
+  ["M9", 29.864, 194.500], ["M9", 29.864, 202.500], ["M9", 29.864, 210.500], ["M9", 23.864, 194.500],
+  ["M9", 23.864, 202.500], ["M9", 23.864, 210.500], ["M9", 17.864, 194.500], ["M9", 17.864, 202.500],
+  ["M9", 17.864, 210.500], ["M9", 119.864, 194.500], ["M9", 119.864, 202.500], ["M9", 119.864, 210.500],
+  ["M9", 113.864, 194.500], ["M9", 113.864, 202.500], ["M9", 113.864, 210.500], ["M9", 107.864, 194.500],
+  ["M9", 107.864, 202.500], ["M9", 107.864, 210.500], ["M9", 209.864, 194.500], ["M9", 209.864, 202.500],
+  ["M9", 209.864, 210.500], ["M9", 203.864, 194.500], ["M9", 203.864, 202.500], ["M9", 203.864, 210.500],
+  ["M9", 197.864, 194.500], ["M9", 197.864, 202.500], ["M9", 197.864, 210.500], ["M9", 299.864, 194.500],
+  ["M9", 299.864, 202.500], ["M9", 299.864, 210.500], ["M9", 293.864, 194.500], ["M9", 293.864, 202.500],
+  ["M9", 293.864, 210.500], ["M9", 287.864, 194.500], ["M9", 287.864, 202.500], ["M9", 287.864, 210.500],
+  ["M9", 389.864, 194.500], ["M9", 389.864, 202.500], ["M9", 389.864, 210.500], ["M9", 383.864, 194.500],
+  ["M9", 383.864, 202.500], ["M9", 383.864, 210.500], ["M9", 377.864, 194.500], ["M9", 377.864, 202.500],
+  ["M9", 377.864, 210.500], ["M9", 479.864, 194.500], ["M9", 479.864, 202.500], ["M9", 479.864, 210.500],
+  ["M9", 473.864, 194.500], ["M9", 473.864, 202.500], ["M9", 473.864, 210.500], ["M9", 467.864, 194.500],
+  ["M9", 467.864, 202.500], ["M9", 467.864, 210.500], ["M9", 569.864, 194.500], ["M9", 569.864, 202.500],
+  ["M9", 569.864, 210.500], ["M9", 563.864, 194.500], ["M9", 563.864, 202.500], ["M9", 563.864, 210.500],
+  ["M9", 557.864, 194.500], ["M9", 557.864, 202.500], ["M9", 557.864, 210.500], ["M9", 659.864, 194.500],
+  ["M9", 659.864, 202.500], ["M9", 659.864, 210.500], ["M9", 653.864, 194.500], ["M9", 653.864, 202.500],
+  ["M9", 653.864, 210.500], ["M9", 647.864, 194.500], ["M9", 647.864, 202.500], ["M9", 647.864, 210.500],
+  ["M9", 71.864, 239.500], ["M9", 71.864, 247.500], ["M9", 71.864, 255.500], ["M9", 65.864, 239.500],
+  ["M9", 65.864, 247.500], ["M9", 65.864, 255.500], ["M9", 59.864, 239.500], ["M9", 59.864, 247.500],
+  ["M9", 59.864, 255.500], ["M9", 161.864, 239.500], ["M9", 161.864, 247.500], ["M9", 161.864, 255.500],
+  ["M9", 155.864, 239.500], ["M9", 155.864, 247.500], ["M9", 155.864, 255.500], ["M9", 149.864, 239.500],
+  ["M9", 149.864, 247.500], ["M9", 149.864, 255.500], ["M9", 251.864, 239.500], ["M9", 251.864, 247.500],
+  ["M9", 251.864, 255.500], ["M9", 245.864, 239.500], ["M9", 245.864, 247.500], ["M9", 245.864, 255.500],
+  ["M9", 239.864, 239.500], ["M9", 239.864, 247.500], ["M9", 239.864, 255.500], ["M9", 341.864, 239.500],
+  ["M9", 341.864, 247.500], ["M9", 341.864, 255.500], ["M9", 335.864, 239.500], ["M9", 335.864, 247.500],
+  ["M9", 335.864, 255.500], ["M9", 329.864, 239.500], ["M9", 329.864, 247.500], ["M9", 329.864, 255.500],
+  ["M9", 29.864, 284.500], ["M9", 29.864, 292.500], ["M9", 29.864, 300.500], ["M9", 23.864, 284.500],
+  ["M9", 23.864, 292.500], ["M9", 23.864, 300.500], ["M9", 17.864, 284.500], ["M9", 17.864, 292.500],
+  ["M9", 17.864, 300.500], ["M9", 119.864, 284.500], ["M9", 119.864, 292.500], ["M9", 119.864, 300.500],
+  ["M9", 113.864, 284.500], ["M9", 113.864, 292.500], ["M9", 113.864, 300.500], ["M9", 107.864, 284.500],
+  ["M9", 107.864, 292.500], ["M9", 107.864, 300.500], ["M9", 209.864, 284.500], ["M9", 209.864, 292.500],
+  ["M9", 209.864, 300.500], ["M9", 203.864, 284.500], ["M9", 203.864, 292.500], ["M9", 203.864, 300.500],
+  ["M9", 197.864, 284.500], ["M9", 197.864, 292.500], ["M9", 197.864, 300.500], ["M9", 299.864, 284.500],
+  ["M9", 299.864, 292.500], ["M9", 299.864, 300.500], ["M9", 293.864, 284.500], ["M9", 293.864, 292.500],
+  ["M9", 293.864, 300.500], ["M9", 287.864, 284.500], ["M9", 287.864, 292.500], ["M9", 287.864, 300.500],
+  ["M9", 71.864, 329.500], ["M9", 71.864, 337.500], ["M9", 71.864, 345.500], ["M9", 65.864, 329.500],
+  ["M9", 65.864, 337.500], ["M9", 65.864, 345.500], ["M9", 59.864, 329.500], ["M9", 59.864, 337.500],
+  ["M9", 59.864, 345.500], ["M9", 161.864, 329.500], ["M9", 161.864, 337.500], ["M9", 161.864, 345.500],
+  ["M9", 155.864, 329.500], ["M9", 155.864, 337.500], ["M9", 155.864, 345.500], ["M9", 149.864, 329.500],
+  ["M9", 149.864, 337.500], ["M9", 149.864, 345.500], ["M9", 251.864, 329.500], ["M9", 251.864, 337.500],
+  ["M9", 251.864, 345.500], ["M9", 245.864, 329.500], ["M9", 245.864, 337.500], ["M9", 245.864, 345.500],
+  ["M9", 239.864, 329.500], ["M9", 239.864, 337.500], ["M9", 239.864, 345.500], ["M9", 341.864, 329.500],
+  ["M9", 341.864, 337.500], ["M9", 341.864, 345.500], ["M9", 335.864, 329.500], ["M9", 335.864, 337.500],
+  ["M9", 335.864, 345.500], ["M9", 329.864, 329.500], ["M9", 329.864, 337.500], ["M9", 329.864, 345.500],
+  ["M9", 29.864, 374.500], ["M9", 29.864, 382.500], ["M9", 23.864, 374.500], ["M9", 23.864, 382.500],
+  ["M9", 17.864, 374.500], ["M9", 17.864, 382.500], ["M9", 119.864, 374.500], ["M9", 119.864, 382.500],
+  ["M9", 113.864, 374.500], ["M9", 113.864, 382.500], ["M9", 107.864, 374.500], ["M9", 107.864, 382.500],
+  ["M9", 209.864, 374.500], ["M9", 209.864, 382.500], ["M9", 203.864, 374.500], ["M9", 203.864, 382.500],
+  ["M9", 197.864, 374.500], ["M9", 197.864, 382.500], ["M9", 299.864, 374.500], ["M9", 299.864, 382.500],
+  ["M9", 293.864, 374.500], ["M9", 293.864, 382.500], ["M9", 287.864, 374.500], ["M9", 287.864, 382.500],
 ]
+# VSS: 56 bumps, 492 feed points
 sources.VSS = [
-  ["M9", 67.664, 14.500], ["M9", 67.664, 22.500], ["M9", 67.664, 30.500], ["M9", 164.864, 14.500],
-  ["M9", 164.864, 22.500], ["M9", 164.864, 30.500], ["M9", 154.064, 14.500], ["M9", 154.064, 22.500],
-  ["M9", 154.064, 30.500], ["M9", 251.264, 14.500], ["M9", 251.264, 22.500], ["M9", 251.264, 30.500],
-  ["M9", 240.464, 14.500], ["M9", 240.464, 22.500], ["M9", 240.464, 30.500], ["M9", 337.664, 14.500],
-  ["M9", 337.664, 22.500], ["M9", 337.664, 30.500], ["M9", 434.864, 14.500], ["M9", 434.864, 22.500],
-  ["M9", 434.864, 30.500], ["M9", 424.064, 14.500], ["M9", 424.064, 22.500], ["M9", 424.064, 30.500],
-  ["M9", 521.264, 14.500], ["M9", 521.264, 22.500], ["M9", 521.264, 30.500], ["M9", 510.464, 14.500],
-  ["M9", 510.464, 22.500], ["M9", 510.464, 30.500], ["M9", 607.664, 14.500], ["M9", 607.664, 22.500],
-  ["M9", 607.664, 30.500], ["M9", 704.864, 14.500], ["M9", 704.864, 22.500], ["M9", 704.864, 30.500],
-  ["M9", 694.064, 14.500], ["M9", 694.064, 22.500], ["M9", 694.064, 30.500], ["M9", 24.464, 59.500],
-  ["M9", 24.464, 67.500], ["M9", 24.464, 75.500], ["M9", 110.864, 59.500], ["M9", 110.864, 67.500],
-  ["M9", 110.864, 75.500], ["M9", 208.064, 59.500], ["M9", 208.064, 67.500], ["M9", 208.064, 75.500],
-  ["M9", 197.264, 59.500], ["M9", 197.264, 67.500], ["M9", 197.264, 75.500], ["M9", 294.464, 59.500],
-  ["M9", 294.464, 67.500], ["M9", 294.464, 75.500], ["M9", 380.864, 59.500], ["M9", 380.864, 67.500],
-  ["M9", 380.864, 75.500], ["M9", 478.064, 59.500], ["M9", 478.064, 67.500], ["M9", 478.064, 75.500],
-  ["M9", 467.264, 59.500], ["M9", 467.264, 67.500], ["M9", 467.264, 75.500], ["M9", 564.464, 59.500],
-  ["M9", 564.464, 67.500], ["M9", 564.464, 75.500], ["M9", 650.864, 59.500], ["M9", 650.864, 67.500],
-  ["M9", 650.864, 75.500], ["M9", 67.664, 104.500], ["M9", 67.664, 112.500], ["M9", 67.664, 120.500],
-  ["M9", 164.864, 104.500], ["M9", 164.864, 112.500], ["M9", 164.864, 120.500], ["M9", 154.064, 104.500],
-  ["M9", 154.064, 112.500], ["M9", 154.064, 120.500], ["M9", 251.264, 104.500], ["M9", 251.264, 112.500],
-  ["M9", 251.264, 120.500], ["M9", 240.464, 104.500], ["M9", 240.464, 112.500], ["M9", 240.464, 120.500],
-  ["M9", 337.664, 104.500], ["M9", 337.664, 112.500], ["M9", 337.664, 120.500], ["M9", 434.864, 104.500],
-  ["M9", 434.864, 112.500], ["M9", 434.864, 120.500], ["M9", 424.064, 104.500], ["M9", 424.064, 112.500],
-  ["M9", 424.064, 120.500], ["M9", 521.264, 104.500], ["M9", 521.264, 112.500], ["M9", 521.264, 120.500],
-  ["M9", 510.464, 104.500], ["M9", 510.464, 112.500], ["M9", 510.464, 120.500], ["M9", 607.664, 104.500],
-  ["M9", 607.664, 112.500], ["M9", 607.664, 120.500], ["M9", 704.864, 104.500], ["M9", 704.864, 112.500],
-  ["M9", 704.864, 120.500], ["M9", 694.064, 104.500], ["M9", 694.064, 112.500], ["M9", 694.064, 120.500],
-  ["M9", 24.464, 149.500], ["M9", 24.464, 157.500], ["M9", 24.464, 165.500], ["M9", 110.864, 149.500],
-  ["M9", 110.864, 157.500], ["M9", 110.864, 165.500], ["M9", 208.064, 149.500], ["M9", 208.064, 157.500],
-  ["M9", 208.064, 165.500], ["M9", 197.264, 149.500], ["M9", 197.264, 157.500], ["M9", 197.264, 165.500],
-  ["M9", 294.464, 149.500], ["M9", 294.464, 157.500], ["M9", 294.464, 165.500], ["M9", 380.864, 149.500],
-  ["M9", 380.864, 157.500], ["M9", 380.864, 165.500], ["M9", 478.064, 149.500], ["M9", 478.064, 157.500],
-  ["M9", 478.064, 165.500], ["M9", 467.264, 149.500], ["M9", 467.264, 157.500], ["M9", 467.264, 165.500],
-  ["M9", 564.464, 149.500], ["M9", 564.464, 157.500], ["M9", 564.464, 165.500], ["M9", 650.864, 149.500],
-  ["M9", 650.864, 157.500], ["M9", 650.864, 165.500], ["M9", 67.664, 194.500], ["M9", 67.664, 202.500],
-  ["M9", 67.664, 210.500], ["M9", 164.864, 194.500], ["M9", 164.864, 202.500], ["M9", 164.864, 210.500],
-  ["M9", 154.064, 194.500], ["M9", 154.064, 202.500], ["M9", 154.064, 210.500], ["M9", 251.264, 194.500],
-  ["M9", 251.264, 202.500], ["M9", 251.264, 210.500], ["M9", 240.464, 194.500], ["M9", 240.464, 202.500],
-  ["M9", 240.464, 210.500], ["M9", 337.664, 194.500], ["M9", 337.664, 202.500], ["M9", 337.664, 210.500],
-  ["M9", 434.864, 194.500], ["M9", 424.064, 194.500], ["M9", 521.264, 194.500], ["M9", 510.464, 194.500],
-  ["M9", 607.664, 194.500], ["M9", 704.864, 194.500], ["M9", 694.064, 194.500], ["M9", 24.464, 239.500],
-  ["M9", 24.464, 247.500], ["M9", 24.464, 255.500], ["M9", 110.864, 239.500], ["M9", 110.864, 247.500],
-  ["M9", 110.864, 255.500], ["M9", 208.064, 239.500], ["M9", 208.064, 247.500], ["M9", 208.064, 255.500],
-  ["M9", 197.264, 239.500], ["M9", 197.264, 247.500], ["M9", 197.264, 255.500], ["M9", 294.464, 239.500],
-  ["M9", 294.464, 247.500], ["M9", 294.464, 255.500], ["M9", 67.664, 284.500], ["M9", 67.664, 292.500],
-  ["M9", 67.664, 300.500], ["M9", 164.864, 284.500], ["M9", 164.864, 292.500], ["M9", 164.864, 300.500],
-  ["M9", 154.064, 284.500], ["M9", 154.064, 292.500], ["M9", 154.064, 300.500], ["M9", 251.264, 284.500],
-  ["M9", 251.264, 292.500], ["M9", 251.264, 300.500], ["M9", 240.464, 284.500], ["M9", 240.464, 292.500],
-  ["M9", 240.464, 300.500], ["M9", 337.664, 284.500], ["M9", 337.664, 292.500], ["M9", 337.664, 300.500],
-  ["M9", 24.464, 329.500], ["M9", 24.464, 337.500], ["M9", 24.464, 345.500], ["M9", 110.864, 329.500],
-  ["M9", 110.864, 337.500], ["M9", 110.864, 345.500], ["M9", 208.064, 329.500], ["M9", 208.064, 337.500],
-  ["M9", 208.064, 345.500], ["M9", 197.264, 329.500], ["M9", 197.264, 337.500], ["M9", 197.264, 345.500],
-  ["M9", 294.464, 329.500], ["M9", 294.464, 337.500], ["M9", 294.464, 345.500],
+  ["M9", 74.864, 14.500], ["M9", 74.864, 22.500], ["M9", 74.864, 30.500], ["M9", 68.864, 14.500],
+  ["M9", 68.864, 22.500], ["M9", 68.864, 30.500], ["M9", 62.864, 14.500], ["M9", 62.864, 22.500],
+  ["M9", 62.864, 30.500], ["M9", 164.864, 14.500], ["M9", 164.864, 22.500], ["M9", 164.864, 30.500],
+  ["M9", 158.864, 14.500], ["M9", 158.864, 22.500], ["M9", 158.864, 30.500], ["M9", 152.864, 14.500],
+  ["M9", 152.864, 22.500], ["M9", 152.864, 30.500], ["M9", 254.864, 14.500], ["M9", 254.864, 22.500],
+  ["M9", 254.864, 30.500], ["M9", 248.864, 14.500], ["M9", 248.864, 22.500], ["M9", 248.864, 30.500],
+  ["M9", 242.864, 14.500], ["M9", 242.864, 22.500], ["M9", 242.864, 30.500], ["M9", 344.864, 14.500],
+  ["M9", 344.864, 22.500], ["M9", 344.864, 30.500], ["M9", 338.864, 14.500], ["M9", 338.864, 22.500],
+  ["M9", 338.864, 30.500], ["M9", 332.864, 14.500], ["M9", 332.864, 22.500], ["M9", 332.864, 30.500],
+  ["M9", 434.864, 14.500], ["M9", 434.864, 22.500], ["M9", 434.864, 30.500], ["M9", 428.864, 14.500],
+  ["M9", 428.864, 22.500], ["M9", 428.864, 30.500], ["M9", 422.864, 14.500], ["M9", 422.864, 22.500],
+  ["M9", 422.864, 30.500], ["M9", 524.864, 14.500], ["M9", 524.864, 22.500], ["M9", 524.864, 30.500],
+  ["M9", 518.864, 14.500], ["M9", 518.864, 22.500], ["M9", 518.864, 30.500], ["M9", 512.864, 14.500],
+  ["M9", 512.864, 22.500], ["M9", 512.864, 30.500], ["M9", 614.864, 14.500], ["M9", 614.864, 22.500],
+  ["M9", 614.864, 30.500], ["M9", 608.864, 14.500], ["M9", 608.864, 22.500], ["M9", 608.864, 30.500],
+  ["M9", 602.864, 14.500], ["M9", 602.864, 22.500], ["M9", 602.864, 30.500], ["M9", 704.864, 14.500],
+  ["M9", 704.864, 22.500], ["M9", 704.864, 30.500], ["M9", 698.864, 14.500], ["M9", 698.864, 22.500],
+  ["M9", 698.864, 30.500], ["M9", 692.864, 14.500], ["M9", 692.864, 22.500], ["M9", 692.864, 30.500],
+  ["M9", 26.864, 59.500], ["M9", 26.864, 67.500], ["M9", 26.864, 75.500], ["M9", 20.864, 59.500],
+  ["M9", 20.864, 67.500], ["M9", 20.864, 75.500], ["M9", 14.864, 59.500], ["M9", 14.864, 67.500],
+  ["M9", 14.864, 75.500], ["M9", 116.864, 59.500], ["M9", 116.864, 67.500], ["M9", 116.864, 75.500],
+  ["M9", 110.864, 59.500], ["M9", 110.864, 67.500], ["M9", 110.864, 75.500], ["M9", 104.864, 59.500],
+  ["M9", 104.864, 67.500], ["M9", 104.864, 75.500], ["M9", 206.864, 59.500], ["M9", 206.864, 67.500],
+  ["M9", 206.864, 75.500], ["M9", 200.864, 59.500], ["M9", 200.864, 67.500], ["M9", 200.864, 75.500],
+  ["M9", 194.864, 59.500], ["M9", 194.864, 67.500], ["M9", 194.864, 75.500], ["M9", 296.864, 59.500],
+  ["M9", 296.864, 67.500], ["M9", 296.864, 75.500], ["M9", 290.864, 59.500], ["M9", 290.864, 67.500],
+  ["M9", 290.864, 75.500], ["M9", 284.864, 59.500], ["M9", 284.864, 67.500], ["M9", 284.864, 75.500],
+  ["M9", 386.864, 59.500], ["M9", 386.864, 67.500], ["M9", 386.864, 75.500], ["M9", 380.864, 59.500],
+  ["M9", 380.864, 67.500], ["M9", 380.864, 75.500], ["M9", 374.864, 59.500], ["M9", 374.864, 67.500],
+  ["M9", 374.864, 75.500], ["M9", 476.864, 59.500], ["M9", 476.864, 67.500], ["M9", 476.864, 75.500],
+  ["M9", 470.864, 59.500], ["M9", 470.864, 67.500], ["M9", 470.864, 75.500], ["M9", 464.864, 59.500],
+  ["M9", 464.864, 67.500], ["M9", 464.864, 75.500], ["M9", 566.864, 59.500], ["M9", 566.864, 67.500],
+  ["M9", 566.864, 75.500], ["M9", 560.864, 59.500], ["M9", 560.864, 67.500], ["M9", 560.864, 75.500],
+  ["M9", 554.864, 59.500], ["M9", 554.864, 67.500], ["M9", 554.864, 75.500], ["M9", 656.864, 59.500],
+  ["M9", 656.864, 67.500], ["M9", 656.864, 75.500], ["M9", 650.864, 59.500], ["M9", 650.864, 67.500],
+  ["M9", 650.864, 75.500], ["M9", 644.864, 59.500], ["M9", 644.864, 67.500], ["M9", 644.864, 75.500],
+  ["M9", 74.864, 104.500], ["M9", 74.864, 112.500], ["M9", 74.864, 120.500], ["M9", 68.864, 104.500],
+  ["M9", 68.864, 112.500], ["M9", 68.864, 120.500], ["M9", 62.864, 104.500], ["M9", 62.864, 112.500],
+  ["M9", 62.864, 120.500], ["M9", 164.864, 104.500], ["M9", 164.864, 112.500], ["M9", 164.864, 120.500],
+  ["M9", 158.864, 104.500], ["M9", 158.864, 112.500], ["M9", 158.864, 120.500], ["M9", 152.864, 104.500],
+  ["M9", 152.864, 112.500], ["M9", 152.864, 120.500], ["M9", 254.864, 104.500], ["M9", 254.864, 112.500],
+  ["M9", 254.864, 120.500], ["M9", 248.864, 104.500], ["M9", 248.864, 112.500], ["M9", 248.864, 120.500],
+  ["M9", 242.864, 104.500], ["M9", 242.864, 112.500], ["M9", 242.864, 120.500], ["M9", 344.864, 104.500],
+  ["M9", 344.864, 112.500], ["M9", 344.864, 120.500], ["M9", 338.864, 104.500], ["M9", 338.864, 112.500],
+  ["M9", 338.864, 120.500], ["M9", 332.864, 104.500], ["M9", 332.864, 112.500], ["M9", 332.864, 120.500],
+  ["M9", 434.864, 104.500], ["M9", 434.864, 112.500], ["M9", 434.864, 120.500], ["M9", 428.864, 104.500],
+  ["M9", 428.864, 112.500], ["M9", 428.864, 120.500], ["M9", 422.864, 104.500], ["M9", 422.864, 112.500],
+  ["M9", 422.864, 120.500], ["M9", 524.864, 104.500], ["M9", 524.864, 112.500], ["M9", 524.864, 120.500],
+  ["M9", 518.864, 104.500], ["M9", 518.864, 112.500], ["M9", 518.864, 120.500], ["M9", 512.864, 104.500],
+  ["M9", 512.864, 112.500], ["M9", 512.864, 120.500], ["M9", 614.864, 104.500], ["M9", 614.864, 112.500],
+  ["M9", 614.864, 120.500], ["M9", 608.864, 104.500], ["M9", 608.864, 112.500], ["M9", 608.864, 120.500],
+  ["M9", 602.864, 104.500], ["M9", 602.864, 112.500], ["M9", 602.864, 120.500], ["M9", 704.864, 104.500],
+  ["M9", 704.864, 112.500], ["M9", 704.864, 120.500], ["M9", 698.864, 104.500], ["M9", 698.864, 112.500],
+  ["M9", 698.864, 120.500], ["M9", 692.864, 104.500], ["M9", 692.864, 112.500], ["M9", 692.864, 120.500],
+  ["M9", 26.864, 149.500], ["M9", 26.864, 157.500], ["M9", 26.864, 165.500], ["M9", 20.864, 149.500],
+  ["M9", 20.864, 157.500], ["M9", 20.864, 165.500], ["M9", 14.864, 149.500], ["M9", 14.864, 157.500],
+  ["M9", 14.864, 165.500], ["M9", 116.864, 149.500], ["M9", 116.864, 157.500], ["M9", 116.864, 165.500],
+  ["M9", 110.864, 149.500], ["M9", 110.864, 157.500], ["M9", 110.864, 165.500], ["M9", 104.864, 149.500],
+  ["M9", 104.864, 157.500], ["M9", 104.864, 165.500], ["M9", 206.864, 149.500], ["M9", 206.864, 157.500],
+  ["M9", 206.864, 165.500], ["M9", 200.864, 149.500], ["M9", 200.864, 157.500], ["M9", 200.864, 165.500],
+  ["M9", 194.864, 149.500], ["M9", 194.864, 157.500], ["M9", 194.864, 165.500], ["M9", 296.864, 149.500],
+  ["M9", 296.864, 157.500], ["M9", 296.864, 165.500], ["M9", 290.864, 149.500], ["M9", 290.864, 157.500],
+  ["M9", 290.864, 165.500], ["M9", 284.864, 149.500], ["M9", 284.864, 157.500], ["M9", 284.864, 165.500],
+  ["M9", 386.864, 149.500], ["M9", 386.864, 157.500], ["M9", 386.864, 165.500], ["M9", 380.864, 149.500],
+  ["M9", 380.864, 157.500], ["M9", 380.864, 165.500], ["M9", 374.864, 149.500], ["M9", 374.864, 157.500],
+  ["M9", 374.864, 165.500], ["M9", 476.864, 149.500], ["M9", 476.864, 157.500], ["M9", 476.864, 165.500],
+  ["M9", 470.864, 149.500], ["M9", 470.864, 157.500], ["M9", 470.864, 165.500], ["M9", 464.864, 149.500],
+  ["M9", 464.864, 157.500], ["M9", 464.864, 165.500], ["M9", 566.864, 149.500], ["M9", 566.864, 157.500],
+  ["M9", 566.864, 165.500], ["M9", 560.864, 149.500], ["M9", 560.864, 157.500], ["M9", 560.864, 165.500],
+  ["M9", 554.864, 149.500], ["M9", 554.864, 157.500], ["M9", 554.864, 165.500], ["M9", 656.864, 149.500],
+  ["M9", 656.864, 157.500], ["M9", 656.864, 165.500], ["M9", 650.864, 149.500], ["M9", 650.864, 157.500],
+  ["M9", 650.864, 165.500], ["M9", 644.864, 149.500], ["M9", 644.864, 157.500], ["M9", 644.864, 165.500],
+  ["M9", 74.864, 194.500], ["M9", 74.864, 202.500], ["M9", 74.864, 210.500], ["M9", 68.864, 194.500],
+  ["M9", 68.864, 202.500], ["M9", 68.864, 210.500], ["M9", 62.864, 194.500], ["M9", 62.864, 202.500],
+  ["M9", 62.864, 210.500], ["M9", 164.864, 194.500], ["M9", 164.864, 202.500], ["M9", 164.864, 210.500],
+  ["M9", 158.864, 194.500], ["M9", 158.864, 202.500], ["M9", 158.864, 210.500], ["M9", 152.864, 194.500],
+  ["M9", 152.864, 202.500], ["M9", 152.864, 210.500], ["M9", 254.864, 194.500], ["M9", 254.864, 202.500],
+  ["M9", 254.864, 210.500], ["M9", 248.864, 194.500], ["M9", 248.864, 202.500], ["M9", 248.864, 210.500],
+  ["M9", 242.864, 194.500], ["M9", 242.864, 202.500], ["M9", 242.864, 210.500], ["M9", 344.864, 194.500],
+  ["M9", 344.864, 202.500], ["M9", 344.864, 210.500], ["M9", 338.864, 194.500], ["M9", 338.864, 202.500],
+  ["M9", 338.864, 210.500], ["M9", 332.864, 194.500], ["M9", 332.864, 202.500], ["M9", 332.864, 210.500],
+  ["M9", 434.864, 194.500], ["M9", 434.864, 202.500], ["M9", 434.864, 210.500], ["M9", 428.864, 194.500],
+  ["M9", 428.864, 202.500], ["M9", 428.864, 210.500], ["M9", 422.864, 194.500], ["M9", 422.864, 202.500],
+  ["M9", 422.864, 210.500], ["M9", 524.864, 194.500], ["M9", 524.864, 202.500], ["M9", 524.864, 210.500],
+  ["M9", 518.864, 194.500], ["M9", 518.864, 202.500], ["M9", 518.864, 210.500], ["M9", 512.864, 194.500],
+  ["M9", 512.864, 202.500], ["M9", 512.864, 210.500], ["M9", 614.864, 194.500], ["M9", 614.864, 202.500],
+  ["M9", 614.864, 210.500], ["M9", 608.864, 194.500], ["M9", 608.864, 202.500], ["M9", 608.864, 210.500],
+  ["M9", 602.864, 194.500], ["M9", 602.864, 202.500], ["M9", 602.864, 210.500], ["M9", 704.864, 194.500],
+  ["M9", 704.864, 202.500], ["M9", 704.864, 210.500], ["M9", 698.864, 194.500], ["M9", 698.864, 202.500],
+  ["M9", 698.864, 210.500], ["M9", 692.864, 194.500], ["M9", 692.864, 202.500], ["M9", 692.864, 210.500],
+  ["M9", 26.864, 239.500], ["M9", 26.864, 247.500], ["M9", 26.864, 255.500], ["M9", 20.864, 239.500],
+  ["M9", 20.864, 247.500], ["M9", 20.864, 255.500], ["M9", 14.864, 239.500], ["M9", 14.864, 247.500],
+  ["M9", 14.864, 255.500], ["M9", 116.864, 239.500], ["M9", 116.864, 247.500], ["M9", 116.864, 255.500],
+  ["M9", 110.864, 239.500], ["M9", 110.864, 247.500], ["M9", 110.864, 255.500], ["M9", 104.864, 239.500],
+  ["M9", 104.864, 247.500], ["M9", 104.864, 255.500], ["M9", 206.864, 239.500], ["M9", 206.864, 247.500],
+  ["M9", 206.864, 255.500], ["M9", 200.864, 239.500], ["M9", 200.864, 247.500], ["M9", 200.864, 255.500],
+  ["M9", 194.864, 239.500], ["M9", 194.864, 247.500], ["M9", 194.864, 255.500], ["M9", 296.864, 239.500],
+  ["M9", 296.864, 247.500], ["M9", 296.864, 255.500], ["M9", 290.864, 239.500], ["M9", 290.864, 247.500],
+  ["M9", 290.864, 255.500], ["M9", 284.864, 239.500], ["M9", 284.864, 247.500], ["M9", 284.864, 255.500],
+  ["M9", 74.864, 284.500], ["M9", 74.864, 292.500], ["M9", 74.864, 300.500], ["M9", 68.864, 284.500],
+  ["M9", 68.864, 292.500], ["M9", 68.864, 300.500], ["M9", 62.864, 284.500], ["M9", 62.864, 292.500],
+  ["M9", 62.864, 300.500], ["M9", 164.864, 284.500], ["M9", 164.864, 292.500], ["M9", 164.864, 300.500],
+  ["M9", 158.864, 284.500], ["M9", 158.864, 292.500], ["M9", 158.864, 300.500], ["M9", 152.864, 284.500],
+  ["M9", 152.864, 292.500], ["M9", 152.864, 300.500], ["M9", 254.864, 284.500], ["M9", 254.864, 292.500],
+  ["M9", 254.864, 300.500], ["M9", 248.864, 284.500], ["M9", 248.864, 292.500], ["M9", 248.864, 300.500],
+  ["M9", 242.864, 284.500], ["M9", 242.864, 292.500], ["M9", 242.864, 300.500], ["M9", 344.864, 284.500],
+  ["M9", 344.864, 292.500], ["M9", 344.864, 300.500], ["M9", 338.864, 284.500], ["M9", 338.864, 292.500],
+  ["M9", 338.864, 300.500], ["M9", 332.864, 284.500], ["M9", 332.864, 292.500], ["M9", 332.864, 300.500],
+  ["M9", 26.864, 329.500], ["M9", 26.864, 337.500], ["M9", 26.864, 345.500], ["M9", 20.864, 329.500],
+  ["M9", 20.864, 337.500], ["M9", 20.864, 345.500], ["M9", 14.864, 329.500], ["M9", 14.864, 337.500],
+  ["M9", 14.864, 345.500], ["M9", 116.864, 329.500], ["M9", 116.864, 337.500], ["M9", 116.864, 345.500],
+  ["M9", 110.864, 329.500], ["M9", 110.864, 337.500], ["M9", 110.864, 345.500], ["M9", 104.864, 329.500],
+  ["M9", 104.864, 337.500], ["M9", 104.864, 345.500], ["M9", 206.864, 329.500], ["M9", 206.864, 337.500],
+  ["M9", 206.864, 345.500], ["M9", 200.864, 329.500], ["M9", 200.864, 337.500], ["M9", 200.864, 345.500],
+  ["M9", 194.864, 329.500], ["M9", 194.864, 337.500], ["M9", 194.864, 345.500], ["M9", 296.864, 329.500],
+  ["M9", 296.864, 337.500], ["M9", 296.864, 345.500], ["M9", 290.864, 329.500], ["M9", 290.864, 337.500],
+  ["M9", 290.864, 345.500], ["M9", 284.864, 329.500], ["M9", 284.864, 337.500], ["M9", 284.864, 345.500],
+  ["M9", 74.864, 374.500], ["M9", 74.864, 382.500], ["M9", 68.864, 374.500], ["M9", 68.864, 382.500],
+  ["M9", 62.864, 374.500], ["M9", 62.864, 382.500], ["M9", 164.864, 374.500], ["M9", 164.864, 382.500],
+  ["M9", 158.864, 374.500], ["M9", 158.864, 382.500], ["M9", 152.864, 374.500], ["M9", 152.864, 382.500],
+  ["M9", 254.864, 374.500], ["M9", 254.864, 382.500], ["M9", 248.864, 374.500], ["M9", 248.864, 382.500],
+  ["M9", 242.864, 374.500], ["M9", 242.864, 382.500], ["M9", 344.864, 374.500], ["M9", 344.864, 382.500],
+  ["M9", 338.864, 374.500], ["M9", 338.864, 382.500], ["M9", 332.864, 374.500], ["M9", 332.864, 382.500],
 ]

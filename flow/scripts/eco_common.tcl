@@ -55,8 +55,12 @@ proc eco_legalize_and_unroute {block masters_before pins_before} {
         && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
-    } elseif {[$inst getPlacementStatus] ne "FIRM" && ![[$inst getMaster] isBlock]} {
+    } elseif {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
       lappend moved [get_cells -quiet [$inst getName]]
+      # off the site grid by one unit, so that the legalizer places each of them anew with
+      # its padding, also where it already stood legally against an unchanged neighbour
+      set location [$inst getLocation]
+      $inst setLocation [expr {[lindex $location 0] + 1}] [lindex $location 1]
     }
   }
   if {[llength $moved]} {
