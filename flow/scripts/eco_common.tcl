@@ -113,8 +113,9 @@ proc eco_legalize_and_unroute {block masters_before pins_before} {
 # result and reports it per corner.
 #
 # The router can stop with DRT-1231 (a pin without an access point) on a cell that the ECO did
-# not touch, whose access the new neighbours took (slice, first ECO of the frozen outline). The
-# nets of each such cell then lose their wires too, and the router runs again.
+# not touch (slice, first ECO at the frozen outline: a scan enable pin, also with the new cells
+# padded and with that cell's nets unwired). Each such cell then moves by the legalizer to a
+# new site, its nets are routed again globally and in detail, and the router runs again.
 proc eco_route_and_write {} {
   global_route -end_incremental
   set block [ord::get_db_block]
@@ -127,6 +128,7 @@ proc eco_route_and_write {} {
     if {$attempt >= 4 || [llength $pins] == 0} {
       error "eco: detailed_route failed: $message"
     }
+    global_route -start_incremental
     foreach {line pin} $pins {
       # the database keeps the escapes of the printed name; try it with and without them
       set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
@@ -137,6 +139,19 @@ proc eco_route_and_write {} {
       if {$inst eq "NULL"} {
         error "eco: detailed_route failed on $pin, which names no instance"
       }
+      set location [$inst getLocation]
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {[lindex $location 0] + 1}] [lindex $location 1]
+      set_placement_padding -instances [get_cells -quiet [$inst getName]] -left 1 -right 1
+      puts "eco: $pin had no access point; [$inst getName] moves to another site"
+    }
+    detailed_placement
+    foreach {line pin} $pins {
+      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $name]]
+      }
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -145,8 +160,8 @@ proc eco_route_and_write {} {
           odb::dbWire_destroy $wire
         }
       }
-      puts "eco: $pin had no access point; the nets of [$inst getName] lose their wires"
     }
+    global_route -end_incremental
   }
   filler_placement $::env(FILL_CELLS)
   check_placement
