@@ -22,17 +22,17 @@ Timing through the SRAMs rests on their typical-only view with a 10% derate, so 
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, slice, modes func and shift, SS, TT and FF | not negative at 1.176 ns | +74.8 ps (sign-off; every check but record passed) | slice-8 | SLICE8 |
-| Hold, slice | not negative | +4.3 ps at FF (sign-off) | slice-8 | SLICE8 |
+| Setup, slice, modes func and shift, SS, TT and FF | not negative at 1.176 ns | +74.8 ps (sign-off; every check but record passed) | slice-8 | 454cda1 |
+| Hold, slice | not negative | +4.3 ps at FF (sign-off) | slice-8 | 454cda1 |
 | Setup at SS, top | not negative at 1.176 ns | -132.9 ps, mode func (sign-off on the routed layout, no ECO); flat timing at global route -145 ps | top-12 | 34ac16b |
 | Hold, top | not negative | -145 ps at TT, -143 ps at SS and FF, both modes, on scan links between clock branches (sign-off on the routed layout, no ECO; 4,951 of 26,386 endpoints at FF) | top-12 | 34ac16b |
 | Sustained throughput | at least 660 tests per 1,000 cycles | 666.4 (workload), 666.7 (batch16 at BATCH_MAX 16) | top bench | 5242252 |
 | Result latency without contention | at most 6 cycles | 6 cycles | tests/latency | 53638f1 |
 | Slice start interval at FMA_UNITS 1, 2, 3 | 24, 12, 8 cycles | 24, 12, 8 | tests/rate | 5242252 |
-| Slice utilization at RTL freeze | 53% | 53.0% placed (scripts/check_floorplan.tcl), 57.2% routed (sign-off), frozen outline 112.644 x 163.620 um | slice-8 | SLICE8 |
+| Slice utilization at RTL freeze | 53% | 53.0% placed (scripts/check_floorplan.tcl), 57.2% routed (sign-off), frozen outline 112.644 x 163.620 um | slice-8 | 454cda1 |
 | Plain channels between slices | at most 12 um | 10.31 um | top-12 | f983f1b |
 | SLVT share | at most 25% of cells | slice 5.2%, top 3.7% (2,865 of 76,717 standard cells at global route, scripts/check_vt.tcl) | slice-3, top-12 | f983f1b |
-| Static IR drop, slice | 1% (3% in all with the top) | 0.32% (sign-off) | slice-8 | SLICE8 |
+| Static IR drop, slice | 1% (3% in all with the top) | 0.32% (sign-off) | slice-8 | 454cda1 |
 | Static IR drop, top | 2% (3% with the slice, scripts/check_ir_sum.py) | VSS 3.67% inside slice 0 (sign-off, FAIL), VDD not analysed (grid in pieces) | top-12 | 34ac16b |
 | Slice port budgets against flat timing | one set for all eight slices | runs/budget-top12: smallest setup margin +0.146 ns (u_slice7 qw_credit) apart from one misread pin, hold margin -0.110 ns (u_slice5 res_data) | top-12 at global route | 74330d2 |
 | Slice clock pins against the top registers | within 5% of the period (58.8 ps) | SS: slices -89 to -56 ps, FAIL; FF: -43 to +14 ps (scripts/check_clock_pins.tcl, placement parasitics) | top-12 clock tree | f983f1b |
