@@ -1040,5 +1040,5 @@ The slice outline follows from the placed slice with its scan flip-flops, taps a
      - 283,563 um²
 
 The die follows from the slice as in section Die outline, with channels of 10.044 um and a spine of 60.21 um.
-The runs of the first full pass (slice-7, top-12) use the earlier slice outline of 109.782 um by 159.3 um, with a die of 711.99 um by 380.97 um, at which the placed slice is at 55.8%.
-The next slice run takes the frozen outline.
+The runs slice-7 and top-12 used the earlier slice outline of 109.782 um by 159.3 um, with a die of 711.99 um by 380.97 um, at which the placed slice was at 55.8%.
+Runs slice-8 and top-13 take the frozen outline; the placed slice of slice-8 is at 53.0% (scripts/check_floorplan.tcl with RTL_FREEZE=1).

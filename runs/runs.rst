@@ -161,5 +161,25 @@ slice-1, slice-2 and top-2 ran on the RTL of the commit named with flow scripts 
      - 0 (router)
      - 11,963
      - top-12.rst
+   * - top-12 sign-off
+     - 34ac16b
+     - GDS streamed alone, sign-off without drc: 13 checks passed, 12 failed
+     - -132.9 (sign-off)
+     - -1,778
+     - -145 (sign-off, TT)
+     - 0
+     - not run
+     - 11,609
+     - top-12.rst
+   * - slice-8
+     - 454cda1
+     - frozen outline, ECO, GDS, views, sign-off: every check but record passed
+     - +74.8 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - 0
+     - 0 (41 of 204 windows, deck)
+     - 5,890
+     - slice-8.rst
 
 The bench and mutant runs that decided something are in bench-batch16.rst and mutants-slice.rst, and the synthesis at each FMA_UNITS in sizing.rst.

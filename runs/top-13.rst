@@ -1,0 +1,71 @@
+Top run top-13: the mended flow at the frozen outline
+=====================================================
+
+Run top-13 is the first top run at the frozen outline: slices of 112.644 x 163.62 um, channels of 10.044 um, die 727.812 x 389.610 um.
+It carries every change that the sign-off run on top-12's layout called for (runs/top-12.rst): the scan gates of the slice chains in the RTL, the M8 offset of 4.12 um, no row under the notch, M9 straps of 1.8 um every 6.0 um and M8 over the slices, the register port's crossings, the top's chains ordered by clock net, delay buffers at the slice clock pins, and an electrical repair after global routing.
+
+Its stages ran one by one, not through make, so that placement could start while the slice's ECO was still being mended: synthesis to detailed routing used the slice's views written from its routed database before the ECO (build/scratch/slice_pre/views, same outline and pins), and the stages from the top's ECO on the slice-8 views. A later ``make`` rebuilds the top against the slice-8 views from the start.
+
+Placement and scan
+------------------
+
+``scan: 52 clock nets among the 11785 flops``; chains 32 to 34 hold 3,929, 3,929 and 3,927 flops with 15.4, 14.2 and 30.2 mm between flops (top-12: 7 to 8.5 mm each, in one curve order), chain 35 the 86 reg_clk flops.
+The order by clock net costs 36 mm of wire and takes the links between gated and ungated branches away.
+
+Clock tree
+----------
+
+The slice clock pins, measured as scripts/check_clock_pins.tcl does (placement parasitics, slow / fast, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Before
+     - After
+     - Buffers
+   * - u_slice0
+     - -109.1 / -5.2
+     - -5.1 / +28.4
+     - 5
+   * - u_slice1
+     - -98.0 / -18.5
+     - -8.4 / +25.2
+     - 3
+   * - u_slice2
+     - -93.3 / -17.9
+     - -5.9 / +27.4
+     - 3
+   * - u_slice3
+     - -112.7 / -30.6
+     - -6.0 / +24.2
+     - 4
+   * - u_slice4
+     - -103.3 / -23.3
+     - -22.4 / +13.8
+     - 3
+   * - u_slice5
+     - -74.9 / -14.6
+     - -8.0 / +21.0
+     - 2
+   * - u_slice6
+     - -86.4 / -3.7
+     - -20.7 / +32.2
+     - 2
+   * - u_slice7
+     - -83.3 / +32.2
+     - -32.1 / +32.2
+     - 3
+
+The repair after the tree met setup (+1.5 ps, placement parasitics) and found 10,578 hold endpoints (top-12: about 15,000); it inserted 3,504 hold cells (top-12: 12,624) and left one scan input of a result FIFO entry at -51.7 ps (TNS -159.5 ps).
+
+Global route
+------------
+
+0 overflow after 18 extra iterations, 1,381,306 um.
+The electrical repair on the global route's parasitics found 732 slew and 11 capacitance violations, resized 203 cells and inserted 570 buffers; 121 pins were still over the slew limit after it (worst 479.5 ps against 320, on AOI and OAI inputs behind one buffer each).
+
+Detailed route
+--------------
+
+The first detailed route was killed by the kernel after 34 minutes (``Out of memory: Killed process ... openroad.bin``, 27.3 GB resident) while a trial route of the slice and the slice's sign-off ran beside it; it was started again alone at 14 threads.
