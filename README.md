@@ -10,7 +10,7 @@ It is implemented in ASAP7 at 850 MHz with OpenROAD-flow-scripts and the project
 The picture is the top level of run top-12 after global routing, drawn by scripts/layout_picture.py from its database (slices grey, the L1 and texture notch hatched, flip-flops orange, other cells blue). The top's logic sits at the junction and along the spine west of it.
 
 **The design is not signed off.**
-The slice `rtu_slice` gives SIGNOFF PASS at its frozen outline in run slice-8 (28 checks passed; the record of its figures follows in a run with `--record`).
+The slice `rtu_slice` at its frozen outline (run slice-8) passed every sign-off check but record, which compares its figures with those recorded for slice-7 at the earlier outline; the run with `--record` that would write the new figures was stopped to leave memory to the top's routing. At the earlier outline, slice-7 gave SIGNOFF PASS.
 The top `rufiji_rtu` was signed off once, on the routed layout of run top-12 without its ECO (13 checks passed, 12 failed, runs/top-12.rst); the faults found there (a VDD grid in pieces, scan gates that the netlist and RTL did not share, unlisted register-port crossings, slew of hold cells, VSS drop 3.67%) are mended in the flow of run top-13, which is being routed.
 Its misses are listed in `signoff/pending`.
 RTL freeze is declared at commit 53638f1, with the slice and die outlines in the specification (doc/plan.rst, section RTL freeze); one change after it, the scan gates of the slice chains, is listed there with its reason.
