@@ -1,7 +1,7 @@
 Top run top-13: the mended flow at the frozen outline
 =====================================================
 
-Run top-13 is the first top run at the frozen outline: slices of 112.644 x 163.62 um, channels of 10.044 um, die 727.812 x 389.610 um.
+Run top-13 (flow of commit e4cc33f) is the first top run at the frozen outline: slices of 112.644 x 163.62 um, channels of 10.044 um, die 727.812 x 389.610 um.
 It carries every change that the sign-off run on top-12's layout called for (runs/top-12.rst): the scan gates of the slice chains in the RTL, the M8 offset of 4.12 um, no row under the notch, M9 straps of 1.8 um every 6.0 um and M8 over the slices, the register port's crossings, the top's chains ordered by clock net, delay buffers at the slice clock pins, and an electrical repair after global routing.
 
 Its stages ran one by one, not through make, so that placement could start while the slice's ECO was still being mended: synthesis to detailed routing used the slice's views written from its routed database before the ECO (build/scratch/slice_pre/views, same outline and pins), and the stages from the top's ECO on the slice-8 views. A later ``make`` rebuilds the top against the slice-8 views from the start.
@@ -69,3 +69,27 @@ Detailed route
 --------------
 
 The first detailed route was killed by the kernel after 34 minutes (``Out of memory: Killed process ... openroad.bin``, 27.3 GB resident) while a trial route of the slice and the slice's sign-off ran beside it; it was started again alone at 14 threads.
+
+Clock pins
+----------
+
+scripts/check_clock_pins.tcl on the tree of top-13 (4_cts.odb, placement parasitics, the slice-8 views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Top registers: mean arrival, skew
+     - Slices against that mean
+     - Verdict
+   * - SS
+     - 776.3 ps, 117.0 ps
+     - -33.2 to -5.5 ps
+     - PASS
+   * - FF
+     - 497.2 ps, 84.3 ps
+     - -2.8 to +16.6 ps
+     - PASS
+
+On top-12's tree the slices sat 89 to 56 ps early at SS (FAIL).
+The top registers' own spread grew from 99 to 117 ps at SS; it comes from the gated branches, which the tree builder balances only coarsely against the ungated one.

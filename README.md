@@ -35,7 +35,7 @@ Timing through the SRAMs rests on their typical-only view with a 10% derate, so 
 | Static IR drop, slice | 1% (3% in all with the top) | 0.32% (sign-off) | slice-8 | 454cda1 |
 | Static IR drop, top | 2% (3% with the slice, scripts/check_ir_sum.py) | VSS 3.67% inside slice 0 (sign-off, FAIL), VDD not analysed (grid in pieces) | top-12 | 34ac16b |
 | Slice port budgets against flat timing | one set for all eight slices | runs/budget-top12: smallest setup margin +0.146 ns (u_slice7 qw_credit) apart from one misread pin, hold margin -0.110 ns (u_slice5 res_data) | top-12 at global route | 74330d2 |
-| Slice clock pins against the top registers | within 5% of the period (58.8 ps) | SS: slices -89 to -56 ps, FAIL; FF: -43 to +14 ps (scripts/check_clock_pins.tcl, placement parasitics) | top-12 clock tree | f983f1b |
+| Slice clock pins against the top registers | within 5% of the period (58.8 ps) | SS: slices -33.2 to -5.5 ps, FF: -2.8 to +16.6 ps, PASS at both (scripts/check_clock_pins.tcl, placement parasitics; top-12: -89 to -56 ps at SS, FAIL) | top-13 clock tree | e4cc33f |
 | Cells per slice | about 27,000 (estimate) | 35,979 at synthesis | slice-7 | 1e30f9e |
 | Cells at the top | about 18,000 (estimate) | 60,218 at synthesis before the crossbar register; 88,843 at global route with 12,624 hold cells | top-12 | f983f1b |
 | Scan | full scan, 36 chains | 4 chains per slice, chains 32 to 35 at the top; shift simulation passes | tests/scan | 95debae |
