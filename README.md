@@ -5,9 +5,9 @@ It takes leaf records for eight ray lanes from the traversal unit, spreads their
 The top level `rufiji_rtu` holds the packer, the scatter-back allocator, the closest-hit registers, completion and the register port, and eight instances of the hardened slice `rtu_slice`, each with three 256x128 SRAMs.
 It is implemented in ASAP7 at 850 MHz with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-<img src="runs/top_grt.png" width="480" alt="globally routed top level: the L-shaped die with eight slices, the 60 um spine and the notch">
+<img src="runs/top13_grt.png" width="480" alt="globally routed top level of run top-13: the L-shaped die with eight slices, the 60 um spine and the notch"> <img src="runs/slice8_final.png" width="150" alt="final slice of run slice-8: three SRAMs at the north edge, flip-flops over the filled rows">
 
-The picture is the top level of run top-12 after global routing, drawn by scripts/layout_picture.py from its database (slices grey, the L1 and texture notch hatched, flip-flops orange, other cells blue). The top's logic sits at the junction and along the spine west of it.
+The pictures are the top level of run top-13 after global routing and the final slice of run slice-8, drawn by scripts/layout_boxes.tcl and scripts/layout_picture.py from their databases (slices and SRAMs grey, the L1 and texture notch hatched, flip-flops orange, other cells blue, the slice's filler cells included). The top's logic sits at the junction and along the spine west of it, with a cluster of flip-flops lower in the top column.
 
 **The design is not signed off.**
 The slice `rtu_slice` at its frozen outline (run slice-8) passed every sign-off check but record, which compares its figures with those recorded for slice-7 at the earlier outline; the run with `--record` that would write the new figures was stopped to leave memory to the top's routing. At the earlier outline, slice-7 gave SIGNOFF PASS.
