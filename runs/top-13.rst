@@ -93,3 +93,27 @@ scripts/check_clock_pins.tcl on the tree of top-13 (4_cts.odb, placement parasit
 
 On top-12's tree the slices sat 89 to 56 ps early at SS (FAIL).
 The top registers' own spread grew from 99 to 117 ps at SS; it comes from the gated branches, which the tree builder balances only coarsely against the ungated one.
+
+The second detailed route began at 04:05 on 14 threads, with up to 30.5 GB resident.
+Its violations after each iteration: 27,421 (0th), 5,885 (1st), 4,653 (2nd); the 3rd was running when this pass stopped, and the run was stopped with it, so top-13 has no routed database, no ECO, no GDS and no sign-off.
+Top-12, on the earlier outline with shorter scan links, had ended with 0 violations after 91 minutes.
+
+Trial of the ECO stage
+----------------------
+
+The repair part of flow/rufiji_rtu/eco.tcl (up to the incremental route, which was not run) was tried on top-12's routed database with its extracted SPEF and the slice-7 views, each corner read with ``read_spef -corner``::
+
+   eco before slow: setup WNS -132.9 ps TNS -1778.0 ps, hold WNS -143.3 ps TNS -41493.7 ps
+   eco before fast: setup WNS 229.5 ps TNS 0.0 ps, hold WNS -143.6 ps TNS -177125.6 ps
+   eco: 7293 new or resized cells, 13742 nets rerouted
+   eco repaired slow: setup WNS 0.1 ps TNS 0.0 ps, hold WNS 10.0 ps TNS 0.0 ps
+   eco repaired fast: setup WNS 234.7 ps TNS 0.0 ps, hold WNS -36.1 ps TNS -238.6 ps
+
+The figures before repair equal the sign-off's on that layout (-132.9 ps setup, -143.3 and -143.6 ps hold).
+The hold repair stopped with RSZ-0064 after 15 cells at FF, where the last misses would cost setup at SS.
+
+Trial runs
+----------
+
+Before top-13, the same RTL and flow ran to global route on the earlier outline with the slice-7 views (build/scratch/synth_new): 52 clock nets among the scan flops, chains of 11.7 to 28.9 mm, setup +9.3 ps and hold -10.7 ps on one endpoint after the tree's repair with 4,368 hold cells, and a global route of 1,317,137 um without overflow after 12 extra iterations.
+On that tree the first measure of the slice offsets (latest arrival with the view's max path) left slices 3 and 7 64 and 59 ps early by scripts/check_clock_pins.tcl at SS, which led to the check's own measure in the balancing.

@@ -11,7 +11,7 @@ The pictures are the top level of run top-13 after global routing and the final 
 
 **The design is not signed off.**
 The slice `rtu_slice` at its frozen outline (run slice-8) passed every sign-off check but record, which compares its figures with those recorded for slice-7 at the earlier outline; the run with `--record` that would write the new figures was stopped to leave memory to the top's routing. At the earlier outline, slice-7 gave SIGNOFF PASS.
-The top `rufiji_rtu` was signed off once, on the routed layout of run top-12 without its ECO (13 checks passed, 12 failed, runs/top-12.rst); the faults found there (a VDD grid in pieces, scan gates that the netlist and RTL did not share, unlisted register-port crossings, slew of hold cells, VSS drop 3.67%) are mended in the flow of run top-13, which is being routed.
+The top `rufiji_rtu` was signed off once, on the routed layout of run top-12 without its ECO (13 checks passed, 12 failed, runs/top-12.rst); the faults found there (a VDD grid in pieces, scan gates that the netlist and RTL did not share, unlisted register-port crossings, slew behind hold cells, VSS drop 3.67%) are mended in the flow of run top-13, whose tree puts every slice clock pin within the limit and whose global route has no overflow, but whose detailed routing had not ended when this pass stopped (runs/top-13.rst). Its finish, GDS and sign-off, and the ECO stage on a routed top, were not reached.
 Its misses are listed in `signoff/pending`.
 RTL freeze is declared at commit 53638f1, with the slice and die outlines in the specification (doc/plan.rst, section RTL freeze); one change after it, the scan gates of the slice chains, is listed there with its reason.
 
@@ -30,14 +30,14 @@ Timing through the SRAMs rests on their typical-only view with a 10% derate, so 
 | Result latency without contention | at most 6 cycles | 6 cycles | tests/latency | 53638f1 |
 | Slice start interval at FMA_UNITS 1, 2, 3 | 24, 12, 8 cycles | 24, 12, 8 | tests/rate | 5242252 |
 | Slice utilization at RTL freeze | 53% | 53.0% placed (scripts/check_floorplan.tcl), 57.2% routed (sign-off), frozen outline 112.644 x 163.620 um | slice-8 | 454cda1 |
-| Plain channels between slices | at most 12 um | 10.31 um | top-12 | f983f1b |
-| SLVT share | at most 25% of cells | slice 5.2%, top 3.7% (2,865 of 76,717 standard cells at global route, scripts/check_vt.tcl) | slice-3, top-12 | f983f1b |
+| Plain channels between slices | at most 12 um | 10.04 um (scripts/check_floorplan.tcl, global route) | top-13 | e4cc33f |
+| SLVT share | at most 25% of cells | slice 5.2%, top 4.1% (3,002 of 73,539 standard cells at global route, scripts/check_vt.tcl) | slice-3, top-13 | e4cc33f |
 | Static IR drop, slice | 1% (3% in all with the top) | 0.32% (sign-off) | slice-8 | 454cda1 |
 | Static IR drop, top | 2% (3% with the slice, scripts/check_ir_sum.py) | VSS 3.67% inside slice 0 (sign-off, FAIL), VDD not analysed (grid in pieces) | top-12 | 34ac16b |
 | Slice port budgets against flat timing | one set for all eight slices | runs/budget-top12: smallest setup margin +0.146 ns (u_slice7 qw_credit) apart from one misread pin, hold margin -0.110 ns (u_slice5 res_data) | top-12 at global route | 74330d2 |
 | Slice clock pins against the top registers | within 5% of the period (58.8 ps) | SS: slices -33.2 to -5.5 ps, FF: -2.8 to +16.6 ps, PASS at both (scripts/check_clock_pins.tcl, placement parasitics; top-12: -89 to -56 ps at SS, FAIL) | top-13 clock tree | e4cc33f |
 | Cells per slice | about 27,000 (estimate) | 35,979 at synthesis | slice-7 | 1e30f9e |
-| Cells at the top | about 18,000 (estimate) | 60,218 at synthesis before the crossbar register; 88,843 at global route with 12,624 hold cells | top-12 | f983f1b |
+| Cells at the top | about 18,000 (estimate) | 60,517 at synthesis (54,677 without buffers and ties on top-12's netlist, sign-off size FAIL against 54,000); 73,539 standard cells at global route with 3,504 hold cells | top-13 | e4cc33f |
 | Scan | full scan, 36 chains | 4 chains per slice, chains 32 to 35 at the top; shift simulation passes | tests/scan | 95debae |
 
 FMA_UNITS is 2.
