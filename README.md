@@ -41,6 +41,14 @@ Timing through the SRAMs rests on their typical-only view with a 10% derate, so 
 | Scan | full scan, 36 chains | 4 chains per slice, chains 32 to 35 at the top; shift simulation passes | tests/scan | 95debae |
 
 FMA_UNITS is 2.
+
+Known weaknesses, besides the open items of `signoff/pending`:
+the top's ECO stage (`make top-eco`) has run only up to its incremental route, on top-12's database; top-13's detailed routing did not finish, so `make signoff` has not yet run through on this flow;
+top-13's stages ran one by one outside `make`, placement to detailed routing against slice views written before the slice's ECO (runs/top-13.rst);
+the slice's ECO router stopped at its iteration limit with 113 markers, which the sign-off's routing check and the DRC deck (41 of 204 windows) did not confirm;
+the top registers spread by 117 ps at SS on their own tree, from the gated branches;
+the top's result-path RTL and its synthesized netlist differ in the sign-off's rtl check on some u_completion and u_packer registers, not yet explained;
+duplicates reports the Hilbert-curve code shared by flow/scripts/scan_stitch.tcl and top_scan_stitch.tcl, and the rounding code shared by rtu_fadd and rtu_fma.
 One unit per tester comes nearest the cell estimate but cannot reach the throughput target (runs/sizing.rst).
 
 ## Tools
