@@ -181,5 +181,15 @@ slice-1, slice-2 and top-2 ran on the RTL of the commit named with flow scripts 
      - 0 (41 of 204 windows, deck)
      - 5,890
      - slice-8.rst
+   * - top-13
+     - e4cc33f
+     - frozen outline, route 0 violations, finish and GDS without ECO, partial sign-off
+     - -292.0 (sign-off)
+     - -3,419
+     - -117.3 (sign-off, FF)
+     - 0
+     - 0 (router); deck not run
+     - see top-13.rst
+     - top-13.rst
 
 The bench and mutant runs that decided something are in bench-batch16.rst and mutants-slice.rst, and the synthesis at each FMA_UNITS in sizing.rst.

@@ -95,8 +95,21 @@ On top-12's tree the slices sat 89 to 56 ps early at SS (FAIL).
 The top registers' own spread grew from 99 to 117 ps at SS; it comes from the gated branches, which the tree builder balances only coarsely against the ungated one.
 
 The second detailed route began at 04:05 on 14 threads, with up to 30.5 GB resident.
-Its violations after each iteration: 27,421 (0th), 5,885 (1st), 4,653 (2nd); the 3rd was running when this pass stopped, and the run was stopped with it, so top-13 has no routed database, no ECO, no GDS and no sign-off.
-Top-12, on the earlier outline with shorter scan links, had ended with 0 violations after 91 minutes.
+Its violations after each iteration: 27,421 (0th), 5,885 (1st), 4,653 (2nd), 216 (3rd), 4, then 0 after 5,793 seconds (top-12: 91 minutes); 1,227,500 um of wire and 969,006 vias.
+
+Finish and sign-off
+-------------------
+
+For lack of time the ECO stage was left out: the finish stage ran on the routed database, with the slice-8 views and GDS.
+Its report found the grid in one piece (``[INFO PSM-0040] All shapes on net VDD are connected``) and, with the flow's own feed points at SS, 3.28% of drop on VDD and 3.36% on VSS.
+``signoff run`` then ran on the GDS with lock, size, structure, crossings, grid, equiv, macros, placement, parasitics, electrical, slack, corners, clocks, sdc, constrained, exceptions, routing, lvs, power, ir and levels (14 threads):
+
+* passed, each failing only on its pending row, now removed: structure, placement, crossings, equiv, grid, macros, parasitics, corners, power, lvs;
+* size: ``54876 cells (at most 54000), buffers and ties aside``;
+* electrical: ``slew/func/SS: 121 pins over; worst _081061_/A2 0.4509 ns (at most 0.32)``, and ``port_buffers: 21 ports meet logic with no buffer or pad between: scan_out[0] ...``;
+* slack: ``setup/func/SS: -0.29202 ns ... u_crossbar.g_lanes[2].data_q[12]$_DFF_P_/QN to u_closest_hit.g_lane[2].g_ray[2].u_gate.u_icg/ENA; 164 of 26391 endpoints miss, by 3.419 ns in all``; ``hold/func/FF: -0.11726 ns ... u_packer.p2_data_q[182]$_DFFE_PP_/QN to u_packer.head_low_q[182]$_DFF_P_/D; 723 of 26389 endpoints miss, by 32.75 ns in all`` (SS -41.4 ps, TT -88.9 ps; shift the same).
+
+The checks that had not reported when this pass stopped (clocks, sdc, constrained, exceptions, routing, ir, levels) are named in the closing figures of the pass as not reached.
 
 Trial of the ECO stage
 ----------------------

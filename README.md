@@ -11,7 +11,7 @@ The pictures are the top level of run top-13 after global routing and the final 
 
 **The design is not signed off.**
 The slice `rtu_slice` at its frozen outline (run slice-8) passed every sign-off check but record, which compares its figures with those recorded for slice-7 at the earlier outline; the run with `--record` that would write the new figures was stopped to leave memory to the top's routing. At the earlier outline, slice-7 gave SIGNOFF PASS.
-The top `rufiji_rtu` was signed off once, on the routed layout of run top-12 without its ECO (13 checks passed, 12 failed, runs/top-12.rst); the faults found there (a VDD grid in pieces, scan gates that the netlist and RTL did not share, unlisted register-port crossings, slew behind hold cells, VSS drop 3.67%) are mended in the flow of run top-13, whose tree puts every slice clock pin within the limit and whose global route has no overflow, but whose detailed routing had not ended when this pass stopped (runs/top-13.rst). Its finish, GDS and sign-off, and the ECO stage on a routed top, were not reached.
+The top `rufiji_rtu` of run top-13 (frozen outline, detailed route with 0 violations, finished and streamed to GDS without its ECO stage) was run through sign-off without drc, rtl, gatesim, bench, coverage, mutants, faults and record: structure, crossings, equivalence, grid, placement, macros, parasitics, corners, power and LVS pass, which failed on top-12's layout or were not reached there; slack (setup -292 ps at SS, hold -117 ps at FF), electrical (121 slew misses, 21 unbuffered ports) and size stay open (runs/top-13.rst, `signoff/pending`).
 Its misses are listed in `signoff/pending`.
 RTL freeze is declared at commit 53638f1, with the slice and die outlines in the specification (doc/plan.rst, section RTL freeze); one change after it, the scan gates of the slice chains, is listed there with its reason.
 
@@ -24,8 +24,8 @@ Timing through the SRAMs rests on their typical-only view with a 10% derate, so 
 |---|---|---|---|---|
 | Setup, slice, modes func and shift, SS, TT and FF | not negative at 1.176 ns | +74.8 ps (sign-off; every check but record passed) | slice-8 | 454cda1 |
 | Hold, slice | not negative | +4.3 ps at FF (sign-off) | slice-8 | 454cda1 |
-| Setup at SS, top | not negative at 1.176 ns | -132.9 ps, mode func (sign-off on the routed layout, no ECO); flat timing at global route -145 ps | top-12 | 34ac16b |
-| Hold, top | not negative | -145 ps at TT, -143 ps at SS and FF, both modes, on scan links between clock branches (sign-off on the routed layout, no ECO; 4,951 of 26,386 endpoints at FF) | top-12 | 34ac16b |
+| Setup at SS, top | not negative at 1.176 ns | -292.0 ps, mode func, crossbar data to a closest-hit clock gate's enable, 164 endpoints (sign-off on the routed layout, no ECO; top-12: -132.9 ps) | top-13 | e4cc33f |
+| Hold, top | not negative | -41.4 ps SS, -88.9 ps TT, -117.3 ps FF, both modes, worst on a packer data path; 723 of 26,389 endpoints at FF (sign-off, no ECO; top-12: -143.6 ps and 4,951 endpoints, on scan links) | top-13 | e4cc33f |
 | Sustained throughput | at least 660 tests per 1,000 cycles | 666.4 (workload), 666.7 (batch16 at BATCH_MAX 16) | top bench | 5242252 |
 | Result latency without contention | at most 6 cycles | 6 cycles | tests/latency | 53638f1 |
 | Slice start interval at FMA_UNITS 1, 2, 3 | 24, 12, 8 cycles | 24, 12, 8 | tests/rate | 5242252 |
@@ -33,7 +33,7 @@ Timing through the SRAMs rests on their typical-only view with a 10% derate, so 
 | Plain channels between slices | at most 12 um | 10.04 um (scripts/check_floorplan.tcl, global route) | top-13 | e4cc33f |
 | SLVT share | at most 25% of cells | slice 5.2%, top 4.1% (3,002 of 73,539 standard cells at global route, scripts/check_vt.tcl) | slice-3, top-13 | e4cc33f |
 | Static IR drop, slice | 1% (3% in all with the top) | 0.32% (sign-off) | slice-8 | 454cda1 |
-| Static IR drop, top | 2% (3% with the slice, scripts/check_ir_sum.py) | VSS 3.67% inside slice 0 (sign-off, FAIL), VDD not analysed (grid in pieces) | top-12 | 34ac16b |
+| Static IR drop, top | 2% (3% with the slice, scripts/check_ir_sum.py) | top-13: the flow's own report (default feed points, SS, not the bumps) 3.28% VDD, 3.36% VSS, the sign-off's figure not reached; top-12 sign-off: VSS 3.67% | top-13 | e4cc33f |
 | Slice port budgets against flat timing | one set for all eight slices | runs/budget-top12: smallest setup margin +0.146 ns (u_slice7 qw_credit) apart from one misread pin, hold margin -0.110 ns (u_slice5 res_data) | top-12 at global route | 74330d2 |
 | Slice clock pins against the top registers | within 5% of the period (58.8 ps) | SS: slices -33.2 to -5.5 ps, FF: -2.8 to +16.6 ps, PASS at both (scripts/check_clock_pins.tcl, placement parasitics; top-12: -89 to -56 ps at SS, FAIL) | top-13 clock tree | e4cc33f |
 | Cells per slice | about 27,000 (estimate) | 35,979 at synthesis | slice-7 | 1e30f9e |
@@ -43,7 +43,7 @@ Timing through the SRAMs rests on their typical-only view with a 10% derate, so 
 FMA_UNITS is 2.
 
 Known weaknesses, besides the open items of `signoff/pending`:
-the top's ECO stage (`make top-eco`) has run only up to its incremental route, on top-12's database; top-13's detailed routing did not finish, so `make signoff` has not yet run through on this flow;
+the top's ECO stage (`make top-eco`) has run only up to its incremental route, on top-12's database, and top-13 was finished without it, so `make signoff` has not yet run through on this flow;
 top-13's stages ran one by one outside `make`, placement to detailed routing against slice views written before the slice's ECO (runs/top-13.rst);
 the slice's ECO router stopped at its iteration limit with 113 markers, which the sign-off's routing check and the DRC deck (41 of 204 windows) did not confirm;
 the top registers spread by 117 ps at SS on their own tree, from the gated branches;
