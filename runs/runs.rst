@@ -189,7 +189,7 @@ slice-1, slice-2 and top-2 ran on the RTL of the commit named with flow scripts 
      - -117.3 (sign-off, FF)
      - 0
      - 0 (router); deck not run
-     - see top-13.rst
+     - not reached
      - top-13.rst
 
 The bench and mutant runs that decided something are in bench-batch16.rst and mutants-slice.rst, and the synthesis at each FMA_UNITS in sizing.rst.
