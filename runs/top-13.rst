@@ -104,12 +104,12 @@ For lack of time the ECO stage was left out: the finish stage ran on the routed 
 Its report found the grid in one piece (``[INFO PSM-0040] All shapes on net VDD are connected``) and, with the flow's own feed points at SS, 3.28% of drop on VDD and 3.36% on VSS.
 ``signoff run`` then ran on the GDS with lock, size, structure, crossings, grid, equiv, macros, placement, parasitics, electrical, slack, corners, clocks, sdc, constrained, exceptions, routing, lvs, power, ir and levels (14 threads):
 
-* passed, each failing only on its pending row, now removed: structure, placement, crossings, equiv, grid, macros, parasitics, corners, power, lvs;
+* passed, each failing only on its pending row, now removed: structure, placement, crossings, equiv, grid, macros, parasitics, corners, power, lvs, ir (VDD 1.34%, VSS 1.31%, with the 492 bump feed points of each rail; top-12: VSS 3.67%);
 * size: ``54876 cells (at most 54000), buffers and ties aside``;
 * electrical: ``slew/func/SS: 121 pins over; worst _081061_/A2 0.4509 ns (at most 0.32)``, and ``port_buffers: 21 ports meet logic with no buffer or pad between: scan_out[0] ...``;
 * slack: ``setup/func/SS: -0.29202 ns ... u_crossbar.g_lanes[2].data_q[12]$_DFF_P_/QN to u_closest_hit.g_lane[2].g_ray[2].u_gate.u_icg/ENA; 164 of 26391 endpoints miss, by 3.419 ns in all``; ``hold/func/FF: -0.11726 ns ... u_packer.p2_data_q[182]$_DFFE_PP_/QN to u_packer.head_low_q[182]$_DFF_P_/D; 723 of 26389 endpoints miss, by 32.75 ns in all`` (SS -41.4 ps, TT -88.9 ps; shift the same).
 
-The checks that had not reported when this pass stopped (clocks, sdc, constrained, exceptions, routing, ir, levels) are named in the closing figures of the pass as not reached.
+The checks that had not reported when this pass stopped (clocks, sdc, constrained, exceptions, routing, levels) are named in the closing figures of the pass as not reached.
 
 Trial of the ECO stage
 ----------------------

@@ -33,7 +33,7 @@ Timing through the SRAMs rests on their typical-only view with a 10% derate, so 
 | Plain channels between slices | at most 12 um | 10.04 um (scripts/check_floorplan.tcl, global route) | top-13 | e4cc33f |
 | SLVT share | at most 25% of cells | slice 5.2%, top 4.1% (3,002 of 73,539 standard cells at global route, scripts/check_vt.tcl) | slice-3, top-13 | e4cc33f |
 | Static IR drop, slice | 1% (3% in all with the top) | 0.32% (sign-off) | slice-8 | 454cda1 |
-| Static IR drop, top | 2% (3% with the slice, scripts/check_ir_sum.py) | top-13: the flow's own report (default feed points, SS, not the bumps) 3.28% VDD, 3.36% VSS, the sign-off's figure not reached; top-12 sign-off: VSS 3.67% | top-13 | e4cc33f |
+| Static IR drop, top | 2% (3% with the slice, scripts/check_ir_sum.py) | VDD 1.34%, VSS 1.31% (sign-off, bumps as sources, PASS); with the slice's 0.32% the sum stays under 3% (scripts/check_ir_sum.py not run); top-12: VSS 3.67% | top-13 | e4cc33f |
 | Slice port budgets against flat timing | one set for all eight slices | runs/budget-top12: smallest setup margin +0.146 ns (u_slice7 qw_credit) apart from one misread pin, hold margin -0.110 ns (u_slice5 res_data) | top-12 at global route | 74330d2 |
 | Slice clock pins against the top registers | within 5% of the period (58.8 ps) | SS: slices -33.2 to -5.5 ps, FF: -2.8 to +16.6 ps, PASS at both (scripts/check_clock_pins.tcl, placement parasitics; top-12: -89 to -56 ps at SS, FAIL) | top-13 clock tree | e4cc33f |
 | Cells per slice | about 27,000 (estimate) | 35,979 at synthesis | slice-7 | 1e30f9e |
