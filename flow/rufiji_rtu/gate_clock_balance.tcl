@@ -247,8 +247,8 @@ proc gate_balance::fix_clock_slew {block} {
       lassign $load pin iterm slew
       lappend pins $pin
       set box [[$iterm getInst] getBBox]
-      set x [expr {$x + [$box xCenter]}]
-      set y [expr {$y + [$box yCenter]}]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
       set worst [expr {max($worst, $slew)}]
     }
     set count [llength $pins]
