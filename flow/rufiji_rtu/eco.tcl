@@ -6,8 +6,6 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
-# the delay cells serve hold, as after the tree
-unset_dont_use [get_lib_cells */HB*]
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
@@ -82,8 +80,16 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -repair_tns 25 -skip_gate_cloning -verbose
+
+# The delay cells serve hold alone, as after the tree: freed before the electrical repair, they
+# became its repeaters (top-13, first round: wire30775, an HB1xp67, drove 27 fF with 514 ps).
+unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 10 -verbose
+set_dont_use [get_lib_cells */HB*]
 
 eco_legalize_and_unroute $block $masters_before $pins_before
 
 eco_route_and_write
+
+# second round, on the extraction of the first
+source $::env(PROJECT_DIR)/flow/rufiji_rtu/eco_second_round.tcl
