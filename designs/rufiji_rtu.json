@@ -58,6 +58,8 @@
     "data": [
       "tests/cases/directed_in.hex",
       "tests/cases/directed_rays.hex",
+      "tests/cases/cancel_in.hex",
+      "tests/cases/cancel_rays.hex",
       "tests/cases/random1_in.hex",
       "tests/cases/random1_rays.hex",
       "tests/cases/random2_in.hex",

@@ -344,6 +344,41 @@ def closest_key_pairs(s):
                 raise AssertionError("closest-hit key bit %d pair" % bit)
 
 
+def shear_cancellations():
+    # the first vertex lies beside the ray at z = 1 + 2^-23, with shear 1 + d * 2^-23 and coordinate
+    # 1 + (d + 1) * 2^-23, so its shear fma cancels to -d * 2^-46, a single bit at window position 1 to 23.
+    # The two edges through that vertex carry it into the barycentrics.
+    s = Stream("cancel")
+    prim = 0x70000
+    misses = [flat([(4, 4), (6, 4), (5, 6)], 2.0, 0x7FFF0 + k) for k in range(3)]
+
+    # leaves of misses alone fill every slice queue ahead of the first group
+    for leaf in range(32):
+        s.leaf(plane_header(leaf % 8, tmax=f(100.0)), misses, ray_start=True)
+
+    lane = 0
+    for position in range(1, 24):
+        d = 1 << (position - 1)
+        for axis in range(2):
+            near = (0, fp(0, 0, d + 1)) if axis else (fp(0, 0, d + 1), 0)
+            far = (f(-1), f(1)) if axis else (f(1), f(-1))
+            shear = [0, 0]
+            shear[axis] = fp(0, 0, d)
+            header = plane_header(0, sx=shear[0], sy=shear[1], tmax=f(100.0))
+            triangle = plane_triangle([near, (f(1), f(1)), far], [fp(0, 0, 1), 0, 0], prim)
+            detail = evaluate(dict(header, tag=0), triangle)
+            if not detail["hit"] or detail["sheared"][0][axis] != fp(1, position - 47):
+                raise AssertionError("shear cancellation at position %d: %s" % (position, detail))
+
+            # two misses per leaf keep all eight testers busy, and eight leaves in a row then reach every slice
+            for repeat in range(8):
+                results = s.leaf(dict(header, lane=lane), [triangle] + misses[:2], ray_start=True)
+                expect_hits(s, results, 1, "shear cancellation")
+                lane = (lane + 1) % 8
+            prim += 1
+    return s
+
+
 # random geometry
 
 def unit_vector(rng):
@@ -962,7 +997,7 @@ def slice_case():
 
 def all_cases():
     cases = [directed(), random_case("random1", 1, 600, 0, 16), random_case("random2", 2, 600, 0, 16),
-             burst(), workload(), random_case("batch16", 16, 6000, 12, 16, batch_max=16)]
+             burst(), workload(), random_case("batch16", 16, 6000, 12, 16, batch_max=16), shear_cancellations()]
     cases += reset_pair()
     cases.append(slice_case())
     return cases

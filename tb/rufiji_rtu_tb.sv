@@ -843,6 +843,14 @@ module rufiji_rtu_tb;
     send_case(30);
     wait_drained("directed");
     check_statistics("directed", 0, 0, 1'b0, 0);
+
+    // shear cancellations at full link rate, which the packer spreads over every slice
+    load_case("cancel");
+    restart_expectations();
+    ready_outputs();
+    send_case(0);
+    wait_drained("cancel");
+    check_statistics("cancel", 0, 0, 1'b0, 0);
   endtask
 
   task automatic test_random();
@@ -1154,6 +1162,39 @@ module rufiji_rtu_tb;
     wait_core_free();
   endtask
 
+  // an access held back by a core reset and cut by a register-port reset, the core reset ending in each core
+  // cycle around the cut. With the reset the host drives a write of another value to CTRL, which differs from
+  // the cut access in one field and must never be performed.
+  task automatic sweep_cut_access(input int offset, input int field, input logic [31:0] value, input logic [31:0] other);
+    logic [31:0] data;
+    @(negedge clk);
+    rst_n = 1'b0;
+    reg_raise(field != 2, field == 1 ? 16'h0024 : ADDR_CTRL, field == 0 ? value : other);
+    fork
+      begin
+        repeat (4) @(posedge reg_clk);
+        reg_rst_n <= 1'b0;
+        reg_req <= 1'b0;
+        reg_we <= 1'b1;
+        reg_addr <= ADDR_CTRL;
+        reg_wdata <= other;
+        repeat (2) @(posedge reg_clk);
+        reg_rst_n <= 1'b1;
+      end
+      begin
+        repeat (2) @(posedge reg_clk);
+        repeat (offset) @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join
+    wait_core_free();
+    reg_read(ADDR_CTRL, data);
+    if (data !== CTRL_RESET && !(field == 0 && data === value)) begin
+      fail($sformatf("CTRL reads %h after an access (field %0d changed to a write of %h) cut by both resets at offset %0d", data,
+                     field, other, offset));
+    end
+  endtask
+
   task automatic test_reg_sweep();
     logic [31:0] value;
     int lengths [0:3];
@@ -1169,6 +1210,13 @@ module rufiji_rtu_tb;
       for (int index = 0; index < 4; index++) begin
         value = 5 + (value + 3) % 12;
         sweep_around_request(offset, lengths[index], value);
+      end
+    end
+    // field 0 is the write data, 1 the address and 2 the write enable
+    for (int offset = 0; offset < 16; offset++) begin
+      for (int field = 0; field < 3; field++) begin
+        value = 5 + (value + 3) % 12;
+        sweep_cut_access(offset, field, value, 5 + (value + 6) % 12);
       end
     end
     reg_expect(ADDR_ID, ID_VALUE, "ID after the sweep");
