@@ -147,7 +147,7 @@ top-route: top-grt
 top-eco: top-route
 	$(stage) $(top_stamps)/eco_extract $(top_results)/5_3_fillcell.spef "$(top_stamps)/route flow/scripts/eco_extract.tcl" -- \
 	  $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(stage) $(top_stamps)/eco $(top_results)/5_4_eco.odb "$(top_stamps)/eco_extract flow/rufiji_rtu/eco.tcl flow/rufiji_rtu/eco_second_round.tcl flow/rufiji_rtu/gate_clock_balance.tcl flow/scripts/eco_common.tcl" -- \
+	$(stage) $(top_stamps)/eco $(top_results)/5_4_eco.odb "$(top_stamps)/eco_extract flow/rufiji_rtu/eco.tcl flow/rufiji_rtu/gate_clock_balance.tcl flow/scripts/eco_common.tcl" -- \
 	  $(top_orfs) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/rufiji_rtu/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 top-finish: top-eco

@@ -90,6 +90,3 @@ set_dont_use [get_lib_cells */HB*]
 eco_legalize_and_unroute $block $masters_before $pins_before
 
 eco_route_and_write
-
-# second round, on the extraction of the first
-source $::env(PROJECT_DIR)/flow/rufiji_rtu/eco_second_round.tcl
