@@ -191,5 +191,15 @@ slice-1, slice-2 and top-2 ran on the RTL of the commit named with flow scripts 
      - 0 (router); deck not run
      - not reached
      - top-13.rst
+   * - top-13 ECO
+     - b26b03e
+     - one ECO round on top-13's routed database, route 0 violations, GDS, sign-off without drc and faults
+     - -246.5 (sign-off)
+     - -2,312
+     - -32.1 (sign-off, FF)
+     - 0
+     - 0 (router); deck not run
+     - 11,555
+     - top-13.rst
 
 The bench and mutant runs that decided something are in bench-batch16.rst and mutants-slice.rst, and the synthesis at each FMA_UNITS in sizing.rst.

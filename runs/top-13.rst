@@ -130,3 +130,109 @@ Trial runs
 
 Before top-13, the same RTL and flow ran to global route on the earlier outline with the slice-7 views (build/scratch/synth_new): 52 clock nets among the scan flops, chains of 11.7 to 28.9 mm, setup +9.3 ps and hold -10.7 ps on one endpoint after the tree's repair with 4,368 hold cells, and a global route of 1,317,137 um without overflow after 12 extra iterations.
 On that tree the first measure of the slice offsets (latest arrival with the view's max path) left slices 3 and 7 64 and 59 ps early by scripts/check_clock_pins.tcl at SS, which led to the check's own measure in the balancing.
+
+Sign-off checks reached afterwards
+----------------------------------
+
+The checks that had not reported were run again on the same layout (``--only clocks,sdc,constrained,exceptions,routing,levels``, and ``--only rtl``):
+exceptions, constrained, sdc, routing and rtl passed; levels failed because the slice's own sign-off folder had been emptied by the stopped ``--record`` run; clocks failed on two items:
+
+* ``port_skew/func/SS/clk: 0.064277 ns (at most 0.0588), u_out_regs.dist_data_q[19]$_DFF_P_/CLK at 0.8359, mean 0.7716; 35 of 953 port registers over`` (TT 77.8 ps, FF 83.6 ps), the 35 registers behind the output distance gate;
+* ``slew/func/TT: 71.957 ps (at most 60), u_closest_hit.g_lane[2].g_ray[0].t_q[2]$_DFF_P_/CLK; 4 of 11871 pins over``, registers 40 um from their leaf buffer.
+
+The rtl check, which on top-12's layout had found 1,628 registers differing from the RTL, passed here (6 of 6 items).
+
+ECO stage
+---------
+
+The path of the setup miss shows its cause in the clock:
+
+.. code-block:: text
+
+     0.8815 ^ u_crossbar.g_lanes[2].data_q[12]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+     1.9677 ^ u_closest_hit.g_lane[2].g_ray[2].u_gate.u_icg/ENA (ICGx1_ASAP7_75t_L)
+     1.7643 ^ u_closest_hit.g_lane[2].g_ray[2].u_gate.u_icg/CLK (ICGx1_ASAP7_75t_L)
+    -0.2920   slack (VIOLATED)
+
+The tree builder hangs the clock gates on delay chains of the slices' tree, apart from the register tree from its root, so a gate's clock pin comes about 170 ps before its own registers and 290 ps before a register of the register tree, with the full 5% derate on both branches.
+The gated branches were balanced only coarsely against the register tree: at SS the packer head gate's 379 registers came 87 ps after the mean of the top's registers (the hold misses into head_low at FF), the output distance gate's 35 port registers 67 ps after it, closest-hit lane 0's gates 47 to 49 ps before it.
+
+The ECO stage (flow/rufiji_rtu/eco.tcl) now does three things before its repair:
+
+* a buffer at each port whose net meets logic (22: scan_out[0] to [19], scan_out[35] and scan_en);
+* flow/rufiji_rtu/gate_clock_balance.tcl: a gate whose registers are more than 40 ps late takes its clock pin to an earlier net of its chain, no further than its enable's setup slack allows, and one whose registers are more than 40 ps early gets delay buffers in front of its clock pin (6 gates moved, 6 given two buffers each; the closest-hit gates of lanes 2 to 7, whose enables miss setup, were left);
+* a leaf buffer of their own for register clock pins over 60 ps of slew at SS (2 buffers, 4 pins).
+
+The first round ran on 5_3_fillcell.odb with the flow of commit b26b03e.
+In its own view it ended at setup +0.04 ps and hold within its 10 ps margin but for one endpoint; routed (0 violations after six iterations, 1 h 15 min on 14 threads, 36.3 GB at the peak) and extracted, it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow's extraction
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - before the ECO
+     - -292.0 (TNS -2,761)
+     - -46.4
+     - +222.9
+     - -117.3 (TNS -32,762)
+   * - after the first round
+     - -246.5 (TNS -2,307)
+     - +8.0
+     - +231.4
+     - -32.1 (TNS -68)
+
+Its electrical repair had used the hold delay cells, freed at the start of the stage, as repeaters:
+
+.. code-block:: text
+
+     1   27.06  514.35  223.21 1376.06 ^ wire30775/Y (HB1xp67_ASAP7_75t_L)
+                186.10   40.37 1922.83 ^ u_closest_hit.g_lane[2].g_ray[0].u_gate.u_icg/ENA (ICGx1_ASAP7_75t_L)
+
+and nets that the repair changes have no parasitics until they are routed and extracted, so its own view was too kind.
+The delay cells are now freed for hold repair alone (flow/rufiji_rtu/eco.tcl).
+
+A second round was tried on the first round's routed and extracted database (flow/rufiji_rtu/eco_second_round.tcl of commit f60253a, run by itself).
+It swapped 32 stray delay cells for BUFx2, started from -132.0 ps at SS after the swap, and ended in its own view at setup +0.16 ps and hold within its margin, with 238 new or resized cells (143 hold cells) and 495 nets to route.
+Its detailed route stopped in the 2nd iteration with ``[ERROR DRT-1231] Pin u_packer.qw_data_q\[102\]$_DFF_P_/SI does not have access point``; the stage moved that flop and routed again, which began at 37,007 violations, fell to 6,992, 5,676 and 484, and then stayed at 484 from the 3rd to the 23rd iteration.
+The run was stopped there, since it did not converge, and the second round was taken out of the stage; what held the 484 violations was not found (the router writes its report only at the end).
+The layout that was finished and signed off is the first round's.
+
+Sign-off after the ECO
+----------------------
+
+``signoff run`` on the finished first-round layout, all checks but drc, faults and record (6 threads): ``SIGNOFF FAIL rufiji_rtu (not signed off): 19 passed; failed: gatesim, equiv, rtl, structure, goals; open: size, slack, clocks, electrical``.
+gatesim and goals failed only on their pending rows, which are removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Before the ECO
+     - After the ECO
+   * - setup, func, SS
+     - -292.0 ps, 164 endpoints
+     - -246.5 ps, 52 endpoints
+   * - hold, FF
+     - -117.3 ps, 723 endpoints
+     - -32.1 ps, 20 endpoints
+   * - port skew at FF
+     - 83.6 ps (35 registers)
+     - 62.5 ps (35 registers), limit 58.8
+   * - clock slew at TT
+     - 72.0 ps on 4 pins
+     - passes
+   * - slew misses at SS
+     - 121
+     - 150
+   * - IR drop (VDD, VSS)
+     - 1.34%, 1.31%
+     - 1.53%, 1.61%
+
+equiv, rtl and structure failed on ``the loop through scan_out[0]`` and 41 more: the port buffers kept the port's old net, named like the port, on their inner side, and the written netlist joins the two names (the scan shift simulation's Verilator build stops on it too, ``Assigning to input/const variable: 'scan_en'``).
+The inner nets were then renamed on 5_4_eco.odb (name_logic, as eco.tcl now does) and the layout finished again; the sign-off run was not repeated on it, and drc was started and stopped for time.
+Flat timing (scripts/flat_timing.tcl on the final netlists and extractions) gave func SS setup -0.246 ns and func FF hold -0.032 ns; in mode shift at SS it printed a setup figure of -3.7e35 ns that the script did not reject.
+The budget table is runs/budget-top13.

@@ -49,7 +49,10 @@ foreach port [$block getBTerms] {
   if {!$direct} {
     continue
   }
+  # The inner net loses the port's name: kept, it was written out as a second scan_en beside the
+  # port, which a netlist reader takes for the port (a loop through the buffer on top-13).
   set name [string map {[ _ ] ""} [$port getName]]
+  $inner rename ${name}_logic
   set outer [odb::dbNet_create $block ${name}_port]
   set buffer [odb::dbInst_create $block $port_buffer ${name}_port_buffer]
   set pin_box [$port getBBox]
