@@ -23,6 +23,8 @@ set pins_before [net_pins $block]
 remove_fillers
 global_route -start_incremental
 
+source $::env(PROJECT_DIR)/flow/rufiji_rtu/gate_clock_balance.tcl
+
 # A port that meets logic directly gets a buffer (hold repair's delay cells count as buffers):
 # the scan gates of the slice chains stand in the RTL and drive scan_out and load scan_en
 # themselves, and the chains are stitched after the flow has buffered the ports. Each new
@@ -50,10 +52,15 @@ foreach port [$block getBTerms] {
     continue
   }
   # The inner net loses the port's name: kept, it was written out as a second scan_en beside the
-  # port, which a netlist reader takes for the port (a loop through the buffer on top-13).
+  # port, which a netlist reader takes for the port (a loop through the buffer on top-13). The
+  # outer net takes it: under another name, an input's outer net was written without its
+  # connection to the port (scan_en_port_buffer.A undriven, every scan enable open).
   set name [string map {[ _ ] ""} [$port getName]]
   $inner rename ${name}_logic
-  set outer [odb::dbNet_create $block ${name}_port]
+  set outer [odb::dbNet_create $block [$port getName]]
+  if {$outer eq "NULL" || [$outer getName] ne [$port getName]} {
+    error "eco: no net named [$port getName] for its port"
+  }
   set buffer [odb::dbInst_create $block $port_buffer ${name}_port_buffer]
   set pin_box [$port getBBox]
   $buffer setLocation [$pin_box xMin] [$pin_box yMin]
@@ -68,13 +75,66 @@ foreach port [$block getBTerms] {
     [$buffer findITerm Y] connect $outer
   }
   $outer setSigType [$inner getSigType]
+  if {[$port getIoType] eq "OUTPUT"} {
+    lappend output_buffers $buffer
+  }
   incr port_buffers
   puts "eco: buffer at port [$port getName]"
 }
 puts "eco: $port_buffers port buffers"
 
+# The scan gates of the slice chains stand in the spine, up to 362 um from their scan_out pins on
+# the west edge. The flow left that wire to the gate alone, whose output is constant in mode func,
+# and with a buffer at the pin the wire's end is a cell input: in the first round's sign-off on
+# top-13 those inputs saw up to 0.68 ns of slew at SS (scan_out[5]), and the electrical repair
+# had not seen the wire, which its parasitics no longer described. Repeaters along the straight
+# line from the gate to the pin, which stays in the spine, cut each such wire into spans of at
+# most span um; they are legalized with the other new cells below.
+set span 70.0
+set dbu [$block getDbUnitsPerMicron]
+set span_repeaters 0
+foreach buffer [expr {[info exists output_buffers] ? $output_buffers : {}}] {
+  set load [$buffer findITerm A]
+  set driver ""
+  foreach pin [[$load getNet] getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver [$pin getInst]
+    }
+  }
+  if {$driver eq ""} {
+    error "eco: the net into [$buffer getName] has no driver"
+  }
+  set to [$buffer getBBox]
+  set from [$driver getBBox]
+  set x0 [expr {([$to xMin] + [$to xMax]) / 2.0}]
+  set y0 [expr {([$to yMin] + [$to yMax]) / 2.0}]
+  set x1 [expr {([$from xMin] + [$from xMax]) / 2.0}]
+  set y1 [expr {([$from yMin] + [$from yMax]) / 2.0}]
+  set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
+  set count [expr {int(ceil($length / $span)) - 1}]
+  set base [string map {_port_buffer ""} [$buffer getName]]
+  for {set index 1} {$index <= $count} {incr index} {
+    set share [expr {double($index) / ($count + 1)}]
+    set name ${base}_span_$index
+    insert_buffer -buffer_cell [$port_buffer getName] -net [get_nets -of_objects [gate_balance::pin_of $load]] \
+      -load_pins [gate_balance::pin_of $load] -buffer_name $name -net_name ${name}_net
+    # with one load pin insert_buffer ignores -net and may name the cell itself
+    set repeater [[gate_balance::driver_of [$load getNet]] getInst]
+    if {[[$repeater getMaster] getName] ne [$port_buffer getName]} {
+      error "eco: insert_buffer put no repeater in front of [$load getInst] ([$repeater getName] drives it)"
+    }
+    $repeater setLocation [expr {int($x0 + $share * ($x1 - $x0))}] [expr {int($y0 + $share * ($y1 - $y0))}]
+    $repeater setPlacementStatus PLACED
+    set load [$repeater findITerm A]
+    incr span_repeaters
+  }
+  if {$count > 0} {
+    puts [format "eco: %s is %.1f um from %s: %d repeaters" [$buffer getName] $length [$driver getName] $count]
+  }
+}
+puts "eco: $span_repeaters repeaters on port wires"
+
 # the clock gates' registers toward the mean arrival of the top's registers
-source $::env(PROJECT_DIR)/flow/rufiji_rtu/gate_clock_balance.tcl
 gate_balance::run $block
 gate_balance::fix_clock_slew $block
 

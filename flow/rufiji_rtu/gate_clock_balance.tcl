@@ -215,6 +215,11 @@ proc gate_balance::run {block} {
 # from the leaf's buffer, saw 72 ps of clock slew at TT against the sign-off's 60 ps. Loads of a
 # register leaf whose slew in this session (the slow corner's) exceeds the limit get a buffer of
 # their own at their centre, driven from the same leaf.
+#
+# The new buffer's input net has no extraction until the ECO's own, so the wire to it is taken
+# as the loads had it on the leaf net: without that, hold repair saw those registers clocked
+# about 50 ps too early, and their scan links missed hold by 32 ps at FF in the first round's
+# sign-off (top-13, u_closest_hit.g_lane[2].g_ray[0].t_q[2]).
 namespace eval gate_balance {
   variable slew_limit 60.0
   variable leaf_cell BUFx6f_ASAP7_75t_L
@@ -252,13 +257,20 @@ proc gate_balance::fix_clock_slew {block} {
       set worst [expr {max($worst, $slew)}]
     }
     set count [llength $pins]
+    set leaf_driver [driver_of [[lindex $loads 0 1] getNet]]
+    set hop 0.0
+    foreach pin $pins {
+      set hop [expr {max($hop, [get_property $pin arrival_max_rise] - [arrival $leaf_driver])}]
+    }
     set name clock_slew_buffer_$index
     insert_buffer -buffer_cell $leaf_cell -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
       -buffer_name $name -net_name clock_slew_net_$index
     set driver [driver_of [[lindex $loads 0 1] getNet]]
     [$driver getInst] setLocation [expr {$x / $count}] [expr {$y / $count}]
     [$driver getInst] setPlacementStatus PLACED
-    puts [format "clock slew: %d loads of %s up to %.1f ps get %s" $count $net_name $worst [[$driver getInst] getName]]
+    assume_wire [[[$driver getInst] findITerm A] getNet] [[$driver getInst] findITerm A] $hop
+    puts [format "clock slew: %d loads of %s up to %.1f ps get %s (wire to it taken as %.1f ps)" \
+      $count $net_name $worst [[$driver getInst] getName] $hop]
     incr index
   }
   puts "clock slew: $index leaf buffers"
