@@ -104,7 +104,11 @@ if {$spef ne ""} {
   foreach line [split $annotation "\n"] {
     if {![regexp {^ (\S+)$} $line -> name]} continue
     set pin [get_pins -quiet $name]
-    if {$pin ne "" && [sta::is_clock $pin]} { lappend missing $name }
+    if {$pin eq "" || ![sta::is_clock $pin]} continue
+    # a driver with no load has no wire to annotate: the tree's dummy loads (clkload*) drive
+    # nothing, and on top-13's final database two clock buffers were left without loads
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net]] > 1} { lappend missing $name }
   }
   if {[llength $missing]} {
     fail "$spef leaves [llength $missing] clock net drivers unannotated, first [lindex $missing 0]"

@@ -112,9 +112,18 @@ set summary [open $out/summary.txt w]
 puts $summary "mode $mode"
 puts $summary "corner $corner"
 puts $summary "clocks $clocks"
+# A slack beyond a thousand periods is no figure: an infinite arrival (a net that the reader took
+# for a port, top-13 in mode shift before its port nets were renamed) printed -3.7e35 ns.
+set bound [expr {1000 * [[sta::find_clock clk] period] * 1e9}]
 foreach {check side} {setup max hold min} {
   set worst [ns [sta::worst_slack_cmd $side]]
   set total [ns [sta::total_negative_slack_cmd $side]]
+  if {![string is double -strict $worst] || abs($worst) > $bound} {
+    fail "$mode $corner $check: WNS $worst ns is not a finite figure (bound $bound ns)"
+  }
+  if {![string is double -strict $total] || abs($total) > 1e9} {
+    fail "$mode $corner $check: TNS $total ns is not a finite figure"
+  }
   puts $summary "${check}_wns_ns $worst"
   puts $summary "${check}_tns_ns $total"
   puts "$mode $corner $check: WNS $worst ns, TNS $total ns"
@@ -172,12 +181,16 @@ foreach instance $instances {
               set outside [expr {[$path arrival] - $clock_early}]
             }
           } else {
+            # The required time is taken as the path's arrival and the pin's slack: the path's own
+            # required time read about zero at the credit pins of slices 0, 6 and 7 on top-13
+            # (1.8 ns outside, against 0.27 ns of slack through a 0.65 ns path to the packer).
             set path [sta::vertex_worst_slack_path $vertex $side]
             if {$path eq "NULL"} continue
+            set pin_slack [sta::time_ui_sta [get_property $pin slack_$side]]
             if {$side eq "max"} {
-              set outside [expr {$period + $clock_early - [dict get $uncertainty max] - [$path required]}]
+              set outside [expr {$period + $clock_early - [dict get $uncertainty max] - ([$path arrival] + $pin_slack)}]
             } else {
-              set outside [expr {$clock_late + [dict get $uncertainty min] - [$path required]}]
+              set outside [expr {$clock_late + [dict get $uncertainty min] - ([$path arrival] - $pin_slack)}]
             }
           }
           set limit_s [expr {[dict get $budget $side] * 1e-9}]
