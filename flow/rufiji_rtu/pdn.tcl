@@ -26,13 +26,16 @@ add_pdn_connect -grid top -layers {M5 M6}
 
 # The stock via arrays between M6 and M7 and between M8 and M9 break the cut spacing rules,
 # so the stacks through them get a wider cut pitch. M5 and M8 cross, where M6 and M8 would not.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.114
+# A stack's M6 and M7 pads span the array: over a whole 1.6 um M8 strap they were 1.54 um tall,
+# against the deck's 0.64 um width limit (M6.W.2 and M7.W.2 in top-13's GDS), so the arrays
+# stop at four rows and columns.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.114 -max_rows 4 -max_columns 4
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Slices: their M6 supply straps meet the M9 straps through stacked vias. The wide M6-M7 rule
 # is meant for M7 straps and overlaps its bar cuts at this pitch, so plain cuts are used.
 define_pdn_grid -name slice -voltage_domains CORE -macro -cells rtu_slice -orient {R0 MX}
-add_pdn_connect -grid slice -layers {M6 M9} -cut_pitch 0.114 -dont_use_vias {M7_M6widePWR1p152}
+add_pdn_connect -grid slice -layers {M6 M9} -cut_pitch 0.114 -max_rows 4 -max_columns 4 -dont_use_vias {M7_M6widePWR1p152}
 
 # The top's M8 stops at the slices, whose grid holds the layers of its via stacks, so without
 # these straps the current from a bump spreads sideways over a slice only in the slice's M6.
