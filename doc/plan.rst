@@ -828,6 +828,57 @@ The set is rebudgeted once from flat timing with extracted parasitics, and timin
 
 If flat timing shows that the write bus does not reach slices 0 and 7 within its part, the bus takes a spine register.
 
+The rebudgeted set comes from the budget table on the final netlists and extraction of run top-13 after its ECO (runs/budget-top13): each group's worst outside part over the eight placements, plus 30 ps, rounded up to 5 ps, where that exceeds the first set's 647 ps.
+For hold, each group whose outside part fell below zero somewhere gets that much plus 15 ps as an external hold time.
+It is applied to the slice's constraints when the slice is run again; until then the slice keeps the first set, with which it was signed off (run slice-8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 22 22 22
+
+   * - Port group
+     - Direction
+     - Worst outside, setup (ns)
+     - Worst outside, hold (ns)
+     - Rebudgeted set
+   * - ``qw_valid``
+     - in
+     - 0.336 (slice 5)
+     - 0.077 (slice 2)
+     - 647 ps, hold 0 (unchanged)
+   * - ``qw_data``
+     - in
+     - 0.738 (slice 7)
+     - 0.067 (slice 2)
+     - 770 ps, hold 0
+   * - ``res_ready``
+     - in
+     - 0.456 (slice 6)
+     - 0.095 (slice 4)
+     - 647 ps, hold 0 (unchanged)
+   * - ``rst_n``
+     - in
+     - 0.541 (slice 7)
+     - 0.108 (slice 2)
+     - 647 ps, hold 0 (unchanged)
+   * - ``qw_credit``
+     - out
+     - 0.561 (slice 7)
+     - 0.032 (slice 4)
+     - 647 ps, hold 0 (unchanged)
+   * - ``res_valid``
+     - out
+     - 0.807 (slice 7)
+     - -0.006 (slice 4)
+     - 840 ps, external hold 21 ps
+   * - ``res_data``
+     - out
+     - 0.449 (slice 7)
+     - -0.004 (slice 4)
+     - 647 ps, external hold 19 ps
+
+The inside part left to the slice is then 406 ps for ``qw_data`` and 336 ps for ``res_valid``, each registered at its pin.
+
 IR drop
 -------
 

@@ -1,3 +1,5 @@
+.. Written by scripts/budget_table.py from scripts/flat_timing.tcl (mode func, SS for setup and FF for hold) on the final netlists and extraction of run top-13 after its ECO stage (flow of 7a52103).
+
 .. list-table:: Slice port budgets against flat timing
    :header-rows: 1
 
@@ -16,64 +18,64 @@
      - input
      - u_slice0
      - 0.647
-     - 0.304
-     - 0.343
-     - 0.357
+     - 0.333
+     - 0.314
+     - 0.331
      - 0.000
-     - 0.162
-     - 0.162
-     - 0.208
+     - 0.175
+     - 0.175
+     - 0.221
    * - qw_valid
      - input
      - u_slice1
      - 0.647
-     - 0.261
-     - 0.386
-     - 0.387
+     - 0.263
+     - 0.384
+     - 0.385
      - 0.000
-     - 0.121
-     - 0.121
-     - 0.173
+     - 0.123
+     - 0.123
+     - 0.175
    * - qw_valid
      - input
      - u_slice2
      - 0.647
-     - 0.176
-     - 0.471
-     - 0.474
+     - 0.178
+     - 0.469
+     - 0.472
      - 0.000
-     - 0.076
-     - 0.076
-     - 0.059
+     - 0.077
+     - 0.077
+     - 0.061
    * - qw_valid
      - input
      - u_slice3
      - 0.647
-     - 0.260
-     - 0.387
-     - 0.394
+     - 0.268
+     - 0.379
+     - 0.385
      - 0.000
-     - 0.133
-     - 0.133
-     - 0.181
+     - 0.138
+     - 0.138
+     - 0.187
    * - qw_valid
      - input
      - u_slice4
      - 0.647
-     - 0.183
-     - 0.464
-     - 0.482
+     - 0.186
+     - 0.461
+     - 0.480
      - 0.000
-     - 0.098
-     - 0.098
-     - 0.115
+     - 0.100
+     - 0.100
+     - 0.117
    * - qw_valid
      - input
      - u_slice5
      - 0.647
-     - 0.337
-     - 0.310
-     - 0.306
+     - 0.336
+     - 0.311
+     - 0.307
      - 0.000
      - 0.172
      - 0.172
@@ -82,86 +84,86 @@
      - input
      - u_slice6
      - 0.647
-     - 0.305
-     - 0.342
-     - 0.353
+     - 0.307
+     - 0.340
+     - 0.350
      - 0.000
-     - 0.152
-     - 0.152
-     - 0.197
+     - 0.154
+     - 0.154
+     - 0.199
    * - qw_valid
      - input
      - u_slice7
      - 0.647
-     - 0.262
-     - 0.385
-     - 0.397
+     - 0.264
+     - 0.383
+     - 0.395
      - 0.000
-     - 0.119
-     - 0.119
-     - 0.163
+     - 0.121
+     - 0.121
+     - 0.166
    * - qw_data
      - input
      - u_slice0
      - 0.647
-     - 0.570
-     - 0.077
-     - 0.284
+     - 0.572
+     - 0.075
+     - 0.281
      - 0.000
-     - 0.181
-     - 0.181
-     - 0.244
+     - 0.182
+     - 0.182
+     - 0.245
    * - qw_data
      - input
      - u_slice1
      - 0.647
-     - 0.529
-     - 0.118
-     - 0.339
+     - 0.531
+     - 0.116
+     - 0.337
      - 0.000
-     - 0.128
-     - 0.128
-     - 0.183
+     - 0.130
+     - 0.130
+     - 0.185
    * - qw_data
      - input
      - u_slice2
      - 0.647
-     - 0.348
-     - 0.299
-     - 0.524
+     - 0.350
+     - 0.297
+     - 0.522
      - 0.000
-     - 0.066
-     - 0.066
-     - 0.090
+     - 0.067
+     - 0.067
+     - 0.093
    * - qw_data
      - input
      - u_slice3
      - 0.647
-     - 0.556
-     - 0.091
-     - 0.278
+     - 0.560
+     - 0.087
+     - 0.275
      - 0.000
-     - 0.172
-     - 0.172
-     - 0.234
+     - 0.174
+     - 0.174
+     - 0.236
    * - qw_data
      - input
      - u_slice4
      - 0.647
-     - 0.509
-     - 0.138
-     - 0.359
+     - 0.511
+     - 0.136
+     - 0.358
      - 0.000
-     - 0.137
-     - 0.137
-     - 0.193
+     - 0.139
+     - 0.139
+     - 0.195
    * - qw_data
      - input
      - u_slice5
      - 0.647
-     - 0.618
-     - 0.029
-     - 0.157
+     - 0.547
+     - 0.100
+     - 0.252
      - 0.000
      - 0.117
      - 0.117
@@ -170,79 +172,79 @@
      - input
      - u_slice6
      - 0.647
-     - 0.723
-     - -0.076
-     - 0.029
+     - 0.686
+     - -0.039
+     - 0.069
      - 0.000
-     - 0.186
-     - 0.186
-     - 0.247
+     - 0.183
+     - 0.183
+     - 0.245
    * - qw_data
      - input
      - u_slice7
      - 0.647
-     - 0.757
-     - -0.110
-     - -0.015
+     - 0.738
+     - -0.091
+     - 0.024
      - 0.000
-     - 0.207
-     - 0.207
-     - 0.270
+     - 0.204
+     - 0.204
+     - 0.267
    * - res_ready
      - input
      - u_slice0
      - 0.647
-     - 0.261
-     - 0.386
-     - 0.408
+     - 0.263
+     - 0.384
+     - 0.406
      - 0.000
-     - 0.126
-     - 0.126
-     - 0.178
+     - 0.127
+     - 0.127
+     - 0.180
    * - res_ready
      - input
      - u_slice1
      - 0.647
-     - 0.210
-     - 0.437
-     - 0.467
+     - 0.214
+     - 0.433
+     - 0.463
      - 0.000
-     - 0.099
-     - 0.099
-     - 0.148
+     - 0.101
+     - 0.101
+     - 0.151
    * - res_ready
      - input
      - u_slice2
      - 0.647
-     - 0.216
-     - 0.431
-     - 0.455
+     - 0.219
+     - 0.428
+     - 0.453
      - 0.000
-     - 0.100
-     - 0.100
-     - 0.149
+     - 0.101
+     - 0.101
+     - 0.151
    * - res_ready
      - input
      - u_slice3
      - 0.647
-     - 0.233
-     - 0.414
-     - 0.438
+     - 0.236
+     - 0.411
+     - 0.436
      - 0.000
-     - 0.110
-     - 0.110
-     - 0.161
+     - 0.112
+     - 0.112
+     - 0.163
    * - res_ready
      - input
      - u_slice4
      - 0.647
-     - 0.195
-     - 0.452
-     - 0.485
+     - 0.198
+     - 0.449
+     - 0.482
      - 0.000
-     - 0.093
-     - 0.093
-     - 0.140
+     - 0.095
+     - 0.095
+     - 0.142
    * - res_ready
      - input
      - u_slice5
@@ -253,14 +255,14 @@
      - 0.000
      - 0.221
      - 0.221
-     - 0.278
+     - 0.279
    * - res_ready
      - input
      - u_slice6
      - 0.647
-     - 0.457
-     - 0.190
-     - 0.179
+     - 0.456
+     - 0.191
+     - 0.180
      - 0.000
      - 0.255
      - 0.255
@@ -273,64 +275,64 @@
      - 0.206
      - 0.224
      - 0.000
-     - 0.213
-     - 0.213
-     - 0.262
+     - 0.212
+     - 0.212
+     - 0.261
    * - rst_n
      - input
      - u_slice0
      - 0.647
-     - 0.366
-     - 0.281
-     - 0.501
+     - 0.369
+     - 0.278
+     - 0.498
      - 0.000
-     - 0.189
-     - 0.189
-     - 0.189
+     - 0.191
+     - 0.191
+     - 0.191
    * - rst_n
      - input
      - u_slice1
      - 0.647
-     - 0.319
-     - 0.328
-     - 0.561
+     - 0.321
+     - 0.326
+     - 0.559
      - 0.000
-     - 0.162
-     - 0.162
-     - 0.156
+     - 0.164
+     - 0.164
+     - 0.158
    * - rst_n
      - input
      - u_slice2
      - 0.647
-     - 0.223
-     - 0.424
-     - 0.637
+     - 0.225
+     - 0.422
+     - 0.635
      - 0.000
-     - 0.107
-     - 0.107
-     - 0.104
+     - 0.108
+     - 0.108
+     - 0.105
    * - rst_n
      - input
      - u_slice3
      - 0.647
-     - 0.358
-     - 0.289
-     - 0.506
+     - 0.361
+     - 0.286
+     - 0.504
      - 0.000
-     - 0.187
-     - 0.187
-     - 0.186
+     - 0.189
+     - 0.189
+     - 0.188
    * - rst_n
      - input
      - u_slice4
      - 0.647
-     - 0.363
-     - 0.284
-     - 0.510
+     - 0.366
+     - 0.281
+     - 0.508
      - 0.000
-     - 0.184
-     - 0.184
-     - 0.183
+     - 0.186
+     - 0.186
+     - 0.185
    * - rst_n
      - input
      - u_slice5
@@ -341,17 +343,17 @@
      - 0.000
      - 0.192
      - 0.192
-     - 0.186
+     - 0.185
    * - rst_n
      - input
      - u_slice6
      - 0.647
      - 0.514
      - 0.133
-     - 0.332
+     - 0.333
      - 0.000
-     - 0.269
-     - 0.269
+     - 0.268
+     - 0.268
      - 0.267
    * - rst_n
      - input
@@ -361,31 +363,31 @@
      - 0.106
      - 0.299
      - 0.000
-     - 0.282
-     - 0.282
      - 0.281
+     - 0.281
+     - 0.280
    * - qw_credit
      - output
      - u_slice0
      - 0.647
-     - 1.823
-     - -1.176
-     - 0.772
+     - 0.060
+     - 0.587
+     - 0.775
      - 0.000
-     - 0.054
-     - 0.054
-     - 0.069
+     - 0.052
+     - 0.052
+     - 0.067
    * - qw_credit
      - output
      - u_slice1
      - 0.647
-     - 0.059
-     - 0.588
-     - 0.778
+     - 0.057
+     - 0.590
+     - 0.781
      - 0.000
-     - 0.036
-     - 0.036
-     - 0.052
+     - 0.035
+     - 0.035
+     - 0.051
    * - qw_credit
      - output
      - u_slice2
@@ -394,38 +396,38 @@
      - 0.543
      - 0.720
      - 0.000
-     - 0.117
-     - 0.117
+     - 0.116
+     - 0.116
      - 0.130
    * - qw_credit
      - output
      - u_slice3
      - 0.647
-     - 0.153
-     - 0.494
-     - 0.682
+     - 0.151
+     - 0.496
+     - 0.684
      - 0.000
-     - 0.080
-     - 0.080
-     - 0.092
+     - 0.078
+     - 0.078
+     - 0.090
    * - qw_credit
      - output
      - u_slice4
      - 0.647
-     - -0.014
-     - 0.661
-     - 0.850
+     - -0.016
+     - 0.663
+     - 0.853
      - 0.000
-     - 0.034
-     - 0.034
-     - 0.048
+     - 0.032
+     - 0.032
+     - 0.047
    * - qw_credit
      - output
      - u_slice5
      - 0.647
      - 0.308
      - 0.339
-     - 0.524
+     - 0.523
      - 0.000
      - 0.172
      - 0.172
@@ -434,24 +436,24 @@
      - output
      - u_slice6
      - 0.647
-     - 1.837
-     - -1.190
-     - 0.360
+     - 0.469
+     - 0.178
+     - 0.361
      - 0.000
-     - 0.336
-     - 0.336
+     - 0.335
+     - 0.335
      - 0.346
    * - qw_credit
      - output
      - u_slice7
      - 0.647
-     - 1.838
-     - -1.191
-     - 0.272
+     - 0.561
+     - 0.086
+     - 0.269
      - 0.000
-     - 0.401
-     - 0.401
-     - 0.411
+     - 0.403
+     - 0.403
+     - 0.412
    * - res_valid
      - output
      - u_slice0
@@ -460,31 +462,31 @@
      - 0.384
      - 0.608
      - 0.000
-     - 0.147
-     - 0.147
-     - 0.147
+     - 0.145
+     - 0.145
+     - 0.145
    * - res_valid
      - output
      - u_slice1
      - 0.647
      - 0.200
      - 0.447
-     - 0.661
+     - 0.662
      - 0.000
-     - 0.001
-     - 0.001
-     - 0.004
+     - -0.001
+     - -0.001
+     - 0.002
    * - res_valid
      - output
      - u_slice2
      - 0.647
-     - 0.279
-     - 0.368
-     - 0.559
+     - 0.280
+     - 0.367
+     - 0.558
      - 0.000
-     - 0.023
-     - 0.023
-     - 0.028
+     - 0.022
+     - 0.022
+     - 0.027
    * - res_valid
      - output
      - u_slice3
@@ -493,49 +495,49 @@
      - 0.432
      - 0.654
      - 0.000
-     - 0.128
-     - 0.128
      - 0.127
+     - 0.127
+     - 0.126
    * - res_valid
      - output
      - u_slice4
      - 0.647
-     - 0.189
-     - 0.458
-     - 0.684
+     - 0.187
+     - 0.460
+     - 0.687
      - 0.000
-     - -0.004
-     - -0.004
-     - -0.001
+     - -0.006
+     - -0.006
+     - -0.003
    * - res_valid
      - output
      - u_slice5
      - 0.647
-     - 0.505
-     - 0.142
-     - 0.330
+     - 0.504
+     - 0.143
+     - 0.331
      - 0.000
-     - 0.190
-     - 0.190
-     - 0.192
+     - 0.191
+     - 0.191
+     - 0.193
    * - res_valid
      - output
      - u_slice6
      - 0.647
-     - 0.797
-     - -0.150
-     - 0.082
+     - 0.798
+     - -0.151
+     - 0.081
      - 0.000
-     - 0.279
-     - 0.279
-     - 0.271
+     - 0.282
+     - 0.282
+     - 0.274
    * - res_valid
      - output
      - u_slice7
      - 0.647
-     - 0.808
-     - -0.161
-     - 0.073
+     - 0.807
+     - -0.160
+     - 0.074
      - 0.000
      - 0.327
      - 0.327
@@ -544,13 +546,13 @@
      - output
      - u_slice0
      - 0.647
-     - 0.145
-     - 0.502
+     - 0.146
+     - 0.501
      - 0.736
      - 0.000
-     - 0.053
-     - 0.053
-     - 0.038
+     - 0.052
+     - 0.052
+     - 0.037
    * - res_data
      - output
      - u_slice1
@@ -559,8 +561,8 @@
      - 0.468
      - 0.734
      - 0.000
-     - 0.009
-     - 0.009
+     - 0.008
+     - 0.008
      - -0.002
    * - res_data
      - output
@@ -568,7 +570,7 @@
      - 0.647
      - 0.054
      - 0.593
-     - 0.862
+     - 0.863
      - 0.000
      - 0.029
      - 0.029
@@ -577,9 +579,9 @@
      - output
      - u_slice3
      - 0.647
-     - 0.071
-     - 0.576
-     - 0.804
+     - 0.072
+     - 0.575
+     - 0.805
      - 0.000
      - 0.018
      - 0.018
@@ -588,9 +590,9 @@
      - output
      - u_slice4
      - 0.647
-     - 0.099
-     - 0.548
-     - 0.814
+     - 0.097
+     - 0.550
+     - 0.812
      - 0.000
      - -0.004
      - -0.004
@@ -599,9 +601,9 @@
      - output
      - u_slice5
      - 0.647
-     - 0.179
-     - 0.468
-     - 0.713
+     - 0.183
+     - 0.464
+     - 0.711
      - 0.000
      - 0.021
      - 0.021
@@ -610,9 +612,9 @@
      - output
      - u_slice6
      - 0.647
-     - 0.381
-     - 0.266
-     - 0.513
+     - 0.384
+     - 0.263
+     - 0.510
      - 0.000
      - 0.021
      - 0.021
@@ -621,10 +623,10 @@
      - output
      - u_slice7
      - 0.647
-     - 0.448
-     - 0.199
+     - 0.449
+     - 0.198
      - 0.463
      - 0.000
-     - 0.087
-     - 0.087
-     - 0.071
+     - 0.088
+     - 0.088
+     - 0.072

@@ -201,5 +201,15 @@ slice-1, slice-2 and top-2 ran on the RTL of the commit named with flow scripts 
      - 0 (router); deck not run
      - 11,555
      - top-13.rst
+   * - top-13 ECO again
+     - 7a52103
+     - ECO stage again on top-13's routed database, route 0 violations, GDS, sign-off without faults and record
+     - -147.9 (sign-off)
+     - -8,183
+     - -34.9 (sign-off, FF)
+     - 0
+     - 0 (router); deck: 1,177 M6.W.2 and 689 M7.W.2 in the grid's via stacks (570 of 2,847 windows)
+     - 11,547
+     - top-13.rst
 
 The bench and mutant runs that decided something are in bench-batch16.rst and mutants-slice.rst, and the synthesis at each FMA_UNITS in sizing.rst.

@@ -236,3 +236,88 @@ equiv, rtl and structure failed on ``the loop through scan_out[0]`` and 41 more:
 The inner nets were then renamed on 5_4_eco.odb (name_logic, as eco.tcl now does) and the layout finished again; the sign-off run was not repeated on it, and drc was started and stopped for time.
 Flat timing (scripts/flat_timing.tcl on the final netlists and extractions) gave func SS setup -0.246 ns and func FF hold -0.032 ns; in mode shift at SS it printed a setup figure of -3.7e35 ns that the script did not reject.
 The budget table is runs/budget-top13.
+
+ECO stage again, from the routed database
+-----------------------------------------
+
+The sign-off run after the name mending (``--only`` all but drc, faults and record) still failed equiv, rtl and structure on seven ports (scan_out[8] to [11] and [16] to [18]): there the first round's electrical repair had split the port-named net with delay-cell repeaters, and the mending left the port's name on the net at the scan gate.
+The deck on that layout (570 of 2,847 windows, 66 minutes on 6 threads) found two rules broken, described under the next run's sign-off.
+
+The ECO stage was then run again on 5_3_fillcell.odb with the flow of 7a52103 (12 threads, 71 minutes, outside make like top-13's other stages), with the delay cells kept for hold repair and additions found from the first round:
+
+* repeaters on the scan_out wires: the slice chains' scan gates stand in the spine up to 362 um from their pins on the west edge, and the first round's sign-off saw up to 0.68 ns of slew at the inputs of the new port buffers; the stage now cuts each such wire into spans of at most 70 um (43 BUFx4 on 12 ports);
+* the wire to a new clock slew buffer is taken as its loads had it on the leaf net (23.9 and 21.3 ps at SS), where hold repair had seen it as none and the scan links behind it missed hold by 32 ps at FF;
+* the outer net of a port buffer takes the port's name: added to the stage after this run, and applied to its database by a one-off run (see below).
+
+Its own figures (SS and FF loaded, ps)::
+
+   eco before slow: setup WNS -292.0 ps TNS -2761.3 ps, hold WNS -46.4 ps TNS -698.1 ps
+   eco before fast: setup WNS 222.9 ps TNS 0.0 ps, hold WNS -117.3 ps TNS -32762.1 ps
+   eco: 2064 new or resized cells, 4170 nets rerouted
+   eco after slow: setup WNS -147.9 ps TNS -6590.4 ps, hold WNS 10.1 ps TNS 0.0 ps
+   eco after fast: setup WNS 210.5 ps TNS 0.0 ps, hold WNS -27.3 ps TNS -150.7 ps
+
+The electrical repair found 118 slew and 1 capacitance violations and inserted 38 buffers; timing repair ended in its own view at -7.9 ps (6 endpoints), and hold repair at -10.6 ps against its 10 ps margin (``RSZ-0064``).
+Detailed routing went from 11,633 violations to 1,431, 1,230, 28, 4, 4 and 0 in seven iterations.
+The gap between the repair's own view (-7.9 ps) and the extraction (-147.9 ps) is the nets that the repair makes: they have no parasitics until they are routed and extracted.
+
+The first sign-off run on this layout (``SIGNOFF FAIL``: gatesim, crossings and 11 of 22 gate-level tests failed, equiv and rtl found every register different, and the scan shift simulation failed on all 36 chains) showed ``undriven: scan_en_port_buffer.A``: the port buffer's outer net, named scan_en_port, was written without any connection to the port, so every scan enable was open.
+The outer nets were renamed after their ports on 5_4_eco.odb (22 nets, a one-off run of the rule that eco.tcl now applies when it makes them), and the finish stage ran again.
+
+Sign-off on that layout (all checks but drc, faults and record, 8 threads): ``SIGNOFF FAIL rufiji_rtu (not signed off): 21 passed; failed: equiv, rtl, structure, clocks; open: size, slack, electrical``.
+equiv, rtl, structure and clocks failed only on their pending rows, which are removed: they pass on this layout, and so do gatesim (22 of 22), crossings, lvs, ir, routing, mutants and the other checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - First round (b26b03e)
+     - ECO stage again
+   * - setup, func, SS
+     - -246.5 ps, 52 endpoints, TNS -2.31 ns
+     - -147.9 ps, 399 endpoints, TNS -8.18 ns
+   * - setup, func, TT and FF
+     - +123.2, +221.0 ps
+     - +118.6, +199.4 ps
+   * - setup, shift, SS
+     - +272.6 ps
+     - +272.0 ps
+   * - hold, SS, TT, FF
+     - +8.0, -18.7, -32.1 ps
+     - +10.1, -7.2, -34.9 ps (20 endpoints at FF, hit_data to dist_data in the output registers)
+   * - port skew at FF
+     - 62.5 ps, limit 58.8
+     - passes
+   * - slew misses at SS
+     - 150
+     - 105 (worst 0.497 ns)
+   * - capacitance misses
+     - 5
+     - 0
+   * - IR drop (VDD, VSS)
+     - 1.53%, 1.61%
+     - 1.53%, 1.61%
+   * - cell area, power
+     - 11,555 um², 263.5 mW
+     - 11,547 um², 263.5 mW
+
+The worst setup paths are the crossbar's data into the enables of the closest-hit clock gates, whose clock pins come about 300 ps before the crossbar registers' (section ECO stage).
+The slew misses are on nets that the ECO's repeaters drive, for example wire30798 (BUFx4f) into net30794 with eight AOI and OAI loads: the repair placed them by estimate, without the wires' extraction.
+
+The deck on the final GDS (drc alone, 8 threads, 47 minutes, 570 of 2,847 windows; run on the GDS written before the outer nets were renamed, whose geometry the renaming does not change): three of five items pass; two rules fail, both in the power grid::
+
+   fail rule/M6.W.2: 1177 of 'Max. vertical width of M6 : 640nm' at (363.16, 181.20) in rufiji_rtu ...
+   fail rule/M7.W.2: 689 of 'Max. horizontal width of M7 : 640nm' at (383.86, 162.72) in rufiji_rtu ...
+
+The stacked vias from M5 to M8 (top grid) and from M6 to M9 (over the slices) carry M6 and M7 pads as large as the via array, which spans the whole M8 or M9 strap: 0.054 x 1.54 um on M6 and 0.83 um wide on M7, counted on the floorplan database (7,437 M6 and 9,134 M7 shapes over 0.64 um).
+flow/rufiji_rtu/pdn.tcl now stops those arrays at four rows and columns; the floorplan stage with it, run in a copy on top-13's synthesis, left no M6 or M7 grid shape over 0.64 um.
+That grid has fewer cuts per crossing, so its IR drop has to be measured again at the next top run.
+
+The project's own checks on the final layout (the commands of ``make flat`` and ``make targets``):
+
+* flat timing: func SS setup -0.148 ns (TNS -3.07 ns), func FF hold -0.035 ns, shift SS setup +0.272 ns and hold +0.018 ns, shift FF setup +0.645 ns and hold -0.003 ns;
+* check_floorplan at both levels PASS, SLVT 4.1% PASS (3,099 of 75,459 cells), check_clock_pins PASS at SS (slices -41.5 to -2.1 ps from the top registers' mean) and FF (-17.4 to +40.2 ps), latency 6 cycles PASS;
+* the scan shift simulation through the routed netlists: ``scan: PASS top: 36 chains of 86 to 3929 flops, 8131 shift cycles``.
+
+check_clock_pins had stopped on top-13's first final database at ``811 clock net drivers unannotated, first clkload0/Y``: 809 of them were the tree's dummy loads, whose outputs drive nothing, and two were clock buffers left without loads; it now counts only drivers with a load, as flat_timing.tcl does.
+flat_timing.tcl now fails on a slack that is not a finite figure; on the first round's database before its port nets were renamed it stops with ``FLAT FAIL shift slow setup: WNS -365561525385431766615982080000000000.000 ns is not a finite figure``.

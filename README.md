@@ -7,11 +7,11 @@ It is implemented in ASAP7 at 850 MHz with OpenROAD-flow-scripts and the project
 
 <img src="runs/top13_final.png" width="480" alt="final top level of run top-13 after its ECO: the L-shaped die with eight slices, the 60 um spine and the notch"> <img src="runs/slice8_final.png" width="150" alt="final slice of run slice-8: three SRAMs at the north edge, flip-flops over the filled rows">
 
-The pictures are the final top level of run top-13 after its ECO and the final slice of run slice-8, drawn by scripts/layout_boxes.tcl and scripts/layout_picture.py from their databases (slices and SRAMs grey, the L1 and texture notch hatched, flip-flops orange, other cells blue, the slice's filler cells included). The top's logic sits at the junction and along the spine west of it, with a cluster of flip-flops lower in the top column.
+The pictures are the final top level of run top-13 after its ECO stage and the final slice of run slice-8, drawn by scripts/layout_boxes.tcl and scripts/layout_picture.py from their databases (slices and SRAMs grey, the L1 and texture notch hatched, flip-flops orange, other cells blue, the slice's filler cells included). The top's logic sits at the junction and along the spine west of it, with a cluster of flip-flops lower in the top column.
 
 **The design is not signed off.**
 The slice `rtu_slice` at its frozen outline (run slice-8) gives SIGNOFF PASS.
-The top `rufiji_rtu` of run top-13 (frozen outline, detailed route with 0 violations, one round of the scripted ECO stage on the routed database, GDS) was run through sign-off without drc and faults: 19 checks pass, among them placement, routing, crossings, grid, IR, LVS, power, levels, bench, coverage and mutants; slack (setup -246.5 ps at SS, hold -32.1 ps at FF), clocks (one port-skew item at FF), electrical and size stay open, and equiv, rtl and structure fail on loops that the ECO's port buffers made through a net name, mended on the database after that run (runs/top-13.rst).
+The top `rufiji_rtu` of run top-13 (frozen outline, detailed route with 0 violations, the scripted ECO stage of 7a52103 on the routed database, GDS) was run through sign-off in modes func and shift at SS, TT and FF, every check but faults and record: 21 checks pass, among them equiv, rtl, structure, gatesim, crossings, clocks, placement, routing, grid, IR, LVS, power, levels, bench, coverage and mutants; slack (setup -147.9 ps at SS, hold -34.9 ps at FF), electrical (105 slew misses) and size stay open, and drc fails on two width rules in the power grid's via stacks, which the flow's grid now avoids (runs/top-13.rst).
 Its misses are listed in `signoff/pending`, with the project's own checks of the targets that the command does not measure.
 RTL freeze is declared at commit 53638f1, with the slice and die outlines in the specification (doc/plan.rst, section RTL freeze); one change after it, the scan gates of the slice chains, is listed there with its reason.
 
@@ -24,26 +24,29 @@ Timing through the SRAMs rests on their typical-only view with a 10% derate, so 
 |---|---|---|---|---|
 | Setup, slice, modes func and shift, SS, TT and FF | not negative at 1.176 ns | +74.8 ps (sign-off, SIGNOFF PASS with the sign-off configuration of ff850cd) | slice-8 | 454cda1 |
 | Hold, slice | not negative | +4.3 ps at FF (sign-off) | slice-8 | 454cda1 |
-| Setup at SS, top | not negative at 1.176 ns | -246.5 ps, mode func, crossbar data to a closest-hit clock gate's enable, 52 endpoints, TNS -2.31 ns (sign-off after one ECO round; before it -292.0 ps) | top-13 with ECO | b26b03e |
-| Hold, top | not negative | +8.0 ps SS, -18.7 ps TT, -32.1 ps FF, both modes, scan links of one closest-hit register behind a new clock buffer; 20 endpoints at FF (sign-off after the ECO; before it -117.3 ps and 723) | top-13 with ECO | b26b03e |
+| Setup at SS, top | not negative at 1.176 ns | -147.9 ps, mode func, crossbar data to the closest-hit clock gates' enables, 399 endpoints, TNS -8.18 ns; TT +118.6 ps, FF +199.4 ps; mode shift +272.0 ps at SS (sign-off after the ECO stage; before it -292.0 ps) | top-13 with ECO | 7a52103 |
+| Hold, top | not negative | +10.1 ps SS, -7.2 ps TT, -34.9 ps FF, both modes, hit_data to dist_data in the output registers; 20 endpoints at FF (sign-off after the ECO stage; before it -117.3 ps and 723) | top-13 with ECO | 7a52103 |
+| DRC, top | none | 1,177 M6.W.2 and 689 M7.W.2 markers in the grid's via stacks, on 570 of 2,847 windows (sign-off); other items pass | top-13 with ECO | 7a52103 |
 | Sustained throughput | at least 660 tests per 1,000 cycles | 666.4 (workload), 666.7 (batch16 at BATCH_MAX 16) | top bench | 5242252 |
 | Result latency without contention | at most 6 cycles | 6 cycles | tests/latency | 53638f1 |
 | Slice start interval at FMA_UNITS 1, 2, 3 | 24, 12, 8 cycles | 24, 12, 8 | tests/rate | 5242252 |
 | Slice utilization at RTL freeze | 53% | 53.0% placed (scripts/check_floorplan.tcl), 57.2% routed (sign-off), frozen outline 112.644 x 163.620 um | slice-8 | 454cda1 |
 | Plain channels between slices | at most 12 um | 10.04 um (scripts/check_floorplan.tcl, global route) | top-13 | e4cc33f |
-| SLVT share | at most 25% of cells | slice 5.2%, top 4.1% (3,095 of 75,566 standard cells, final database, scripts/check_vt.tcl) | slice-3, top-13 with ECO | b26b03e |
+| SLVT share | at most 25% of cells | slice 5.2%, top 4.1% (3,099 of 75,459 standard cells, final database, scripts/check_vt.tcl) | slice-3, top-13 with ECO | 7a52103 |
 | Static IR drop, slice | 1% (3% in all with the top) | 0.32% (sign-off) | slice-8 | 454cda1 |
-| Static IR drop, top | 2% (3% with the slice, scripts/check_ir_sum.py) | VDD 1.53%, VSS 1.61% (sign-off, bumps as sources, PASS); with the slice's 0.32%: 1.85% and 1.93% (scripts/check_ir_sum.py, PASS) | top-13 with ECO | b26b03e |
-| Slice port budgets against flat timing | one set for all eight slices | runs/budget-top13: setup margin -1.191 ns at u_slice7 qw_credit, hold margin -0.004 ns at u_slice4 res_valid (final netlists and extraction; not rebudgeted) | top-13 with ECO | b26b03e |
-| Slice clock pins against the top registers | within 5% of the period (58.8 ps) | SS: slices -33.2 to -5.5 ps, FF: -2.8 to +16.6 ps, PASS at both (scripts/check_clock_pins.tcl, placement parasitics); on the final database the script stops on 811 unannotated clock drivers | top-13 clock tree | e4cc33f |
+| Static IR drop, top | 2% (3% with the slice, scripts/check_ir_sum.py) | VDD 1.53%, VSS 1.61% (sign-off, bumps as sources, PASS); with the slice's 0.32%: 1.85% and 1.93% (scripts/check_ir_sum.py, PASS) | top-13 with ECO | 7a52103 |
+| Slice port budgets against flat timing | one set for all eight slices | runs/budget-top13: setup margin -0.160 ns at u_slice7 res_valid and -0.091 ns at u_slice7 qw_data, hold margin -0.006 ns at u_slice4 res_valid (final netlists and extraction); rebudgeted set in doc/plan.rst, not yet applied to the slice | top-13 with ECO | 884484c |
+| Slice clock pins against the top registers | within 5% of the period (58.8 ps) | SS: slices -41.5 to -2.1 ps, FF: -17.4 to +40.2 ps, PASS at both (scripts/check_clock_pins.tcl, final database and extraction) | top-13 with ECO | 884484c |
 | Cells per slice | about 27,000 (estimate) | 35,979 at synthesis | slice-7 | 1e30f9e |
 | Cells at the top | about 18,000 (estimate) | 60,517 at synthesis (54,677 without buffers and ties on top-12's netlist, sign-off size FAIL against 54,000); 73,539 standard cells at global route with 3,504 hold cells | top-13 | e4cc33f |
-| Scan | full scan, 36 chains | 4 chains per slice, chains 32 to 35 at the top; shift simulation passes | tests/scan | 95debae |
+| Scan | full scan, 36 chains | 4 chains per slice, chains 32 to 35 at the top; shift simulation through the routed netlists of both levels passes (36 chains of 86 to 3,929 flops, 8,131 shift cycles) | top-13 with ECO | 7a52103 |
 
 FMA_UNITS is 2.
 
 Known weaknesses, besides the open items of `signoff/pending`:
-`make signoff` has not yet run through on this flow: top-13's stages ran one by one outside `make`, placement to detailed routing against slice views written before the slice's ECO, and its ECO ran in two sessions, the first with the flow of b26b03e (whose electrical repair could take hold delay cells as repeaters) and the second by itself on the first's result, where the committed stage runs both rounds in one session (runs/top-13.rst);
+`make signoff` has not yet run through on this flow: top-13's stages ran one by one outside `make`, placement to detailed routing against slice views written before the slice's ECO, and its final ECO stage ran with the flow of 7a52103 but for the naming of the port buffers' outer nets, which a one-off run applied after it by the rule that the stage now has (runs/top-13.rst);
+the grid change against the two DRC rules (flow/rufiji_rtu/pdn.tcl) was checked on a floorplan only, and the layout in this table has the earlier grid;
+the ECO's repair cannot see the wires of the nets it makes, so its own view ended 140 ps kinder than the extraction, and its repeaters leave 105 slew misses;
 the ECO's clock moves of the gated branches are chosen from the arrivals before it, once, and the top's gated branches still spread about their registers' mean, since the tree builder hangs the clock gates on delay chains of the slices' tree;
 the slice's ECO router stopped at its iteration limit with 113 markers, which the sign-off's routing check and the DRC deck (41 of 204 windows) did not confirm;
 five mutants of the top's default draw survive the bench (26 of 30 caught, the bar): the result FIFO's registered ready and second-entry clock gate, the slice output_free and the tester sequencer's slot_free, which no stimulus at the top's ports seems to reach (a result waits at most seven cycles in its FIFO's first entry, and the slice's next one comes 12 cycles later; by reasoning and by probes in every bench run, not proved), and bit 19 of the leaves-completed counter, which needs 524,288 leaves;
