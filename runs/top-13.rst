@@ -321,3 +321,6 @@ The project's own checks on the final layout (the commands of ``make flat`` and 
 
 check_clock_pins had stopped on top-13's first final database at ``811 clock net drivers unannotated, first clkload0/Y``: 809 of them were the tree's dummy loads, whose outputs drive nothing, and two were clock buffers left without loads; it now counts only drivers with a load, as flat_timing.tcl does.
 flat_timing.tcl now fails on a slack that is not a finite figure; on the first round's database before its port nets were renamed it stops with ``FLAT FAIL shift slow setup: WNS -365561525385431766615982080000000000.000 ns is not a finite figure``.
+
+A ``--record`` run on the same layout (bench, size, placement, routing, power, slack, exceptions, constrained and record, 6 threads) wrote the top's figures to runs/signoff.csv: setup -0.148 ns, hold -0.035 ns, 11,546.8 um² of cells, 263.5 mW, 60,509 cells at synthesis, 1,232,150 um of wire.
+The record check then failed only on its pending row, which is removed.
