@@ -324,3 +324,7 @@ flat_timing.tcl now fails on a slack that is not a finite figure; on the first r
 
 A ``--record`` run on the same layout (bench, size, placement, routing, power, slack, exceptions, constrained and record, 6 threads) wrote the top's figures to runs/signoff.csv: setup -0.148 ns, hold -0.035 ns, 11,546.8 um² of cells, 263.5 mW, 60,509 cells at synthesis, 1,232,150 um of wire.
 The record check then failed only on its pending row, which is removed.
+
+The faults check (``--only faults``, 4 threads) first caught two of its three faults: clock_pins_slice_late planted nothing, since its edit named the slice view's early clock tree value of an earlier run (122.77217 ps), and the check passed.
+Its edit now adds 200 ps to that value whatever it is; run again, the faults check caught all three (top_notch_open, ir_sum_over, clock_pins_slice_late), and failed only on its pending row, which is removed.
+With that, every check of the top's sign-off has run on this layout, in four runs: all but drc, faults and record; drc; record; faults.

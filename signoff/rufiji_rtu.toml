@@ -66,7 +66,9 @@ says = "FAIL ir_sum: VDD over 3.0% of the supply"
 
 [[fault]]
 name = "clock_pins_slice_late"
-build = "sed -i 's/values(\"122.77217\")/values(\"322.77217\")/' build/rtu_slice/views/rtu_slice_fast.lib"
+# 200 ps onto the slice view's early clock tree path, whatever its value, so that the slice's
+# insertion delay moves 100 ps late against the top's registers
+build = '''perl -0pi -e 's/(min_clock_tree_path;.*?values\(")([0-9.]+)/$1.($2+200)/se' build/rtu_slice/views/rtu_slice_fast.lib'''
 command = "env CORNER=fast ODB=build/rufiji_rtu/results/asap7/rufiji_rtu/base/6_final.odb SPEF=build/rufiji_rtu/results/asap7/rufiji_rtu/base/6_final.spef openroad -exit -no_init scripts/check_clock_pins.tcl"
 says = "FAIL clock_pins: fast"
 needs = ["build/rufiji_rtu/results/asap7/rufiji_rtu/base/6_final.odb", "build/rufiji_rtu/results/asap7/rufiji_rtu/base/6_final.spef", "build/rtu_slice/views/rtu_slice_fast.lib"]

@@ -11,7 +11,7 @@ The pictures are the final top level of run top-13 after its ECO stage and the f
 
 **The design is not signed off.**
 The slice `rtu_slice` at its frozen outline (run slice-8) gives SIGNOFF PASS.
-The top `rufiji_rtu` of run top-13 (frozen outline, detailed route with 0 violations, the scripted ECO stage of 7a52103 on the routed database, GDS) was run through sign-off in modes func and shift at SS, TT and FF, every check but faults (its figures recorded in runs/signoff.csv): 21 checks pass, among them equiv, rtl, structure, gatesim, crossings, clocks, placement, routing, grid, IR, LVS, power, levels, bench, coverage and mutants; slack (setup -147.9 ps at SS, hold -34.9 ps at FF), electrical (105 slew misses) and size stay open, and drc fails on two width rules in the power grid's via stacks, which the flow's grid now avoids (runs/top-13.rst).
+The top `rufiji_rtu` of run top-13 (frozen outline, detailed route with 0 violations, the scripted ECO stage of 7a52103 on the routed database, GDS) was run through every check of the sign-off, in modes func and shift at SS, TT and FF (in four runs, its figures recorded in runs/signoff.csv): 23 checks pass, among them equiv, rtl, structure, gatesim, crossings, clocks, faults, record, placement, routing, grid, IR, LVS, power, levels, bench, coverage and mutants; slack (setup -147.9 ps at SS, hold -34.9 ps at FF), electrical (105 slew misses) and size stay open, and drc fails on two width rules in the power grid's via stacks, which the flow's grid now avoids (runs/top-13.rst).
 Its misses are listed in `signoff/pending`, with the project's own checks of the targets that the command does not measure.
 RTL freeze is declared at commit 53638f1, with the slice and die outlines in the specification (doc/plan.rst, section RTL freeze); one change after it, the scan gates of the slice chains, is listed there with its reason.
 
