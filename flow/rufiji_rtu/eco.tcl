@@ -13,6 +13,12 @@ read_sdc $::env(TOP_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 source $::env(PROJECT_DIR)/flow/scripts/eco_common.tcl
 
+# Every net gets a placement estimate first, which the extraction then replaces on each net it
+# has. A net that the repair makes or changes is estimated again from its placement, where with
+# the extraction alone it had no wire at all until the ECO's own extraction: on top-13 the
+# repair ended at -7.9 ps setup in its own view against -147.9 ps extracted, and its repeaters
+# drove the 105 slew misses of the sign-off.
+estimate_parasitics -placement
 read_corners $::env(RESULTS_DIR)/5_3_fillcell.spef
 report_corners before
 report_check_types -max_slew -max_capacitance -violators
@@ -137,6 +143,7 @@ puts "eco: $span_repeaters repeaters on port wires"
 # the clock gates' registers toward the mean arrival of the top's registers
 gate_balance::run $block
 gate_balance::fix_clock_slew $block
+gate_balance::skew_enables $block
 
 # scan_en is constant in mode func, so it is freed for the electrical repair alone (as after the tree)
 unset_case_analysis [get_ports scan_en]

@@ -275,3 +275,83 @@ proc gate_balance::fix_clock_slew {block} {
   }
   puts "clock slew: $index leaf buffers"
 }
+
+# Enable setup: the closest-hit gates hang on the slices' tree about 170 ps before their 129
+# registers, so a result from the crossbar reaches the enable with that much less than a period.
+# In top-13's sign-off after its ECO, 10 of the 399 failing endpoints at SS were these enables
+# (worst -147.9 ps, u_crossbar.g_lanes[3].data_q[34] into g_lane[3].g_ray[3]), while each gate's
+# registers had setup slack left on their own paths out. A gate whose enable misses setup takes
+# delay buffers at its clock pin, which move the gate and its registers later alike: the path
+# from its own registers to its enable keeps its slack, the paths into its registers gain and
+# the paths out of them lose the delay. The delay stops where those paths out would keep less
+# than out_margin; hold on the paths into the registers is left to the hold repair after it.
+namespace eval gate_balance {
+  variable out_margin 15.0
+  variable enable_target 10.0
+  variable skew_buffers 6
+  # a BUFx4 at a clock gate's pin, with its short wire, at SS (top-13 after its ECO)
+  variable buffer_step 25.0
+}
+
+# the worst setup slack of the paths out of a gate's registers, without those into its enable
+proc gate_balance::worst_out {gate registers} {
+  set enable [pin_of [$gate findITerm ENA]]
+  set worst 1e30
+  foreach path [find_timing_paths -from $registers -path_delay max -group_path_count 200 -endpoint_path_count 1] {
+    if {[get_full_name [get_property $path endpoint]] eq [get_full_name $enable]} continue
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+proc gate_balance::skew_enables {block} {
+  variable out_margin
+  variable enable_target
+  variable skew_buffers
+  variable buffer_step
+  variable delay_cell
+  set registers [dict create]
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] eq "rtu_slice"} continue
+    set inst [sta::sta_to_db_inst $cell]
+    set gate [gate_of [$inst findITerm [get_property $pin lib_pin_name]]]
+    if {$gate ne ""} {
+      dict lappend registers [$gate getName] $cell
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  dict for {name cells} $registers {
+    set gate [$block findInst $name]
+    set slack [enable_slack $gate]
+    if {$slack >= $enable_target} continue
+    set out [worst_out $gate $cells]
+    set room [expr {$out - $out_margin}]
+    set wanted [expr {int(ceil(($enable_target - $slack) / $buffer_step))}]
+    set buffers [expr {min($skew_buffers, $wanted, int(floor($room / $buffer_step)))}]
+    if {$buffers <= 0} {
+      puts [format "enable skew: %s enable %.1f ps, left: paths out of its registers keep %.1f ps" $name $slack $out]
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    set location [$gate getLocation]
+    set source_net [$clock_pin getNet]
+    set hop [expr {[arrival $clock_pin] - [arrival [driver_of $source_net]]}]
+    for {set index 0} {$index < $buffers} {incr index} {
+      set buffer_name ${name}_enable_delay_$index
+      insert_buffer -buffer_cell $delay_cell -load_pins [pin_of $clock_pin] \
+        -buffer_name $buffer_name -net_name $buffer_name
+      set driver [driver_of [$clock_pin getNet]]
+      [$driver getInst] setLocation [lindex $location 0] [expr {[lindex $location 1] + 2 * $dbu}]
+      [$driver getInst] setPlacementStatus PLACED
+      if {$index == 0} {
+        assume_wire $source_net [[$driver getInst] findITerm A] $hop
+      }
+    }
+    puts [format "enable skew: %s enable %.1f ps, paths out %.1f ps: %d delay buffers at its clock pin, now enable %.1f ps" \
+      $name $slack $out $buffers [enable_slack $gate]]
+    incr moved
+  }
+  puts "enable skew: $moved gates delayed"
+}
