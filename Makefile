@@ -180,14 +180,17 @@ signoff-top: top-finish
 	signoff run signoff/rufiji_rtu.toml
 
 # the project's own checks of the targets that the sign-off command does not measure
+# The slice's port budgets as constraints/rtu_slice_func.sdc sets them (the rebudgeted set); the
+# budget table puts them beside those of the first set, from the final netlists of run top-13.
+slice_budgets = qw_data:0.770:0 res_valid:0.840:-0.021 res_data:0.647:-0.019
 flat: top-finish
 	for mode in func shift; do for corner in slow fast; do \
 	  env TOP_NETLIST=$(top_results)/6_final.v SLICE_NETLIST=$(slice_results)/6_final.v \
-	    TOP_SPEF=$(top_results)/6_final.spef SLICE_SPEF=$(slice_results)/6_final.spef \
+	    TOP_SPEF=$(top_results)/6_final.spef SLICE_SPEF=$(slice_results)/6_final.spef GROUP_BUDGETS="$(slice_budgets)" \
 	    MODE=$$mode CORNER=$$corner OUT=build/flat/$$mode-$$corner sta -no_init -exit scripts/flat_timing.tcl; \
 	done; done
 	python3 scripts/budget_table.py --setup build/flat/func-slow/ports.csv --hold build/flat/func-fast/ports.csv \
-	  --title "Slice port budgets against flat timing" --output build/flat/budget
+	  --before runs/budget-top13.csv --title "Slice port budgets against flat timing" --output build/flat/budget
 
 targets: top-finish
 	LEVEL=rtu_slice RTL_FREEZE=1 ODB=$(slice_results)/3_place.odb openroad -exit -no_init scripts/check_floorplan.tcl

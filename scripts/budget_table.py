@@ -22,6 +22,7 @@ def main():
     parser.add_argument("--hold", required=True, help="ports.csv of the fast corner")
     parser.add_argument("--title", required=True)
     parser.add_argument("--output", required=True, help="path without suffix; .rst and .csv are written")
+    parser.add_argument("--before", help="an earlier table (.csv) whose budgets and margins stand beside these")
     options = parser.parse_args()
 
     setup = load(options.setup, "setup")
@@ -41,6 +42,20 @@ def main():
             rows.append([group, late["direction"], instance,
                          f"{float(late['budget_ns']):.3f}", late["outside_ns"], late["margin_ns"], late["slack_ns"],
                          f"{float(early['budget_ns']):.3f}", early["outside_ns"], early["margin_ns"], early["slack_ns"]])
+
+    if options.before:
+        with open(options.before) as handle:
+            before = {(row["Group"], row["Instance"]): row for row in csv.DictReader(handle)}
+        absent = [f"{row[0]} {row[2]}" for row in rows if (row[0], row[2]) not in before]
+        if absent:
+            sys.exit(f"budget_table: {options.before} has no row for {len(absent)} groups, first {absent[0]}")
+        columns = ["Setup budget (ns)", "Setup margin (ns)", "Hold budget (ns)", "Hold margin (ns)"]
+        for row in rows:
+            earlier = before[(row[0], row[2])]
+            if any(column not in earlier for column in columns):
+                sys.exit(f"budget_table: {options.before} lacks one of the columns {', '.join(columns)}")
+            row.extend(earlier[column] for column in columns)
+        header = header + [f"Before: {column[0].lower()}{column[1:]}" for column in columns]
 
     with open(options.output + ".csv", "w", newline="") as handle:
         writer = csv.writer(handle)

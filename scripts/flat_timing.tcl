@@ -16,6 +16,22 @@ set corner $::env(CORNER)
 set out [file normalize $::env(OUT)]
 file mkdir $out
 
+set groups {qw_valid input qw_data input res_ready input rst_n input qw_credit output res_valid output res_data output}
+# Budgets in ns: BUDGET_NS outside for every group at setup (the first set, 0.647) and 0 at hold,
+# and GROUP_BUDGETS with entries group:setup:hold for the groups that the slice's constraints
+# budget apart (the rebudgeted set, Rufiji-RTU implementation plan, section Port budgets). A
+# hold budget below zero is an external hold time of the slice's output.
+set budgets [dict create]
+foreach {group direction} $groups {
+  dict set budgets $group [dict create max [expr {[info exists ::env(BUDGET_NS)] ? $::env(BUDGET_NS) : 0.647}] min 0.000]
+}
+foreach entry [expr {[info exists ::env(GROUP_BUDGETS)] ? $::env(GROUP_BUDGETS) : ""}] {
+  if {![regexp {^(\w+):(-?[0-9.]+):(-?[0-9.]+)$} $entry -> group max min] || ![dict exists $budgets $group]} {
+    fail "GROUP_BUDGETS entry $entry is not group:setup:hold for a slice port group"
+  }
+  dict set budgets $group [dict create max $max min $min]
+}
+
 # liberty of the corner
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set corner_tags {slow SS fast FF}
@@ -152,14 +168,13 @@ foreach pin [expr {[[sta::find_clock clk] is_propagated] ? [sta::all_registers -
 
 # worst pin of each slice port group
 set uncertainty {max 0.035e-9 min 0.010e-9}
-set budget [dict create max [expr {[info exists ::env(BUDGET_NS)] ? $::env(BUDGET_NS) : 0.647}] min 0.000]
-set groups {qw_valid input qw_data input res_ready input rst_n input qw_credit output res_valid output res_data output}
 set table [open $out/ports.csv w]
 puts $table "mode,corner,check,instance,group,direction,pins,worst_pin,clock_arrival_ns,outside_ns,budget_ns,margin_ns,slack_ns"
 foreach instance $instances {
   set clock_late [expr {[tcl::mathop::+ 0.0 {*}[dict get $arrivals $instance max]] / max(1, [llength [dict get $arrivals $instance max]])}]
   set clock_early [expr {[tcl::mathop::+ 0.0 {*}[dict get $arrivals $instance min]] / max(1, [llength [dict get $arrivals $instance min]])}]
   foreach {group direction} $groups {
+    set budget [dict get $budgets $group]
     foreach {check side} {setup max hold min} {
       set worst_margin ""
       set worst_slack ""
