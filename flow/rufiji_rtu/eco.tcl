@@ -13,12 +13,6 @@ read_sdc $::env(TOP_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 source $::env(PROJECT_DIR)/flow/scripts/eco_common.tcl
 
-# Every net gets a placement estimate first, which the extraction then replaces on each net it
-# has. A net that the repair makes or changes is estimated again from its placement, where with
-# the extraction alone it had no wire at all until the ECO's own extraction: on top-13 the
-# repair ended at -7.9 ps setup in its own view against -147.9 ps extracted, and its repeaters
-# drove the 105 slew misses of the sign-off.
-estimate_parasitics -placement
 read_corners $::env(RESULTS_DIR)/5_3_fillcell.spef
 report_corners before
 report_check_types -max_slew -max_capacitance -violators
@@ -61,12 +55,15 @@ foreach port [$block getBTerms] {
   # port, which a netlist reader takes for the port (a loop through the buffer on top-13). The
   # outer net takes it: under another name, an input's outer net was written without its
   # connection to the port (scan_en_port_buffer.A undriven, every scan enable open).
+  # The outer net is named after its port only after the repair below: the extraction, read
+  # again there, would otherwise give it the port's whole old wire.
   set name [string map {[ _ ] ""} [$port getName]]
   $inner rename ${name}_logic
-  set outer [odb::dbNet_create $block [$port getName]]
-  if {$outer eq "NULL" || [$outer getName] ne [$port getName]} {
-    error "eco: no net named [$port getName] for its port"
+  set outer [odb::dbNet_create $block ${name}_outer]
+  if {$outer eq "NULL"} {
+    error "eco: no net ${name}_outer for port [$port getName]"
   }
+  lappend outer_nets $outer [$port getName]
   set buffer [odb::dbInst_create $block $port_buffer ${name}_port_buffer]
   set pin_box [$port getBBox]
   $buffer setLocation [$pin_box xMin] [$pin_box yMin]
@@ -145,6 +142,16 @@ gate_balance::run $block
 gate_balance::fix_clock_slew $block
 gate_balance::skew_enables $block
 
+# Every net gets a placement estimate, which the extraction, read again, replaces on each net
+# that it has. A net that the repair makes or changes is then estimated from its placement,
+# where with the extraction alone it had no wire until the ECO's own extraction: on top-13 the
+# repair ended at -7.9 ps setup in its own view against -147.9 ps extracted, and its repeaters
+# drove the 105 slew misses of the sign-off. (insert_buffer stops on this mixed state with
+# EST-0104, so the cells above are placed before it.)
+estimate_parasitics -placement
+read_corners $::env(RESULTS_DIR)/5_3_fillcell.spef
+report_corners mixed
+
 # scan_en is constant in mode func, so it is freed for the electrical repair alone (as after the tree)
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10 -verbose
@@ -156,6 +163,13 @@ repair_timing -setup -setup_margin 0 -repair_tns 25 -skip_gate_cloning -verbose
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 10 -verbose
 set_dont_use [get_lib_cells */HB*]
+
+foreach {outer port_name} [expr {[info exists outer_nets] ? $outer_nets : {}}] {
+  $outer rename $port_name
+  if {[$outer getName] ne $port_name} {
+    error "eco: the outer net of port $port_name is named [$outer getName]"
+  }
+}
 
 eco_legalize_and_unroute $block $masters_before $pins_before
 
