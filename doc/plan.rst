@@ -830,7 +830,7 @@ If flat timing shows that the write bus does not reach slices 0 and 7 within its
 
 The rebudgeted set comes from the budget table on the final netlists and extraction of run top-13 after its ECO (runs/budget-top13): each group's worst outside part over the eight placements, plus 30 ps, rounded up to 5 ps, where that exceeds the first set's 647 ps.
 For hold, each group whose outside part fell below zero somewhere gets that much plus 15 ps as an external hold time.
-It is applied to the slice's constraints when the slice is run again; until then the slice keeps the first set, with which it was signed off (run slice-8).
+constraints/rtu_slice_func.sdc carries it from commit 8081f73 on, first in run slice-9; run slice-8 was signed off with the first set.
 
 .. list-table::
    :header-rows: 1

@@ -77,6 +77,16 @@ foreach pin [$sram_clock_net getITerms] {
   }
 }
 
+# Every net gets a placement estimate, which the extraction, read again, replaces on each net
+# that it has; a net that the repair makes or changes is then estimated from its placement. With
+# the extraction alone the new SRAM clock net above had no wire in the repair's view: in run
+# slice-9 the ECO's hold repair met its margin there, and its own extraction then read -8.4 ps
+# of hold at FF at the SRAM write data of ram[2]. (insert_buffer stops on this mixed state with
+# EST-0104, so the cells above are placed before it.)
+estimate_parasitics -placement
+read_corners $::env(RESULTS_DIR)/5_3_fillcell.spef
+report_corners mixed
+
 repair_design -slew_margin 10 -verbose
 repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
