@@ -89,7 +89,19 @@ report_corners mixed
 
 repair_design -slew_margin 10 -verbose
 repair_timing -setup -setup_margin 0 -verbose
+# The SRAMs' inputs are repaired for hold with 10 ps more than the other endpoints, as a hold
+# uncertainty of 20 ps at their clock pins in this session only: with the mixed parasitics the
+# repair of run slice-9 met its margin in its own view, and the ECO's extraction then read
+# -8.8 ps at FF at the SRAMs' address pins, whose clock comes through the new SRAM clock buffer.
+# A margin of 20 ps on every endpoint instead changed 4,736 cells, and the router stopped on a
+# pin without access point and started again from 940 violations; that run was stopped.
+set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" *] -filter "name == clk"]
+if {[llength $sram_clock_pins] != 3} {
+  error "eco: [llength $sram_clock_pins] SRAM clock pins, not 3"
+}
+set_clock_uncertainty -hold 20 $sram_clock_pins
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+unset_clock_uncertainty -hold $sram_clock_pins
 
 eco_legalize_and_unroute $block $masters_before $pins_before
 
