@@ -211,5 +211,25 @@ slice-1, slice-2 and top-2 ran on the RTL of the commit named with flow scripts 
      - 0 (router); deck: 1,177 M6.W.2 and 689 M7.W.2 in the grid's via stacks (570 of 2,847 windows)
      - 11,547
      - top-13.rst
+   * - slice-9
+     - 6d9c9f3
+     - rebudgeted port set, route 0 violations, ECO four times (the third stopped), GDS, views; not signed off
+     - +1.1
+     - 0
+     - -10.4 (FF, SRAM address pins)
+     - 0
+     - 0 (router)
+     - not measured
+     - slice-9.rst
+   * - top-14
+     - 88fb3c2
+     - capped grid, calibrated estimate; route 0 violations (before ECO -108.0 extracted); ECO stopped in its detailed route; finished without the ECO for the grid's checks
+     - -108.0 (before ECO)
+     - -2,945
+     - -36.1 (FF, before ECO)
+     - 0
+     - 0 (router); deck started
+     - not measured
+     - top-14.rst
 
 The bench and mutant runs that decided something are in bench-batch16.rst and mutants-slice.rst, and the synthesis at each FMA_UNITS in sizing.rst.

@@ -13,6 +13,8 @@ The pictures are the final top level of run top-13 after its ECO stage and the f
 The slice `rtu_slice` at its frozen outline (run slice-8) gives SIGNOFF PASS.
 The top `rufiji_rtu` of run top-13 (frozen outline, detailed route with 0 violations, the scripted ECO stage of 7a52103 on the routed database, GDS) was run through every check of the sign-off, in modes func and shift at SS, TT and FF (in four runs, its figures recorded in runs/signoff.csv): 23 checks pass, among them equiv, rtl, structure, gatesim, crossings, clocks, faults, record, placement, routing, grid, IR, LVS, power, levels, bench, coverage and mutants; slack (setup -147.9 ps at SS, hold -34.9 ps at FF), electrical (105 slew misses) and size stay open, and drc fails on two width rules in the power grid's via stacks, which the flow's grid now avoids (runs/top-13.rst).
 Its misses are listed in `signoff/pending`, with the project's own checks of the targets that the command does not measure.
+Run top-14 (runs/top-14.rst) rebuilt the top with the capped grid and a placement estimate calibrated on top-13's extraction: it reached its ECO at -108.0 ps setup and -36.1 ps hold extracted (top-13: -292.0 and -117.3 ps), but its ECO's detailed route stopped on an inaccessible pin and was stopped, so its figures are not yet signed off.
+Run slice-9 (runs/slice-9.rst) takes the rebudgeted slice port set; flat timing with it meets every port budget in all eight instances, but its ECO leaves -10.4 ps of hold at FF at two SRAM address pins, so slice-8 stays the signed-off slice.
 RTL freeze is declared at commit 53638f1, with the slice and die outlines in the specification (doc/plan.rst, section RTL freeze); one change after it, the scan gates of the slice chains, is listed there with its reason.
 
 ## Targets and measured results
@@ -35,7 +37,8 @@ Timing through the SRAMs rests on their typical-only view with a 10% derate, so 
 | SLVT share | at most 25% of cells | slice 5.2%, top 4.1% (3,099 of 75,459 standard cells, final database, scripts/check_vt.tcl) | slice-3, top-13 with ECO | 7a52103 |
 | Static IR drop, slice | 1% (3% in all with the top) | 0.32% (sign-off) | slice-8 | 454cda1 |
 | Static IR drop, top | 2% (3% with the slice, scripts/check_ir_sum.py) | VDD 1.53%, VSS 1.61% (sign-off, bumps as sources, PASS); with the slice's 0.32%: 1.85% and 1.93% (scripts/check_ir_sum.py, PASS) | top-13 with ECO | 7a52103 |
-| Slice port budgets against flat timing | one set for all eight slices | runs/budget-top13: setup margin -0.160 ns at u_slice7 res_valid and -0.091 ns at u_slice7 qw_data, hold margin -0.006 ns at u_slice4 res_valid (final netlists and extraction); rebudgeted set in doc/plan.rst, not yet applied to the slice | top-13 with ECO | 884484c |
+| Slice port budgets against flat timing | one set for all eight slices | runs/budget-top13: setup margin -0.160 ns at u_slice7 res_valid and -0.091 ns at u_slice7 qw_data, hold margin -0.006 ns at u_slice4 res_valid (final netlists and extraction); rebudgeted set in doc/plan.rst | top-13 with ECO | 884484c |
+| Slice port budgets, rebudgeted set | one set for all eight slices | runs/budget-top13-slice9: every group within budget in every instance, setup margin +0.034 ns at u_slice7 qw_data and res_valid, hold margin +0.015 ns at u_slice4 res_data (flat timing, top-13's final netlists with slice-9's after its second ECO) | top-13 with ECO, slice-9 | 7a3982a |
 | Slice clock pins against the top registers | within 5% of the period (58.8 ps) | SS: slices -41.5 to -2.1 ps, FF: -17.4 to +40.2 ps, PASS at both (scripts/check_clock_pins.tcl, final database and extraction) | top-13 with ECO | 884484c |
 | Cells per slice | about 27,000 (estimate) | 35,979 at synthesis | slice-7 | 1e30f9e |
 | Cells at the top | about 18,000 (estimate) | 60,517 at synthesis (54,677 without buffers and ties on top-12's netlist, sign-off size FAIL against 54,000); 73,539 standard cells at global route with 3,504 hold cells | top-13 | e4cc33f |
@@ -44,11 +47,12 @@ Timing through the SRAMs rests on their typical-only view with a 10% derate, so 
 FMA_UNITS is 2.
 
 Known weaknesses, besides the open items of `signoff/pending`:
-`make signoff` has not yet run through on this flow: top-13's stages ran one by one outside `make`, placement to detailed routing against slice views written before the slice's ECO, and its final ECO stage ran with the flow of 7a52103 but for the naming of the port buffers' outer nets, which a one-off run applied after it by the rule that the stage now has (runs/top-13.rst);
-the grid change against the two DRC rules (flow/rufiji_rtu/pdn.tcl) was checked on a floorplan only, and the layout in this table has the earlier grid;
-the ECO's repair cannot see the wires of the nets it makes, so its own view ended 140 ps kinder than the extraction, and its repeaters leave 105 slew misses;
+`make signoff` has not yet run through on this flow (run top-14 too ran outside `make`, in a work folder of its own, against slice-8's views): top-13's stages ran one by one outside `make`, placement to detailed routing against slice views written before the slice's ECO, and its final ECO stage ran with the flow of 7a52103 but for the naming of the port buffers' outer nets, which a one-off run applied after it by the rule that the stage now has (runs/top-13.rst);
+the grid change against the two DRC rules (flow/rufiji_rtu/pdn.tcl) is built into run top-14, whose ECO did not finish; the layout in this table has the earlier grid;
+in top-13 the ECO's repair could not see the wires of the nets it made, so its own view ended 140 ps kinder than the extraction, and its repeaters left 105 slew misses; the ECO stages of both levels now repair on a placement estimate under the extraction, which slice-9's ECO runs show still reads the SRAM pins' hold up to 10 ps kinder than the extraction;
 the ECO's clock moves of the gated branches are chosen from the arrivals before it, once, and the top's gated branches still spread about their registers' mean, since the tree builder hangs the clock gates on delay chains of the slices' tree;
 the slice's ECO router stopped at its iteration limit with 113 markers, which the sign-off's routing check and the DRC deck (41 of 204 windows) did not confirm;
+the ECO's router restarts from a half-routed state after a pin without access point (DRT-1231): slice-8 ended at 113 markers that way, and top-14's ECO began its second pass at 35,154 violations and was stopped;
 five mutants of the top's default draw survive the bench (26 of 30 caught, the bar): the result FIFO's registered ready and second-entry clock gate, the slice output_free and the tester sequencer's slot_free, which no stimulus at the top's ports seems to reach (a result waits at most seven cycles in its FIFO's first entry, and the slice's next one comes 12 cycles later; by reasoning and by probes in every bench run, not proved), and bit 19 of the leaves-completed counter, which needs 524,288 leaves;
 duplicates reports the Hilbert-curve code shared by flow/scripts/scan_stitch.tcl and top_scan_stitch.tcl, and the rounding code shared by rtu_fadd and rtu_fma.
 One unit per tester comes nearest the cell estimate but cannot reach the throughput target (runs/sizing.rst).
