@@ -44,7 +44,7 @@ The slice of run slice-9 is therefore not signed off; run slice-8, with the firs
 Flat timing with the rebudgeted set
 -----------------------------------
 
-scripts/flat_timing.tcl on top-13's final netlist and extraction with slice-9's after its second ECO (both modes, SS and FF, with the rebudgeted set as GROUP_BUDGETS) gives the budget table runs/budget-top13-slice9, whose last four columns are the first set's budgets and margins on top-13 with slice-8 (runs/budget-top13).
+scripts/flat_timing.tcl on top-13's final netlist and extraction with slice-9's after its second ECO (both modes, SS and FF, with the rebudgeted set as GROUP_BUDGETS) and scripts/budget_table.py, which wrote the table runs/budget-top13-slice9 (.rst and .csv) from its figures; its last four columns are the first set's budgets and margins on top-13 with slice-8 (runs/budget-top13).
 Every group meets its budget in every instance: worst setup margin +0.034 ns (u_slice7 qw_data and res_valid; before -0.091 and -0.160 ns), worst hold margin +0.015 ns (u_slice4 res_data; res_valid before -0.006 ns).
 
 .. list-table:: Worst margin over the eight instances (ns)

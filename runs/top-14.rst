@@ -103,3 +103,6 @@ Finish without the ECO
 
 To measure the capped grid, the routed database before the ECO was finished to GDS (do-finish, do-gds, slice-8's layout merged) and put where the sign-off configuration reads the top.
 The flow's own final report, with its default supply sources, reads a worst drop of 3.84% (top-13's final report in the same way: 3.07% on VDD, 3.37% on VSS, against 1.53% and 1.61% in the sign-off with the bumps as sources).
+
+runs/top14_noeco.png is that finished layout, drawn by scripts/layout_boxes.tcl and scripts/layout_picture.py (slices grey, the notch hatched, flip-flops orange, other cells and fillers blue): the top's flops sit at the junction and along the spine west of it, with a cluster lower in the top column, as in top-13.
+The slice views of run slice-9 keep slice-8's outline and pins; the LEF differs in its obstruction rectangles only.
