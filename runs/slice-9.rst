@@ -76,3 +76,10 @@ Every group meets its budget in every instance: worst setup margin +0.034 ns (u_
      - +0.015
 
 The flat run's own figures (top-13 was routed and repaired against slice-8's views, so the top's side of the slice ports is not yet repaired for slice-9): func SS setup -0.148 ns (the top's closest-hit enables) and hold -0.011 ns (a result FIFO register of slice 6 behind res_data), func FF hold -0.035 ns, shift SS +0.272 / +0.016 ns, shift FF +0.645 / -0.009 ns.
+
+Sign-off
+--------
+
+``signoff run`` on the slice of the fourth ECO run (6 threads, without --record, so runs/signoff.csv keeps slice-8's figures): ``SIGNOFF FAIL rtu_slice (not signed off): 28 passed; failed: slack``.
+Slack fails only on hold at FF, in modes func and shift: -10.4 ps, u_queue.write_pointer[6] to addr_in[6] of ram[0], 4 of 11,840 endpoints, 20.6 ps in all; setup +53.9 ps.
+Every other check passes, drc (the deck) and record among them.

@@ -106,3 +106,6 @@ The flow's own final report, with its default supply sources, reads a worst drop
 
 runs/top14_noeco.png is that finished layout, drawn by scripts/layout_boxes.tcl and scripts/layout_picture.py (slices grey, the notch hatched, flip-flops orange, other cells and fillers blue): the top's flops sit at the junction and along the spine west of it, with a cluster lower in the top column, as in top-13.
 The slice views of run slice-9 keep slice-8's outline and pins; the LEF differs in its obstruction rectangles only.
+
+The sign-off's grid and ir checks on that layout (``--only ir,grid``): grid 7 of 7 items pass; IR drop with the bumps as sources 1.467% on VDD (10.3 mV) and 1.005% on VSS (7.0 mV), within the top's 2% (top-13: 1.53% and 1.61%); with slice-8's 0.32%, 1.79% and 1.32% of the 3% in all.
+The deck (``--only drc``, 7 threads) was started on the same GDS and stopped unfinished at the end of the session.
