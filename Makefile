@@ -5,6 +5,9 @@ NUM_CORES ?= 8
 # The top's detailed routing is most of its run (91 minutes on 14 threads in run top-12), so it
 # takes the machine's cores but one. Its result depends on the thread count, which is pinned here.
 TOP_ROUTE_CORES ?= 14
+# the top's other stages; the thread count is part of each stage's command, so that a stage run
+# again with another count is redone
+TOP_CORES ?= $(NUM_CORES)
 export TMPDIR ?= /tmp
 
 stage = scripts/run_stage.sh
@@ -16,13 +19,15 @@ slice_results = build/rtu_slice/results/asap7/rtu_slice/base
 slice_stamps = build/rtu_slice/stamps
 slice_rtl = $(addprefix rtl/, rtu_slice.v rtu_slice_queue.v rtu_queue_ram.v rtu_tester.v rtu_tester_seq.v \
   rtu_result_buf.v rtu_fma.v rtu_fadd.v rtu_rcp_seed.v rtu_clock_gate.v)
-slice_signoff_scripts = flow/scripts/eco_extract.tcl flow/rtu_slice/eco.tcl flow/rtu_slice/views.tcl
+slice_signoff_scripts = flow/scripts/eco_extract.tcl flow/rtu_slice/eco.tcl flow/rtu_slice/eco_repair.tcl flow/rtu_slice/views.tcl
 slice_inputs = $(slice_rtl) $(filter-out $(slice_signoff_scripts),$(sort $(wildcard flow/rtu_slice/*))) \
   flow/scripts/synth.tcl flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl \
   constraints/rtu_slice_func.sdc constraints/rtu_slice_shift.sdc
 slice_views = build/rtu_slice/views
+# the ECO stage's steps, shared by both levels (flow/scripts/eco_run.tcl)
+eco_scripts = $(addprefix flow/scripts/, eco_run.tcl eco_load.tcl eco_common.tcl eco_route.tcl eco_access.tcl eco_report.tcl)
 
-top_orfs = $(orfs) DESIGN_CONFIG=$(CURDIR)/flow/rufiji_rtu/config.mk WORK_HOME=$(CURDIR)/build/rufiji_rtu
+top_orfs = $(orfs) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(CURDIR)/flow/rufiji_rtu/config.mk WORK_HOME=$(CURDIR)/build/rufiji_rtu
 top_results = build/rufiji_rtu/results/asap7/rufiji_rtu/base
 top_stamps = build/rufiji_rtu/stamps
 top_inputs = rtl flow/rufiji_rtu/config.mk flow/scripts/synth.tcl constraints/rufiji_rtu_func.sdc
@@ -100,8 +105,9 @@ slice-route: slice-grt
 slice-eco: slice-route
 	$(stage) $(slice_stamps)/eco_extract $(slice_results)/5_3_fillcell.spef "$(slice_stamps)/route flow/scripts/eco_extract.tcl" -- \
 	  $(slice_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(stage) $(slice_stamps)/eco $(slice_results)/5_4_eco.odb "$(slice_stamps)/eco_extract flow/rtu_slice/eco.tcl flow/scripts/eco_common.tcl" -- \
-	  $(slice_orfs) run RUN_SCRIPT=$(CURDIR)/flow/rtu_slice/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(stage) $(slice_stamps)/eco $(slice_results)/5_4_eco.odb "$(slice_stamps)/eco_extract flow/rtu_slice/eco.tcl flow/rtu_slice/eco_repair.tcl $(eco_scripts)" -- \
+	  $(slice_orfs) ECO_REPAIR="$(CURDIR)/flow/rtu_slice/eco.tcl $(CURDIR)/flow/rtu_slice/eco_repair.tcl" ECO_SDC=$(CURDIR)/constraints/rtu_slice_func.sdc ECO_SCAN_EN_FREE=1 \
+	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_run.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 slice-finish: slice-eco
 	$(stage) $(slice_stamps)/finish $(slice_results)/6_final.gds "$(slice_stamps)/eco" -- \
@@ -147,8 +153,9 @@ top-route: top-grt
 top-eco: top-route
 	$(stage) $(top_stamps)/eco_extract $(top_results)/5_3_fillcell.spef "$(top_stamps)/route flow/scripts/eco_extract.tcl" -- \
 	  $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(stage) $(top_stamps)/eco $(top_results)/5_4_eco.odb "$(top_stamps)/eco_extract flow/rufiji_rtu/eco.tcl flow/rufiji_rtu/gate_clock_balance.tcl flow/scripts/eco_common.tcl" -- \
-	  $(top_orfs) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/rufiji_rtu/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(stage) $(top_stamps)/eco $(top_results)/5_4_eco.odb "$(top_stamps)/eco_extract flow/rufiji_rtu/eco.tcl flow/rufiji_rtu/gate_clock_balance.tcl $(eco_scripts)" -- \
+	  $(top_orfs) NUM_CORES=$(TOP_ROUTE_CORES) ECO_REPAIR=$(CURDIR)/flow/rufiji_rtu/eco.tcl ECO_SDC=$(CURDIR)/constraints/rufiji_rtu_func.sdc ECO_SCAN_EN_FREE=0 \
+	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_run.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 top-finish: top-eco
 	$(stage) $(top_stamps)/finish $(top_results)/6_final.gds "$(top_stamps)/eco flow/rufiji_rtu/final_pre.tcl" -- \

@@ -1,22 +1,13 @@
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
-source $::env(FASTROUTE_TCL)
-set_dont_use $::env(DONT_USE_CELLS)
-set block [ord::get_db_block]
-
-# As in the flow, scan_en is left free so that the shift paths are repaired with the functional ones.
-set ::clock_tree_built 1
-read_sdc $::env(SLICE_SDC)
-unset_case_analysis [get_ports scan_en]
-source $::env(LAYER_PARASITICS_FILE)
-
-source $::env(PROJECT_DIR)/flow/scripts/eco_common.tcl
+# First round of the slice's ECO stage (flow/scripts/eco_run.tcl): the cells that change the
+# clock and the scan outputs, placed on the routed database, legalized and routed; the second
+# round (eco_repair.tcl) then repairs timing on their extraction. scan_en is left free
+# (ECO_SCAN_EN_FREE) so that the shift paths are judged with the functional ones, as in the flow.
+set eco_odb $::env(RESULTS_DIR)/5_3_fillcell.odb
+source $::env(PROJECT_DIR)/flow/scripts/eco_load.tcl
 
 read_corners $::env(RESULTS_DIR)/5_3_fillcell.spef
 report_corners before
 
-# repair on the routed database
 set masters_before [cell_masters $block]
 set pins_before [net_pins $block]
 
@@ -77,32 +68,11 @@ foreach pin [$sram_clock_net getITerms] {
   }
 }
 
-# Every net gets a placement estimate, which the extraction, read again, replaces on each net
-# that it has; a net that the repair makes or changes is then estimated from its placement. With
-# the extraction alone the new SRAM clock net above had no wire in the repair's view: in run
-# slice-9 the ECO's hold repair met its margin there, and its own extraction then read -8.4 ps
-# of hold at FF at the SRAM write data of ram[2]. (insert_buffer stops on this mixed state with
-# EST-0104, so the cells above are placed before it.)
-estimate_parasitics -placement
-read_corners $::env(RESULTS_DIR)/5_3_fillcell.spef
-report_corners mixed
-
-repair_design -slew_margin 10 -verbose
-repair_timing -setup -setup_margin 0 -verbose
-# The SRAMs' inputs are repaired for hold with 10 ps more than the other endpoints, as a hold
-# uncertainty of 20 ps at their clock pins in this session only: with the mixed parasitics the
-# repair of run slice-9 met its margin in its own view, and the ECO's extraction then read
-# -8.8 ps at FF at the SRAMs' address pins, whose clock comes through the new SRAM clock buffer.
-# A margin of 20 ps on every endpoint instead changed 4,736 cells, and the router stopped on a
-# pin without access point and started again from 940 violations; that run was stopped.
-set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" *] -filter "name == clk"]
-if {[llength $sram_clock_pins] != 3} {
-  error "eco: [llength $sram_clock_pins] SRAM clock pins, not 3"
-}
-set_clock_uncertainty -hold 20 $sram_clock_pins
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-unset_clock_uncertainty -hold $sram_clock_pins
-
+# The timing repair waits for the second round (eco_repair.tcl), which reads these clock nets
+# extracted. On a placement estimate, in run slice-9, the leaf above had 95.9 fF against 15.7 fF
+# extracted and the new SRAM clock net no wire delay against 32.6 ps: the repair's view put the
+# SRAM clock 35 ps early and the launching flops' clock 10 ps late, met hold at the SRAMs'
+# address pins by 28 ps there, and the extraction read -10.4 ps at FF.
 eco_legalize_and_unroute $block $masters_before $pins_before
 
-eco_route_and_write
+eco_write_groute

@@ -1,17 +1,8 @@
-# Timing and electrical ECO on the routed top, against the extraction of eco_extract.tcl, with
-# each slice's view of the corner. The repair after global routing leaves what only the routed
+# Repair step of the top's ECO stage (flow/scripts/eco_run.tcl): timing and electrical repair on
+# the routed top, against the extraction of eco_extract.tcl, with each slice's view of the corner. The repair after global routing leaves what only the routed
 # wires show: slew on long nets and hold on scan links, whose skew the final tree sets.
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
-source $::env(FASTROUTE_TCL)
-set_dont_use $::env(DONT_USE_CELLS)
-set block [ord::get_db_block]
-
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-source $::env(LAYER_PARASITICS_FILE)
-source $::env(PROJECT_DIR)/flow/scripts/eco_common.tcl
+set eco_odb $::env(RESULTS_DIR)/5_3_fillcell.odb
+source $::env(PROJECT_DIR)/flow/scripts/eco_load.tcl
 
 read_corners $::env(RESULTS_DIR)/5_3_fillcell.spef
 report_corners before
@@ -173,4 +164,4 @@ foreach {outer port_name} [expr {[info exists outer_nets] ? $outer_nets : {}}] {
 
 eco_legalize_and_unroute $block $masters_before $pins_before
 
-eco_route_and_write
+eco_write_groute

@@ -1,6 +1,7 @@
-# Procedures shared by the ECO stages of the slice and the top (flow/*/eco.tcl): read one
-# extraction for each corner, report slack per corner, and put a repaired routed database back
-# in order (only new and resized cells legalized, new wiring for the nets they touched).
+# Procedures shared by the ECO stages of the slice and the top (flow/*/eco.tcl and the steps of
+# eco_run.tcl): read one extraction for each corner, report slack per corner, and put a repaired
+# routed database back in order (only new and resized cells legalized, the nets they touched
+# unwired and routed globally).
 
 # one extraction, read for each corner
 proc read_corners {spef} {
@@ -108,71 +109,9 @@ proc eco_legalize_and_unroute {block masters_before pins_before} {
   return [dict size $touched]
 }
 
-# Routes the touched nets in the incremental global route that the caller started, and in
-# detail; fills, writes 5_4_eco.odb and, for the finish stage, 5_route.odb; then extracts the
-# result and reports it per corner.
-#
-# The router can stop with DRT-1231 (a pin without an access point) on a cell that the ECO did
-# not touch (slice, first ECO at the frozen outline: a scan enable pin, also with the new cells
-# padded and with that cell's nets unwired). Each such cell then moves by the legalizer to a
-# new site, its nets are routed again globally and in detail, and the router runs again.
-proc eco_route_and_write {} {
+# Routes the touched nets in the incremental global route that the caller started and writes
+# 5_4_eco_groute.odb, which eco_run.tcl routes in detail in a session of its own.
+proc eco_write_groute {} {
   global_route -end_incremental
-  set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-    if {$attempt >= 4 || [llength $pins] == 0} {
-      error "eco: detailed_route failed: $message"
-    }
-    global_route -start_incremental
-    foreach {line pin} $pins {
-      # the database keeps the escapes of the printed name; try it with and without them
-      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ ""} $name]]
-      }
-      if {$inst eq "NULL"} {
-        error "eco: detailed_route failed on $pin, which names no instance"
-      }
-      set location [$inst getLocation]
-      $inst setPlacementStatus PLACED
-      $inst setLocation [expr {[lindex $location 0] + 1}] [lindex $location 1]
-      set_placement_padding -instances [get_cells -quiet [$inst getName]] -left 1 -right 1
-      puts "eco: $pin had no access point; [$inst getName] moves to another site"
-    }
-    detailed_placement
-    foreach {line pin} $pins {
-      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ ""} $name]]
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-        }
-      }
-    }
-    global_route -end_incremental
-  }
-  filler_placement $::env(FILL_CELLS)
-  check_placement
-  global_connect
-  write_db $::env(RESULTS_DIR)/5_4_eco.odb
-  file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb
-
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-  read_corners $::env(RESULTS_DIR)/5_4_eco.spef
-  report_corners after
-  report_check_types -max_slew -max_capacitance -violators
+  write_db $::env(RESULTS_DIR)/5_4_eco_groute.odb
 }
