@@ -831,7 +831,7 @@ If flat timing shows that the write bus does not reach slices 0 and 7 within its
 The rebudgeted set comes from the budget table on the final netlists and extraction of run top-13 after its ECO (runs/budget-top13): each group's worst outside part over the eight placements, plus 30 ps, rounded up to 5 ps, where that exceeds the first set's 647 ps.
 For hold, each group whose outside part fell below zero somewhere gets that much plus 15 ps as an external hold time.
 constraints/rtu_slice_func.sdc carries it from commit 8081f73 on, first in run slice-9; run slice-8 was signed off with the first set.
-Flat timing of top-13's final netlists with slice-9's (runs/budget-top13-slice9) meets the rebudgeted set in every group and instance, with at least +0.034 ns at setup (u_slice7 qw_data and res_valid) and +0.015 ns at hold (u_slice4 res_data); slice-9 itself is not yet signed off (runs/slice-9.rst).
+Flat timing of top-13's final netlists with slice-9's (runs/budget-top13-slice9) meets the rebudgeted set in every group and instance, with at least +0.034 ns at setup (u_slice7 qw_data and res_valid) and +0.015 ns at hold (u_slice4 res_data); slice-9 itself was not signed off (runs/slice-9.rst); run slice-10, the same slice with the ECO in two rounds, is signed off with the rebudgeted set (runs/slice-10.rst).
 
 .. list-table::
    :header-rows: 1

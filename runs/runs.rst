@@ -231,5 +231,15 @@ slice-1, slice-2 and top-2 ran on the RTL of the commit named with flow scripts 
      - 0 (router); deck started
      - not measured
      - top-14.rst
+   * - slice-10
+     - 472babd
+     - slice-9's stages again through make, ECO in two rounds, GDS, views; SIGNOFF PASS
+     - +54.0 (sign-off)
+     - 0
+     - +3.0 (FF, sign-off)
+     - 0
+     - 0 (router); deck 3 of 3 items
+     - 5,948
+     - slice-10.rst
 
 The bench and mutant runs that decided something are in bench-batch16.rst and mutants-slice.rst, and the synthesis at each FMA_UNITS in sizing.rst.

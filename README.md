@@ -5,16 +5,16 @@ It takes leaf records for eight ray lanes from the traversal unit, spreads their
 The top level `rufiji_rtu` holds the packer, the scatter-back allocator, the closest-hit registers, completion and the register port, and eight instances of the hardened slice `rtu_slice`, each with three 256x128 SRAMs.
 It is implemented in ASAP7 at 850 MHz with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-<img src="runs/top13_final.png" width="480" alt="final top level of run top-13 after its ECO: the L-shaped die with eight slices, the 60 um spine and the notch"> <img src="runs/slice8_final.png" width="150" alt="final slice of run slice-8: three SRAMs at the north edge, flip-flops over the filled rows">
+<img src="runs/top13_final.png" width="480" alt="final top level of run top-13 after its ECO: the L-shaped die with eight slices, the 60 um spine and the notch"> <img src="runs/slice10_final.png" width="150" alt="final slice of run slice-10: three SRAMs at the north edge, flip-flops over the filled rows">
 
-The pictures are the final top level of run top-13 after its ECO stage and the final slice of run slice-8, drawn by scripts/layout_boxes.tcl and scripts/layout_picture.py from their databases (slices and SRAMs grey, the L1 and texture notch hatched, flip-flops orange, other cells blue, the slice's filler cells included). The top's logic sits at the junction and along the spine west of it, with a cluster of flip-flops lower in the top column.
+The pictures are the final top level of run top-13 after its ECO stage and the final slice of run slice-10, drawn by scripts/layout_boxes.tcl and scripts/layout_picture.py from their databases (slices and SRAMs grey, the L1 and texture notch hatched, flip-flops orange, other cells blue, the slice's filler cells included). The top's logic sits at the junction and along the spine west of it, with a cluster of flip-flops lower in the top column.
 
 **The design is not signed off.**
-The slice `rtu_slice` at its frozen outline (run slice-8) gives SIGNOFF PASS.
+The slice `rtu_slice` at its frozen outline with the rebudgeted port set (run slice-10, built through `make`) gives SIGNOFF PASS.
 The top `rufiji_rtu` of run top-13 (frozen outline, detailed route with 0 violations, the scripted ECO stage of 7a52103 on the routed database, GDS) was run through every check of the sign-off, in modes func and shift at SS, TT and FF (in four runs, its figures recorded in runs/signoff.csv): 23 checks pass, among them equiv, rtl, structure, gatesim, crossings, clocks, faults, record, placement, routing, grid, IR, LVS, power, levels, bench, coverage and mutants; slack (setup -147.9 ps at SS, hold -34.9 ps at FF), electrical (105 slew misses) and size stay open, and drc fails on two width rules in the power grid's via stacks, which the flow's grid now avoids (runs/top-13.rst).
 Its misses are listed in `signoff/pending`, with the project's own checks of the targets that the command does not measure.
 Run top-14 (runs/top-14.rst) rebuilt the top with the capped grid and a placement estimate calibrated on top-13's extraction: it reached its ECO at -108.0 ps setup and -36.1 ps hold extracted (top-13: -292.0 and -117.3 ps), but its ECO's detailed route stopped on an inaccessible pin and was stopped, so its figures are not yet signed off.
-Run slice-9 (runs/slice-9.rst) takes the rebudgeted slice port set; flat timing with it meets every port budget in all eight instances, but its ECO leaves -10.4 ps of hold at FF at two SRAM address pins, so slice-8 stays the signed-off slice.
+Run slice-9 (runs/slice-9.rst) took the rebudgeted slice port set, and flat timing with it meets every port budget in all eight instances, but its ECO left -10.4 ps of hold at FF at two SRAM address pins; run slice-10 (runs/slice-10.rst) found the cause in the placement estimate of the clock nets that the ECO changes, and repairs in a second ECO round on their extraction.
 RTL freeze is declared at commit 53638f1, with the slice and die outlines in the specification (doc/plan.rst, section RTL freeze); one change after it, the scan gates of the slice chains, is listed there with its reason.
 
 ## Targets and measured results
@@ -24,8 +24,8 @@ Timing through the SRAMs rests on their typical-only view with a 10% derate, so 
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, slice, modes func and shift, SS, TT and FF | not negative at 1.176 ns | +74.8 ps (sign-off, SIGNOFF PASS with the sign-off configuration of ff850cd) | slice-8 | 454cda1 |
-| Hold, slice | not negative | +4.3 ps at FF (sign-off) | slice-8 | 454cda1 |
+| Setup, slice, modes func and shift, SS, TT and FF | not negative at 1.176 ns | +54.0 ps at SS, res_ready to res_data_q[80] (sign-off, SIGNOFF PASS, rebudgeted port set) | slice-10 | 472babd |
+| Hold, slice | not negative | +3.0 ps at FF, write_pointer[6] to ram[2] addr_in[6] (sign-off; an estimate, since it ends at an SRAM) | slice-10 | 472babd |
 | Setup at SS, top | not negative at 1.176 ns | -147.9 ps, mode func, crossbar data to the closest-hit clock gates' enables, 399 endpoints, TNS -8.18 ns; TT +118.6 ps, FF +199.4 ps; mode shift +272.0 ps at SS (sign-off after the ECO stage; before it -292.0 ps) | top-13 with ECO | 7a52103 |
 | Hold, top | not negative | +10.1 ps SS, -7.2 ps TT, -34.9 ps FF, both modes, hit_data to dist_data in the output registers; 20 endpoints at FF (sign-off after the ECO stage; before it -117.3 ps and 723) | top-13 with ECO | 7a52103 |
 | DRC, top | none | 1,177 M6.W.2 and 689 M7.W.2 markers in the grid's via stacks, on 570 of 2,847 windows (sign-off); other items pass | top-13 with ECO | 7a52103 |
@@ -35,7 +35,7 @@ Timing through the SRAMs rests on their typical-only view with a 10% derate, so 
 | Slice utilization at RTL freeze | 53% | 53.0% placed (scripts/check_floorplan.tcl), 57.2% routed (sign-off), frozen outline 112.644 x 163.620 um | slice-8 | 454cda1 |
 | Plain channels between slices | at most 12 um | 10.04 um (scripts/check_floorplan.tcl, global route) | top-13 | e4cc33f |
 | SLVT share | at most 25% of cells | slice 5.2%, top 4.1% (3,099 of 75,459 standard cells, final database, scripts/check_vt.tcl) | slice-3, top-13 with ECO | 7a52103 |
-| Static IR drop, slice | 1% (3% in all with the top) | 0.32% (sign-off) | slice-8 | 454cda1 |
+| Static IR drop, slice | 1% (3% in all with the top) | VDD 0.37%, VSS 0.34% (sign-off) | slice-10 | 472babd |
 | Static IR drop, top | 2% (3% with the slice, scripts/check_ir_sum.py) | VDD 1.53%, VSS 1.61% (sign-off, bumps as sources, PASS); with the slice's 0.32%: 1.85% and 1.93% (scripts/check_ir_sum.py, PASS) | top-13 with ECO | 7a52103 |
 | Slice port budgets against flat timing | one set for all eight slices | runs/budget-top13: setup margin -0.160 ns at u_slice7 res_valid and -0.091 ns at u_slice7 qw_data, hold margin -0.006 ns at u_slice4 res_valid (final netlists and extraction); rebudgeted set in doc/plan.rst | top-13 with ECO | 884484c |
 | Slice port budgets, rebudgeted set | one set for all eight slices | runs/budget-top13-slice9: every group within budget in every instance, setup margin +0.034 ns at u_slice7 qw_data and res_valid, hold margin +0.015 ns at u_slice4 res_data (flat timing, top-13's final netlists with slice-9's after its second ECO) | top-13 with ECO, slice-9 | 7a3982a |
@@ -49,10 +49,9 @@ FMA_UNITS is 2.
 Known weaknesses, besides the open items of `signoff/pending`:
 `make signoff` has not yet run through on this flow (run top-14 too ran outside `make`, in a work folder of its own, against slice-8's views): top-13's stages ran one by one outside `make`, placement to detailed routing against slice views written before the slice's ECO, and its final ECO stage ran with the flow of 7a52103 but for the naming of the port buffers' outer nets, which a one-off run applied after it by the rule that the stage now has (runs/top-13.rst);
 the grid change against the two DRC rules (flow/rufiji_rtu/pdn.tcl) is built into run top-14, whose ECO did not finish; the layout in this table has the earlier grid;
-in top-13 the ECO's repair could not see the wires of the nets it made, so its own view ended 140 ps kinder than the extraction, and its repeaters left 105 slew misses; the ECO stages of both levels now repair on a placement estimate under the extraction, which slice-9's ECO runs show still reads the SRAM pins' hold up to 10 ps kinder than the extraction;
+in top-13 the ECO's repair could not see the wires of the nets it made, so its own view ended 140 ps kinder than the extraction, and its repeaters left 105 slew misses; the ECO stages of both levels now repair on a placement estimate under the extraction; the slice's ECO repairs in a second round, on the extraction of the clock nets that its first round changes (runs/slice-10.rst), but the top's ECO still repairs in one round, on an estimate of the clock nets that its gate balance, clock slew fix and enable skew change, an estimate that put the slice's SRAM clock 25 ps early in slice-9;
 the ECO's clock moves of the gated branches are chosen from the arrivals before it, once, and the top's gated branches still spread about their registers' mean, since the tree builder hangs the clock gates on delay chains of the slices' tree;
-the slice's ECO router stopped at its iteration limit with 113 markers, which the sign-off's routing check and the DRC deck (41 of 204 windows) did not confirm;
-the ECO's router restarts from a half-routed state after a pin without access point (DRT-1231): slice-8 ended at 113 markers that way, and top-14's ECO began its second pass at 35,154 violations and was stopped;
+after a pin without access point (DRT-1231) the ECO's router restarted from a half-routed state (slice-8 ended at 113 markers that way, and top-14's ECO began its second pass at 35,154 violations and was stopped); each ECO route now runs in a session of its own from the database written before it (flow/scripts/eco_run.tcl), and its access step was run by hand once, but no route after a real stop has been seen yet;
 five mutants of the top's default draw survive the bench (26 of 30 caught, the bar): the result FIFO's registered ready and second-entry clock gate, the slice output_free and the tester sequencer's slot_free, which no stimulus at the top's ports seems to reach (a result waits at most seven cycles in its FIFO's first entry, and the slice's next one comes 12 cycles later; by reasoning and by probes in every bench run, not proved), and bit 19 of the leaves-completed counter, which needs 524,288 leaves;
 duplicates reports the Hilbert-curve code shared by flow/scripts/scan_stitch.tcl and top_scan_stitch.tcl, and the rounding code shared by rtu_fadd and rtu_fma.
 One unit per tester comes nearest the cell estimate but cannot reach the throughput target (runs/sizing.rst).
