@@ -153,8 +153,8 @@ top-route: top-grt
 top-eco: top-route
 	$(stage) $(top_stamps)/eco_extract $(top_results)/5_3_fillcell.spef "$(top_stamps)/route flow/scripts/eco_extract.tcl" -- \
 	  $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(stage) $(top_stamps)/eco $(top_results)/5_4_eco.odb "$(top_stamps)/eco_extract flow/rufiji_rtu/eco.tcl flow/rufiji_rtu/gate_clock_balance.tcl $(eco_scripts)" -- \
-	  $(top_orfs) NUM_CORES=$(TOP_ROUTE_CORES) ECO_REPAIR=$(CURDIR)/flow/rufiji_rtu/eco.tcl ECO_SDC=$(CURDIR)/constraints/rufiji_rtu_func.sdc ECO_SCAN_EN_FREE=0 \
+	$(stage) $(top_stamps)/eco $(top_results)/5_4_eco.odb "$(top_stamps)/eco_extract flow/rufiji_rtu/eco.tcl flow/rufiji_rtu/eco_repair.tcl flow/rufiji_rtu/gate_clock_balance.tcl $(eco_scripts)" -- \
+	  $(top_orfs) NUM_CORES=$(TOP_ROUTE_CORES) ECO_REPAIR="$(CURDIR)/flow/rufiji_rtu/eco.tcl $(CURDIR)/flow/rufiji_rtu/eco_repair.tcl" ECO_SDC=$(CURDIR)/constraints/rufiji_rtu_func.sdc ECO_SCAN_EN_FREE=0 \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_run.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 top-finish: top-eco

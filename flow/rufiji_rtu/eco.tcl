@@ -1,6 +1,9 @@
-# Repair step of the top's ECO stage (flow/scripts/eco_run.tcl): timing and electrical repair on
-# the routed top, against the extraction of eco_extract.tcl, with each slice's view of the corner. The repair after global routing leaves what only the routed
-# wires show: slew on long nets and hold on scan links, whose skew the final tree sets.
+# First round of the top's ECO stage (flow/scripts/eco_run.tcl), on the routed top and the
+# extraction of eco_extract.tcl, with each slice's view of the corner: port buffers, repeaters on
+# the scan gates' port wires and the clock moves of the gated branches, legalized and routed.
+# The second round (eco_repair.tcl) repairs timing on their extraction: slew on long nets and
+# hold on scan links, whose skew the final tree sets, which the repair after global routing
+# leaves to the routed wires.
 set eco_odb $::env(RESULTS_DIR)/5_3_fillcell.odb
 source $::env(PROJECT_DIR)/flow/scripts/eco_load.tcl
 
@@ -46,8 +49,8 @@ foreach port [$block getBTerms] {
   # port, which a netlist reader takes for the port (a loop through the buffer on top-13). The
   # outer net takes it: under another name, an input's outer net was written without its
   # connection to the port (scan_en_port_buffer.A undriven, every scan enable open).
-  # The outer net is named after its port only after the repair below: the extraction, read
-  # again there, would otherwise give it the port's whole old wire.
+  # The outer net is named after its port at the end of this round, before it is routed: read
+  # with the extraction of the routed database, it would get the port's whole old wire.
   set name [string map {[ _ ] ""} [$port getName]]
   $inner rename ${name}_logic
   set outer [odb::dbNet_create $block ${name}_outer]
@@ -133,28 +136,10 @@ gate_balance::run $block
 gate_balance::fix_clock_slew $block
 gate_balance::skew_enables $block
 
-# Every net gets a placement estimate, which the extraction, read again, replaces on each net
-# that it has. A net that the repair makes or changes is then estimated from its placement,
-# where with the extraction alone it had no wire until the ECO's own extraction: on top-13 the
-# repair ended at -7.9 ps setup in its own view against -147.9 ps extracted, and its repeaters
-# drove the 105 slew misses of the sign-off. (insert_buffer stops on this mixed state with
-# EST-0104, so the cells above are placed before it.)
-estimate_parasitics -placement
-read_corners $::env(RESULTS_DIR)/5_3_fillcell.spef
-report_corners mixed
-
-# scan_en is constant in mode func, so it is freed for the electrical repair alone (as after the tree)
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0 -repair_tns 25 -skip_gate_cloning -verbose
-
-# The delay cells serve hold alone, as after the tree: freed before the electrical repair, they
-# became its repeaters (top-13, first round: wire30775, an HB1xp67, drove 27 fF with 514 ps).
-unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin 10 -verbose
-set_dont_use [get_lib_cells */HB*]
-
+# The timing repair waits for the second round (eco_repair.tcl), which reads the clock nets that
+# the gate balance, the clock slew fix and the enable skew change, and the port buffers' wires,
+# extracted: on a placement estimate, such clock nets were wrong by up to 35 ps at the slice
+# (runs/slice-10.rst).
 foreach {outer port_name} [expr {[info exists outer_nets] ? $outer_nets : {}}] {
   $outer rename $port_name
   if {[$outer getName] ne $port_name} {

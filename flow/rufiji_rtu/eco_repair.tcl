@@ -1,0 +1,39 @@
+# Second round of the top's ECO stage (flow/scripts/eco_run.tcl): electrical, setup and hold
+# repair on the first round's routed database and extraction, with each slice's view of the
+# corner, so that the clock nets that the first round changed are read as routed.
+set eco_odb $::env(RESULTS_DIR)/5_4_eco.odb
+source $::env(PROJECT_DIR)/flow/scripts/eco_load.tcl
+
+set masters_before [cell_masters $block]
+set pins_before [net_pins $block]
+remove_fillers
+global_route -start_incremental
+
+# Every net gets a placement estimate, which the extraction, read again, replaces on each net
+# that it has. A net that the repair makes or changes is then estimated from its placement,
+# where with the extraction alone it had no wire until the ECO's own extraction: on top-13 the
+# repair ended at -7.9 ps setup in its own view against -147.9 ps extracted, and its repeaters
+# drove the 105 slew misses of the sign-off. (insert_buffer stops on this mixed state with
+# EST-0104, so the first round places its cells without it.)
+estimate_parasitics -placement
+read_corners $::env(RESULTS_DIR)/5_4_eco.spef
+report_corners first_round
+
+# scan_en is constant in mode func, so it is freed for the electrical repair alone (as after the tree)
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0 -repair_tns 25 -skip_gate_cloning -verbose
+
+# The delay cells serve hold alone, as after the tree: freed before the electrical repair, they
+# became its repeaters (top-13, first round: wire30775, an HB1xp67, drove 27 fF with 514 ps).
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin 10 -verbose
+set_dont_use [get_lib_cells */HB*]
+
+report_corners repaired
+report_check_types -max_slew -max_capacitance -violators
+
+eco_legalize_and_unroute $block $masters_before $pins_before
+
+eco_write_groute
