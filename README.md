@@ -49,7 +49,7 @@ FMA_UNITS is 2.
 Known weaknesses, besides the open items of `signoff/pending`:
 `make signoff` has not yet run through on this flow (run top-14 too ran outside `make`, in a work folder of its own, against slice-8's views): top-13's stages ran one by one outside `make`, placement to detailed routing against slice views written before the slice's ECO, and its final ECO stage ran with the flow of 7a52103 but for the naming of the port buffers' outer nets, which a one-off run applied after it by the rule that the stage now has (runs/top-13.rst);
 the grid change against the two DRC rules (flow/rufiji_rtu/pdn.tcl) is built into run top-14, whose ECO did not finish; the layout in this table has the earlier grid;
-in top-13 the ECO's repair could not see the wires of the nets it made, so its own view ended 140 ps kinder than the extraction, and its repeaters left 105 slew misses; the ECO stages of both levels now repair on a placement estimate under the extraction; the slice's ECO repairs in a second round, on the extraction of the clock nets that its first round changes (runs/slice-10.rst), but the top's ECO still repairs in one round, on an estimate of the clock nets that its gate balance, clock slew fix and enable skew change, an estimate that put the slice's SRAM clock 25 ps early in slice-9;
+in top-13 the ECO's repair could not see the wires of the nets it made, so its own view ended 140 ps kinder than the extraction, and its repeaters left 105 slew misses; the ECO stages of both levels now repair on a placement estimate under the extraction; the slice's ECO repairs in a second round, on the extraction of the clock nets that its first round changes (runs/slice-10.rst), and the top's ECO now does the same (a845f1c), which has not yet run;
 the ECO's clock moves of the gated branches are chosen from the arrivals before it, once, and the top's gated branches still spread about their registers' mean, since the tree builder hangs the clock gates on delay chains of the slices' tree;
 after a pin without access point (DRT-1231) the ECO's router restarted from a half-routed state (slice-8 ended at 113 markers that way, and top-14's ECO began its second pass at 35,154 violations and was stopped); each ECO route now runs in a session of its own from the database written before it (flow/scripts/eco_run.tcl), and its access step was run by hand once, but no route after a real stop has been seen yet;
 five mutants of the top's default draw survive the bench (26 of 30 caught, the bar): the result FIFO's registered ready and second-entry clock gate, the slice output_free and the tester sequencer's slot_free, which no stimulus at the top's ports seems to reach (a result waits at most seven cycles in its FIFO's first entry, and the slice's next one comes 12 cycles later; by reasoning and by probes in every bench run, not proved), and bit 19 of the leaves-completed counter, which needs 524,288 leaves;
