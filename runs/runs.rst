@@ -241,5 +241,15 @@ slice-1, slice-2 and top-2 ran on the RTL of the commit named with flow scripts 
      - 0 (router); deck 3 of 3 items
      - 5,948
      - slice-10.rst
+   * - top-15
+     - a845f1c
+     - built through make against slice-10's views; route 0 violations (before ECO -106.3 extracted); ECO in two rounds, running at this row's commit
+     - -106.3 (before ECO)
+     - -995
+     - -54.7 (FF, before ECO)
+     - 0
+     - 0 (router); deck not run
+     - not measured
+     - top-15.rst
 
 The bench and mutant runs that decided something are in bench-batch16.rst and mutants-slice.rst, and the synthesis at each FMA_UNITS in sizing.rst.

@@ -1,0 +1,52 @@
+Top run top-15: the first top built through make
+================================================
+
+Run top-15 is the top built through ``make top-route`` and ``make top-eco`` in an empty work folder, against the views that ``make`` wrote from run slice-10 (runs/slice-10.rst), with the flow of a845f1c: the capped grid and the calibrated placement estimate of top-14, and the ECO in two rounds.
+Synthesis, floorplan, placement, clock tree and global routing ran with 12 threads (TOP_CORES = 12), detailed routing and the ECO with 14.
+Its stages before the ECO are those of top-14 (runs/top-14.rst) but for the slice views.
+
+Placement to detailed routing
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - top-15
+     - top-14 (slice-8 views)
+   * - first placement
+     - ``Design area 156876 um^2 56% utilization``, 11,785 flops on 52 clock nets
+     - the same
+   * - repair after the tree
+     - 17 setup endpoints, final WNS +1.8 ps on the placement estimate; 10,928 hold endpoints, 2,586 hold buffers (``RSZ-0064``, 5.2 ps short of the 15 ps margin at u_regs.rdata_q[19] SI)
+     - 65 setup endpoints; 9,688 hold endpoints, 2,162 hold buffers
+   * - global routing
+     - 0 overflow (M2 24.6%, M4 25.1% of resources), 1,358,042 um
+     - 0 overflow
+   * - detailed routing
+     - 33,058, 5,395, 3,949, 102, ..., 7, 4, 0 violations; 1,210,803 um; 1 h 46 min on 14 threads (the first 12 minutes beside a CI run), 30.2 GB at the peak
+     - 0 violations, 1,209,802 um, 85 min, 31.9 GB
+   * - extracted, before the ECO, SS
+     - setup -106.3 ps, TNS -995.0 ps; hold -5.6 ps
+     - setup -108.0 ps, TNS -2,944.5 ps; hold -8.9 ps
+   * - extracted, before the ECO, FF
+     - setup +156.9 ps; hold -54.7 ps, TNS -3,551.6 ps
+     - setup +147.6 ps; hold -36.1 ps, TNS -1,420.0 ps
+
+Stage times (12 threads): floorplan 4 minutes, placement 13, clock tree 16, global routing 14.
+
+ECO, first round
+----------------
+
+The first round (flow/rufiji_rtu/eco.tcl) placed 22 port buffers and 44 repeaters on the scan gates' port wires, moved the clock pins of six result FIFO gate clones of slices 5 to 7 to earlier taps (by 78 to 137 ps) (gate balance, mean arrival of the 11,785 top registers 825.7 ps), gave 8 leaves of closest-hit gated clocks a buffer of their own against clock slew, and delayed 21 of the 32 closest-hit gates by 1 to 5 buffers against their enables' setup misses (up to -107.3 ps before, in the extraction before the ECO), for example::
+
+   enable skew: u_closest_hit.g_lane\[5\].g_ray\[2\].u_gate.u_icg enable -107.3 ps, paths out 564.6 ps: 5 delay buffers at its clock pin, now enable 8.7 ps
+   eco: 129 new or resized cells, 173 nets rerouted
+
+Its detailed route stopped 9 minutes in, in the 0th iteration at 71 violations, with the error that stopped top-14's ECO::
+
+   [ERROR DRT-1231] Pin u_closest_hit.g_lane\[7\].g_ray\[0\].u_q\[14\]$_SDFF_PP0_/SE does not have access point
+
+No cell that the round added stands within 1 um of that flop in its row or in the rows above and below (the database before detailed routing, read in openroad).
+The access step (flow/scripts/eco_access.tcl) then ran in a session of its own: the legalizer put the flop back on its own site (``max displacement 0.0 u``), and its nets lost their wires and were routed globally again.
+The route that followed, in a new session from that database, went past the point of the stop and was at 465 violations at 20% of its 0th iteration, the level of the first attempt, where top-14's retry in the same session had begun at 35,154 violations.
