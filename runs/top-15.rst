@@ -50,3 +50,4 @@ Its detailed route stopped 9 minutes in, in the 0th iteration at 71 violations, 
 No cell that the round added stands within 1 um of that flop in its row or in the rows above and below (the database before detailed routing, read in openroad).
 The access step (flow/scripts/eco_access.tcl) then ran in a session of its own: the legalizer put the flop back on its own site (``max displacement 0.0 u``), and its nets lost their wires and were routed globally again.
 The route that followed, in a new session from that database, went past the point of the stop and was at 465 violations at 20% of its 0th iteration, the level of the first attempt, where top-14's retry in the same session had begun at 35,154 violations.
+Its 0th iteration ended at 1,533 violations after 35 minutes, and the 1st was at 1,059 violations at 60% when this record was written (06:22); the second round, its routing, the extraction of the result and the sign-off had not run.
