@@ -243,10 +243,10 @@ slice-1, slice-2 and top-2 ran on the RTL of the commit named with flow scripts 
      - slice-10.rst
    * - top-15
      - a845f1c
-     - built through make against slice-10's views; route 0 violations (before ECO -106.3 extracted); ECO in two rounds, running at this row's commit
-     - -106.3 (before ECO)
-     - -995
-     - -54.7 (FF, before ECO)
+     - built through make against slice-10's views; route 0 violations (before ECO -106.3 extracted); ECO in two rounds, routed after three DRT-1231 stops in round 2; extracted after it: setup -19.6, hold +0.8 (FF); 49 slew misses; finish, sign-off not complete in this record
+     - -19.6 (after ECO, extracted)
+     - -21
+     - +0.8 (FF, after ECO, extracted)
      - 0
      - 0 (router); deck not run
      - not measured

@@ -50,4 +50,50 @@ Its detailed route stopped 9 minutes in, in the 0th iteration at 71 violations, 
 No cell that the round added stands within 1 um of that flop in its row or in the rows above and below (the database before detailed routing, read in openroad).
 The access step (flow/scripts/eco_access.tcl) then ran in a session of its own: the legalizer put the flop back on its own site (``max displacement 0.0 u``), and its nets lost their wires and were routed globally again.
 The route that followed, in a new session from that database, went past the point of the stop and was at 465 violations at 20% of its 0th iteration, the level of the first attempt, where top-14's retry in the same session had begun at 35,154 violations.
-Its 0th iteration ended at 1,533 violations after 35 minutes, and the 1st was at 1,059 violations at 60% when this record was written (06:22); the second round, its routing, the extraction of the result and the sign-off had not run.
+Its 0th iteration ended at 1,533 violations after 35 minutes, the 1st at 794, and the route was stopped there at the end of that session.
+
+ECO, both rounds, in a new session
+----------------------------------
+
+``make top-eco TOP_CORES=12`` then ran the stage again from its start (round 1 from the routed database before the ECO), 14 threads.
+Round 1 repeated its 129 cells and 173 nets, stopped on the same pin after 6 minutes, and the access step put the flop back on its site again; the route that followed went 1,533, 784, 5, 3, 3, 0 violations (54 minutes).
+Its extraction::
+
+   eco after slow: setup WNS -16.7 ps TNS -20.5 ps, hold WNS -99.3 ps TNS -29101.9 ps
+   eco after fast: setup WNS 218.5 ps TNS 0.0 ps, hold WNS -76.4 ps TNS -42251.5 ps
+
+The setup misses of the closest-hit enables were gone (-106.3 ps before), and the hold misses were on the data inputs of the registers behind the delayed gates, for example u_closest_hit.g_lane[4].g_ray[3].prim_q[25] D at -99.3 ps (SS), whose capture clock the round had delayed.
+Round 2 (flow/rufiji_rtu/eco_repair.tcl) repaired on that extraction: 95 slew and 1 capacitance misses (27 buffers, 27 resized), 3 setup endpoints (2 buffers), 2,325 hold endpoints; 2,109 new or resized cells and 4,171 nets rerouted, ending its own view at setup +0.4 ps and hold +10.5 ps (SS) and +10.0 ps (FF).
+
+Its route stopped on DRT-1231 three times, each on another pin, and each time the access step moved the cell and the route began again from the globally routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - stopped on
+     - violations by iteration
+   * - 1
+     - u_closest_hit.g_lane[7].g_ray[0].u_q[14] SE, in the 0th iteration (the pin of round 1)
+     - none
+   * - 2
+     - g_slice[2].u_result_fifo.g_entry[0].data_q[125] SE, at 60% of the 2nd iteration (cell moved 3.5 um)
+     - 10,527, 940
+   * - 3
+     - u_closest_hit.g_lane[5].g_ray[2].t_q[4] D, in the 2nd iteration
+     - 10,571, 929
+   * - 4
+     - completed (1 h 21 min)
+     - 10,606, 935, 775, ..., 1, 1, 0
+
+The second and third stops came an hour into their attempts, on pins that the router had had access to until then.
+A probe on the database of the fourth attempt (pin_access alone in openroad, then every signal pin's preferred access points read from odb) found a preferred access point on each of 259,326 signal pins, so a check before the route would not have named the pins that later stopped it.
+The stage took 4 h 56 min (06:51 to 11:49), most of it in the three attempts that stopped.
+
+Extracted after the ECO (5_4_eco.spef, the stage's report)::
+
+   eco after slow: setup WNS -19.6 ps TNS -20.7 ps, hold WNS 0.9 ps TNS 0.0 ps
+   eco after fast: setup WNS 218.7 ps TNS 0.0 ps, hold WNS 0.8 ps TNS 0.0 ps
+
+against -106.3 ps setup and -54.7 ps hold before the ECO; 1,215,587 um of wire.
+The stage's report lists 49 pins over the slew limit, the worst _076262_/A2 at 434.2 ps against 320, among them a hold buffer's output (hold34122, 351.1 ps), five clock leaf buffers' inputs (clkbuf_leaf_202 to 208 of clk_regs, 326.9 to 345.2 ps) and placement buffers (place20167 and others, up to 343.1 ps); the second round's repair saw these nets only on the placement estimate.

@@ -14,7 +14,7 @@ The slice `rtu_slice` at its frozen outline with the rebudgeted port set (run sl
 The top `rufiji_rtu` of run top-13 (frozen outline, detailed route with 0 violations, the scripted ECO stage of 7a52103 on the routed database, GDS) was run through every check of the sign-off, in modes func and shift at SS, TT and FF (in four runs, its figures recorded in runs/signoff.csv): 23 checks pass, among them equiv, rtl, structure, gatesim, crossings, clocks, faults, record, placement, routing, grid, IR, LVS, power, levels, bench, coverage and mutants; slack (setup -147.9 ps at SS, hold -34.9 ps at FF), electrical (105 slew misses) and size stay open, and drc fails on two width rules in the power grid's via stacks, which the flow's grid now avoids (runs/top-13.rst).
 Its misses are listed in `signoff/pending`, with the project's own checks of the targets that the command does not measure.
 Run top-14 (runs/top-14.rst) rebuilt the top with the capped grid and a placement estimate calibrated on top-13's extraction: it reached its ECO at -108.0 ps setup and -36.1 ps hold extracted (top-13: -292.0 and -117.3 ps), but its ECO's detailed route stopped on an inaccessible pin and was stopped, so its figures are not yet signed off.
-Run top-15 (runs/top-15.rst) is the first top built through `make`, from an empty work folder against the views of slice-10: it reaches its ECO at -106.3 ps setup (TNS -995.0 ps, top-14: -2,944.5 ps) and -54.7 ps hold extracted; its ECO, now in two rounds, was still running when this was written, so its figures are not yet signed off.
+Run top-15 (runs/top-15.rst) is the first top built through `make`, from an empty work folder against the views of slice-10: it reaches its ECO at -106.3 ps setup (TNS -995.0 ps, top-14: -2,944.5 ps) and -54.7 ps hold extracted; its ECO in two rounds (runs/top-15.rst) ended, extracted, at -19.6 ps setup (TNS -20.7 ps) at SS and +0.8 ps hold at FF, with 49 pins over the slew limit; its route took four attempts, three of them stopped on pins without access point. Its finish and sign-off had not completed at this commit, so its figures are not yet signed off.
 Run slice-9 (runs/slice-9.rst) took the rebudgeted slice port set, and flat timing with it meets every port budget in all eight instances, but its ECO left -10.4 ps of hold at FF at two SRAM address pins; run slice-10 (runs/slice-10.rst) found the cause in the placement estimate of the clock nets that the ECO changes, and repairs in a second ECO round on their extraction.
 RTL freeze is declared at commit 53638f1, with the slice and die outlines in the specification (doc/plan.rst, section RTL freeze); one change after it, the scan gates of the slice chains, is listed there with its reason.
 
@@ -52,7 +52,7 @@ Known weaknesses, besides the open items of `signoff/pending`:
 the grid change against the two DRC rules (flow/rufiji_rtu/pdn.tcl) is built into run top-14, whose ECO did not finish; the layout in this table has the earlier grid;
 in top-13 the ECO's repair could not see the wires of the nets it made, so its own view ended 140 ps kinder than the extraction, and its repeaters left 105 slew misses; the ECO stages of both levels now repair on a placement estimate under the extraction; the slice's ECO repairs in a second round, on the extraction of the clock nets that its first round changes (runs/slice-10.rst), and the top's ECO now does the same (a845f1c), which has not yet run;
 the ECO's clock moves of the gated branches are chosen from the arrivals before it, once, and the top's gated branches still spread about their registers' mean, since the tree builder hangs the clock gates on delay chains of the slices' tree;
-after a pin without access point (DRT-1231) the ECO's router restarted from a half-routed state (slice-8 ended at 113 markers that way, and top-14's ECO began its second pass at 35,154 violations and was stopped); each ECO route now runs in a session of its own from the database written before it (flow/scripts/eco_run.tcl), and in top-15's first ECO round a route after a real stop started again at the level of the first (runs/top-15.rst), though the access step left the flop on its own site;
+after a pin without access point (DRT-1231) the ECO's router restarted from a half-routed state (slice-8 ended at 113 markers that way, and top-14's ECO began its second pass at 35,154 violations and was stopped); each ECO route now runs in a session of its own from the database written before it (flow/scripts/eco_run.tcl), and in top-15's first ECO round a route after a real stop started again at the level of the first (runs/top-15.rst), though the access step left the flop on its own site; in its second round the router stopped three times, twice an hour into its attempt on pins it had reached until then, so each stop cost the whole route again (4 h 56 min for the stage), and pin_access run alone before the route found an access point on every signal pin, so no check before the route names those pins yet;
 five mutants of the top's default draw survive the bench (26 of 30 caught, the bar): the result FIFO's registered ready and second-entry clock gate, the slice output_free and the tester sequencer's slot_free, which no stimulus at the top's ports seems to reach (a result waits at most seven cycles in its FIFO's first entry, and the slice's next one comes 12 cycles later; by reasoning and by probes in every bench run, not proved), and bit 19 of the leaves-completed counter, which needs 524,288 leaves;
 duplicates reports the Hilbert-curve code shared by flow/scripts/scan_stitch.tcl and top_scan_stitch.tcl, and the rounding code shared by rtu_fadd and rtu_fma.
 One unit per tester comes nearest the cell estimate but cannot reach the throughput target (runs/sizing.rst).
