@@ -14,7 +14,7 @@ The slice `rtu_slice` at its frozen outline with the rebudgeted port set (run sl
 The top `rufiji_rtu` of run top-13 (frozen outline, detailed route with 0 violations, the scripted ECO stage of 7a52103 on the routed database, GDS) was run through every check of the sign-off, in modes func and shift at SS, TT and FF (in four runs, its figures recorded in runs/signoff.csv): 23 checks pass, among them equiv, rtl, structure, gatesim, crossings, clocks, faults, record, placement, routing, grid, IR, LVS, power, levels, bench, coverage and mutants; slack (setup -147.9 ps at SS, hold -34.9 ps at FF), electrical (105 slew misses) and size stay open, and drc fails on two width rules in the power grid's via stacks, which the flow's grid now avoids (runs/top-13.rst).
 Its misses are listed in `signoff/pending`, with the project's own checks of the targets that the command does not measure.
 Run top-14 (runs/top-14.rst) rebuilt the top with the capped grid and a placement estimate calibrated on top-13's extraction: it reached its ECO at -108.0 ps setup and -36.1 ps hold extracted (top-13: -292.0 and -117.3 ps), but its ECO's detailed route stopped on an inaccessible pin and was stopped, so its figures are not yet signed off.
-Run top-15 (runs/top-15.rst) is the first top built through `make`, from an empty work folder against the views of slice-10: it reaches its ECO at -106.3 ps setup (TNS -995.0 ps, top-14: -2,944.5 ps) and -54.7 ps hold extracted; its ECO in two rounds (runs/top-15.rst) ended, extracted, at -19.6 ps setup (TNS -20.7 ps) at SS and +0.8 ps hold at FF, with 49 pins over the slew limit; its route took four attempts, three of them stopped on pins without access point. Its finish and sign-off had not completed at this commit, so its figures are not yet signed off.
+Run top-15 (runs/top-15.rst) is the first top built through `make`, from an empty work folder against the views of slice-10: it reaches its ECO at -106.3 ps setup (TNS -995.0 ps, top-14: -2,944.5 ps) and -54.7 ps hold extracted; its ECO in two rounds (runs/top-15.rst) ended, extracted, at -19.6 ps setup (TNS -20.7 ps) at SS and +0.8 ps hold at FF, with 49 pins over the slew limit; its route took four attempts, three of them stopped on pins without access point. On its finished layout, sign-off's slack check (run alone) reads setup -19.6 ps at SS in mode func on 2 endpoints and hold met everywhere, and electrical 44 slew misses at SS; flat timing with slice-10 reads -5 ps of hold at FF on a slice port path (runs/top-15.rst, runs/budget-top15-slice10.rst). The deck and the other checks have not run on it, so its figures are not yet signed off.
 Run slice-9 (runs/slice-9.rst) took the rebudgeted slice port set, and flat timing with it meets every port budget in all eight instances, but its ECO left -10.4 ps of hold at FF at two SRAM address pins; run slice-10 (runs/slice-10.rst) found the cause in the placement estimate of the clock nets that the ECO changes, and repairs in a second ECO round on their extraction.
 RTL freeze is declared at commit 53638f1, with the slice and die outlines in the specification (doc/plan.rst, section RTL freeze); one change after it, the scan gates of the slice chains, is listed there with its reason.
 
