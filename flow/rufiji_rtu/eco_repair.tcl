@@ -1,6 +1,8 @@
-# Second round of the top's ECO stage (flow/scripts/eco_run.tcl): electrical, setup and hold
-# repair on the first round's routed database and extraction, with each slice's view of the
-# corner, so that the clock nets that the first round changed are read as routed.
+# Second and third rounds of the top's ECO stage (flow/scripts/eco_run.tcl): electrical, setup
+# and hold repair on the previous round's routed database and extraction, with each slice's view
+# of the corner, so that the clock nets that the first round changed are read as routed, and
+# in the third round the nets that the second round's repair made (on top-15 they left 49 slew
+# misses and -19.6 ps of setup, seen on the placement estimate alone; runs/top-15.rst).
 set eco_odb $::env(RESULTS_DIR)/5_4_eco.odb
 source $::env(PROJECT_DIR)/flow/scripts/eco_load.tcl
 
@@ -19,11 +21,20 @@ estimate_parasitics -placement
 read_corners $::env(RESULTS_DIR)/5_4_eco.spef
 report_corners first_round
 
+# the third round trims the slice clock pins first (eco_final.tcl)
+if {[info exists eco_pre_repair]} {
+  source $eco_pre_repair
+  report_corners trimmed
+}
+
 # scan_en is constant in mode func, so it is freed for the electrical repair alone (as after the tree)
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0 -repair_tns 25 -skip_gate_cloning -verbose
+# Buffer removal stays off, as it would take out the hold repair's delay cells. On top-15's
+# third round it stopped the incremental global route in the first pass (GRT-0703, no segment
+# at the pin position); the second round had removed no buffer.
+repair_timing -setup -setup_margin 0 -repair_tns 25 -skip_gate_cloning -skip_buffer_removal -verbose
 
 # The delay cells serve hold alone, as after the tree: freed before the electrical repair, they
 # became its repeaters (top-13, first round: wire30775, an HB1xp67, drove 27 fF with 514 ps).
