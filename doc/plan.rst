@@ -832,6 +832,7 @@ The rebudgeted set comes from the budget table on the final netlists and extract
 For hold, each group whose outside part fell below zero somewhere gets that much plus 15 ps as an external hold time.
 constraints/rtu_slice_func.sdc carries it from commit 8081f73 on, first in run slice-9; run slice-8 was signed off with the first set.
 Flat timing of top-13's final netlists with slice-9's (runs/budget-top13-slice9) meets the rebudgeted set in every group and instance, with at least +0.034 ns at setup (u_slice7 qw_data and res_valid) and +0.015 ns at hold (u_slice4 res_data); slice-9 itself was not signed off (runs/slice-9.rst); run slice-10, the same slice with the ECO in two rounds, is signed off with the rebudgeted set (runs/slice-10.rst).
+Flat timing of top-15's final netlists after its third ECO round with slice-10's (runs/budget-top15r3-slice10) leaves u_slice7 qw_credit 18 ps under its setup budget, and every other group in every instance within its budget.
 
 .. list-table::
    :header-rows: 1

@@ -243,13 +243,23 @@ slice-1, slice-2 and top-2 ran on the RTL of the commit named with flow scripts 
      - slice-10.rst
    * - top-15
      - a845f1c
-     - built through make against slice-10's views; route 0 violations (before ECO -106.3 extracted); ECO in two rounds, routed after three DRT-1231 stops in round 2; extracted after it: setup -19.6, hold +0.8 (FF); 49 slew misses; finish, sign-off not complete in this record
-     - -19.6 (after ECO, extracted)
+     - built through make against slice-10's views; route 0 violations (before ECO -106.3 extracted); ECO in two rounds, routed after three DRT-1231 stops in round 2; finished; full sign-off: FAIL on drc (pending row left empty) and faults, open size, slack, electrical (44 slew pins)
+     - -19.6 (sign-off)
      - -21
-     - +0.8 (FF, after ECO, extracted)
+     - +0.8 (FF, sign-off)
      - 0
-     - 0 (router); deck not run
-     - not measured
+     - 0 (router); deck 0 on 570 windows
+     - 11,570
+     - top-15.rst
+   * - top-15, round 3
+     - a1d809b
+     - top-15's ECO stage with its third round (slice clock trim, repair on round 2's extraction), one DRT-1231 stop; finished; full sign-off: 27 checks pass, slack and drc among them; FAIL on faults (the clock-pin check fails at FF on the clean layout), open size and electrical (36 slew pins)
+     - +2.2 (sign-off)
+     - 0
+     - +0.8 (FF, sign-off)
+     - 0
+     - 0 (router); deck 0 on 570 windows
+     - 11,580
      - top-15.rst
 
 The bench and mutant runs that decided something are in bench-batch16.rst and mutants-slice.rst, and the synthesis at each FMA_UNITS in sizing.rst.

@@ -16,16 +16,16 @@ rufiji_rtu,bench_batch16_tests_per_kcycle,667.3
 rufiji_rtu,bench_burst_link_cycles,85
 rufiji_rtu,bench_cycles,18348
 rufiji_rtu,bench_tests_per_kcycle,666.4
-rufiji_rtu,cell_area_um2,11546.8
+rufiji_rtu,cell_area_um2,11580
 rufiji_rtu,core_area_um2,281321
 rufiji_rtu,die_area_um2,283563
 rufiji_rtu,excepted_endpoints,836
 rufiji_rtu,exceptions,10
-rufiji_rtu,hold_slack_ns,-0.034876
+rufiji_rtu,hold_slack_ns,0.000796
 rufiji_rtu,max_delays_ns,1.176
 rufiji_rtu,period_ns,1.176
-rufiji_rtu,power_mw,263.512
-rufiji_rtu,setup_slack_ns,-0.147865
+rufiji_rtu,power_mw,263.488
+rufiji_rtu,setup_slack_ns,0.002187
 rufiji_rtu,synth_cells,60509
 rufiji_rtu,timed_endpoints,53268
-rufiji_rtu,wire_length_um,1.23215e+06
+rufiji_rtu,wire_length_um,1.21527e+06
