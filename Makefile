@@ -1,13 +1,16 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 export FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
-# The top's detailed routing is most of its run (91 minutes on 14 threads in run top-12), so it
-# takes the machine's cores but one. Its result depends on the thread count, which is pinned here.
-TOP_ROUTE_CORES ?= 14
-# the top's other stages; the thread count is part of each stage's command, so that a stage run
-# again with another count is redone
-TOP_CORES ?= $(NUM_CORES)
+# Thread counts are pinned, since a stage's result depends on its thread count and the count is
+# part of each stage's command: a stage run with another count is redone. `make signoff`,
+# `make flat` and `make targets` therefore find every stage that a stage target built.
+# The slice's stages take 8 threads.
+override NUM_CORES := 8
+# The top's detailed routing and its ECO are most of its run (91 minutes on 14 threads in run
+# top-12), so they take the machine's cores but one.
+override TOP_ROUTE_CORES := 14
+# the top's other stages
+override TOP_CORES := 12
 export TMPDIR ?= /tmp
 
 stage = scripts/run_stage.sh

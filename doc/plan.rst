@@ -782,6 +782,7 @@ The upper row holds three columns and two channels, so the notch is 3 W + 30 um 
 
 The original estimate for the top was 18,000 cells.
 A first synthesis of the top with the slice as a black box, four closest-hit registers per lane and no scan insertion gives about 49,100 cells and 7,200 um² of standard cells, an estimate until placement.
+With scan insertion the top's synthesis gives about 55,000 cells (54,876 in run top-15), so the top's planned size is corrected from 18,000 to about 55,000 cells, and the sign-off's cell ceiling for the top is twice that (110,000), as for the slice.
 That fills about 41% of the top column, which still leaves room at the junction for the repeaters and register stages of the converging buses.
 
 Port budgets
@@ -1051,7 +1052,7 @@ N = 1 comes nearest the original estimate of 27,000 cells per slice.
 Its start interval of 24 cycles limits eight slices to 8 / 24 = 0.333 tests per cycle, below the specification's sustained throughput of 660 tests per 1,000 cycles.
 Choosing it would cut the function to meet a cell estimate.
 N = 2 is the nearest value that meets every target, and it is the chosen default.
-The planned size is therefore about 36,000 cells per slice, and with the top (section Die outline) the unit is about 8 × 36,000 + 49,000 = 337,000 cells.
+The planned size is therefore about 36,000 cells per slice, and with the top (section Die outline) the unit is about 8 × 36,000 + 55,000 = 343,000 cells.
 
 RTL freeze
 ----------

@@ -9,6 +9,10 @@ inputs=$3
 shift 3
 [ "$1" = "--" ] && shift
 
+# The command names the checkout's own path (DESIGN_CONFIG, WORK_HOME), which is taken out, so
+# that a build folder made in one checkout serves another checkout of the same content.
+command="$*"
+command=${command//$(pwd)/.}
 digest=$( { for path in $inputs; do
               if [ -d "$path" ]; then
                 find "$path" -type f -print0 | sort -z | xargs -0 sha256sum
@@ -17,7 +21,7 @@ digest=$( { for path in $inputs; do
               else
                 echo "missing $path"
               fi
-            done; echo "$*"; } | sha256sum | cut -d' ' -f1 )
+            done; echo "$command"; } | sha256sum | cut -d' ' -f1 )
 
 if [ -e "$output" ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$digest" ]; then
   echo "up to date: $output"

@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+# slice outline at RTL freeze: 53% utilization, 112.644 um by 163.620 um
+[[goal]]
+figure = "die_area_um2"
+max = 18431

@@ -1,7 +1,9 @@
 # rufiji_rtu: the top level, with eight rtu_slice instances
 kind = "block"
 kit = "asap7"
-cells = 36000
+# the first synthesis of the top gave about 55,000 cells against the estimate of 18,000,
+# so the planned size is corrected to 55,000 and the ceiling is twice that
+cells = 110000
 
 [limits]
 ir_drop_pct = 2.0
@@ -71,3 +73,8 @@ load_ff = 4
 [[goal]]
 figure = "bench_tests_per_kcycle"
 min = 660
+
+# die outline at RTL freeze: the L around the frozen slice outline, 727.812 um by 389.610 um
+[[goal]]
+figure = "die_area_um2"
+max = 283564

@@ -50,7 +50,7 @@ FMA_UNITS is 2.
 
 Known weaknesses, besides the open items of `signoff/pending`:
 `make signoff` has not yet run through on this flow in one call: slice-10 was built through `make` from an empty work folder, and top-15 through `make` to its ECO's second round; its third round ran as a continuation of that stage with the stage's own steps, its stamp was then written for the three rounds of a1d809b (as were the top's earlier stamps after a `make flat` without TOP_CORES=12 had started the top again), and the finish, sign-off, flat timing and target checks ran one by one; a build from a clean checkout would run the three rounds in one stage, which has not been seen;
-`make flat`, `make targets` and `make signoff` take the default TOP_CORES of 8, so after a build with TOP_CORES=12 they build the top again unless they are given the same count;
+the thread counts are pinned in the Makefile (8 for the slice, 12 for the top, 14 for the top's detailed routing and ECO), so `make flat`, `make targets` and `make signoff` rebuild nothing that a stage target built;
 the top's third ECO round reads the nets ahead of the trimmed slice clock chains on the placement estimate, which was 35 ps early at FF for slice 7, and its electrical repair leaves nets whose loads sit in one cluster far from a large driver (runs/top-15.rst);
 the ECO's clock moves of the gated branches are chosen from the arrivals before it, once, and the top's gated branches still spread about their registers' mean, since the tree builder hangs the clock gates on delay chains of the slices' tree;
 after a pin without access point (DRT-1231) the ECO's router restarted from a half-routed state (slice-8 ended at 113 markers that way, and top-14's ECO began its second pass at 35,154 violations and was stopped); each ECO route now runs in a session of its own from the database written before it (flow/scripts/eco_run.tcl), and in top-15's first ECO round a route after a real stop started again at the level of the first (runs/top-15.rst), though the access step left the flop on its own site; in its second round the router stopped three times, twice an hour into its attempt on pins it had reached until then, so each stop cost the whole route again (4 h 56 min for the stage), and pin_access run alone before the route found an access point on every signal pin, so no check before the route names those pins yet; its third round stopped once more on the flop that stopped the first round, 7 minutes in;
