@@ -5,7 +5,12 @@
 # are routed again globally, and 5_4_eco_groute.odb is written again for the next route.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_4_eco_groute.odb
+# a stop after the route's checkpoint is repaired on the checkpoint, from which the route goes on
+set routed $::env(RESULTS_DIR)/5_4_eco_droute.odb
+if {![file exists $routed]} {
+  set routed $::env(RESULTS_DIR)/5_4_eco_groute.odb
+}
+read_db $routed
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 
@@ -67,4 +72,4 @@ foreach inst $insts {
   }
 }
 global_route -end_incremental
-write_db $::env(RESULTS_DIR)/5_4_eco_groute.odb
+write_db $routed

@@ -10,7 +10,8 @@
 #           5_route.odb for the finish stage
 #   access  eco_access.tcl, only when the router stopped on a pin without access point
 #           (DRT-1231): moves each such cell to another site, takes the wires off its nets,
-#           routes them globally, and writes 5_4_eco_groute.odb again for the next route
+#           routes them globally, and writes 5_4_eco_groute.odb again for the next route, or
+#           the route's checkpoint 5_4_eco_droute.odb where the route had written one
 #   report  eco_report.tcl: extraction of the result (5_4_eco.spef) and its slack per corner
 #
 # The router keeps its state inside a session: in one session, the route after a DRT-1231 stop
@@ -24,6 +25,7 @@ proc eco_step {script} {
 
 set scripts $::env(PROJECT_DIR)/flow/scripts
 set access_file $::env(RESULTS_DIR)/5_4_eco_access.txt
+set checkpoint $::env(RESULTS_DIR)/5_4_eco_droute.odb
 set attempts 4
 set round 0
 foreach repair $::env(ECO_REPAIR) {
@@ -34,11 +36,19 @@ foreach repair $::env(ECO_REPAIR) {
   if {![file exists $::env(RESULTS_DIR)/5_4_eco_groute.odb]} {
     error "eco: $repair wrote no 5_4_eco_groute.odb"
   }
-  file delete -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_4_eco.spef
+  file delete -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_4_eco.spef $checkpoint
   for {set attempt 1} {1} {incr attempt} {
     file delete -force $access_file
     if {![catch {eco_step $scripts/eco_route.tcl} message]} {
-      break
+      if {[file exists $::env(RESULTS_DIR)/5_4_eco.odb]} {
+        break
+      }
+      if {![file exists $checkpoint]} {
+        error "eco: the route wrote neither 5_4_eco.odb nor its checkpoint"
+      }
+      # a checkpoint is no attempt: the route goes on from it in a new session
+      incr attempt -1
+      continue
     }
     if {![file exists $access_file]} {
       error "eco: detailed routing failed: $message"
