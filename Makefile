@@ -139,7 +139,7 @@ top-place: top-floorplan
 	  $(top_orfs) do-place
 
 top-cts: top-place
-	$(stage) $(top_stamps)/cts $(top_results)/4_cts.odb "$(top_stamps)/place flow/rufiji_rtu/cts_post.tcl flow/rufiji_rtu/slice_clock_balance.tcl scripts/liberty_clock_tree.tcl" -- \
+	$(stage) $(top_stamps)/cts $(top_results)/4_cts.odb "$(top_stamps)/place $(addprefix flow/rufiji_rtu/, slice_clock_tree.tcl cts_post.tcl slice_clock_tap.tcl) scripts/liberty_clock_tree.tcl" -- \
 	  $(top_orfs) do-cts
 
 # The scan links' hold misses (about 15,000 endpoints at the top) made the repair after global
@@ -156,11 +156,11 @@ top-route: top-grt
 # The route of a round writes a checkpoint after its second iteration, so that a stop on a pin
 # without access point (DRT-1231), which came an hour into a round of run top-15, is routed again
 # from the checkpoint.
-top_eco_rounds = flow/rufiji_rtu/eco.tcl flow/rufiji_rtu/eco_repair.tcl flow/rufiji_rtu/eco_final.tcl
+top_eco_rounds = flow/rufiji_rtu/eco.tcl flow/rufiji_rtu/eco_repair.tcl flow/rufiji_rtu/eco_repair.tcl
 top-eco: top-route
 	$(stage) $(top_stamps)/eco_extract $(top_results)/5_3_fillcell.spef "$(top_stamps)/route flow/scripts/eco_extract.tcl" -- \
 	  $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(stage) $(top_stamps)/eco $(top_results)/5_4_eco.odb "$(top_stamps)/eco_extract $(top_eco_rounds) flow/rufiji_rtu/gate_clock_balance.tcl flow/rufiji_rtu/slice_clock_trim.tcl $(eco_scripts)" -- \
+	$(stage) $(top_stamps)/eco $(top_results)/5_4_eco.odb "$(top_stamps)/eco_extract $(sort $(top_eco_rounds)) flow/rufiji_rtu/gate_clock_balance.tcl $(eco_scripts)" -- \
 	  $(top_orfs) NUM_CORES=$(TOP_ROUTE_CORES) ECO_ROUTE_CHECKPOINT_ITER=1 ECO_REPAIR="$(addprefix $(CURDIR)/,$(top_eco_rounds))" ECO_SDC=$(CURDIR)/constraints/rufiji_rtu_func.sdc ECO_SCAN_EN_FREE=0 \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_run.tcl RUN_LOG_NAME_STEM=5_4_eco
 

@@ -652,8 +652,46 @@ The top adds rails and M5 and M6 straps in the top column and the spine, and an 
 The mesh meets the slices' M6 straps through stacked vias.
 M8 straps are 1.6 um wide every 10.8 um, M9 straps 1.8 um wide every 6.0 um (the deck allows 2 um at most), and M8 runs over the slices too, so that current spreads sideways above a slice and not only in the slice's M6.
 
-The core clock enters on the south edge and is distributed along the spine to the eight slice clock pins and the top's registers.
-The top's tree allows for the insertion delay inside each slice.
+The core clock enters on the south edge under the top column.
+The top's registers get a tree from the tree builder, and the eight slice clock pins get a distribution of their own, which is built before that tree.
+
+The slice pins stand in six columns at the column pitch p (122.688 um), symmetric about the junction, with the upper row's pins on its south edge and the lower row's on its north edge, 60 um apart across the spine.
+Every pin is reached over six buffers, and each buffer drives p/2 of spine wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Position from the junction
+     - Cell
+     - Drives
+   * - root
+     - 0
+     - BUFx24
+     - both trunks
+   * - trunk 1 and 2
+     - p/2 and p on each side
+     - BUFx12f
+     - the next trunk buffer
+   * - trunk 3
+     - 3p/2, at the side's middle column
+     - BUFx16f
+     - three branch buffers
+   * - branch
+     - p (inner column), 2p (middle and outer column)
+     - BUFx12f
+     - two leaf buffers at its column
+   * - leaf
+     - at its column, 10 um inside the spine from its pin
+     - BUFx12f
+     - one slice clock pin over a 10 um stub
+
+The branch of the middle column turns back at 2p, so that its wire equals the others'.
+A column with one slice has a dummy leaf buffer where the second pin would be, so that every branch buffer has the same load.
+The root's input joins the built tree at the net whose arrival puts each slice's flip-flops nearest the top registers' mean clock arrival, at SS and FF, with the slice's insertion delay taken from its timing view.
+The distribution and the slice's own tree are longer than the top registers' tree, so the top's tree is then delayed behind that net by buffers (BUFx12f), one at a time while each brings the worst offset nearer zero.
+Clock nets are routed on M6 and M7 alone, and the placement estimate uses the mean of those two layers, so that the tree is built on the delays that it has once routed.
+
 Clock gates are ``ICGx1`` cells with their SE pin on ``scan_en``, behind the wrapper ``rtu_clock_gate``.
 Scan flip-flops replace the mapped flip-flops after synthesis, and the chains are listed in Rufiji-RTU interface, section Scan.
 

@@ -78,8 +78,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(wildcard $(SLICE_FAST_LIB))
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_scan_stitch.tcl
 
-# clock tree: the builder balances each slice's clock pin with the insertion delay that its
-# Liberty view gives; timing is repaired after the tree against the port budgets it sets
+# clock tree: the slice clock pins get a distribution of their own before the builder runs,
+# which then builds the top registers' tree; the distribution joins that tree after it, and
+# timing is repaired against the port budgets that the joined tree sets
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/slice_clock_tree.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
 export SLICE_SLOW_VIEW = $(SLICE_LIB)
 export SLICE_FAST_VIEW = $(SLICE_FAST_LIB)
@@ -97,7 +99,10 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_pre.tcl
 export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/parasitics.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export MIN_CLK_ROUTING_LAYER = M4
+# Clock nets are held to M6 and M7, whose resistance differs by 5%, so that the estimate that
+# the tree and the slice distribution are built on holds once routed. On M4 and M5 the routed
+# tree of run top-15 reached slices 5 to 7 about 100 ps after its estimate.
+export MIN_CLK_ROUTING_LAYER = M6
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 

@@ -1,7 +1,7 @@
 # First round of the top's ECO stage (flow/scripts/eco_run.tcl), on the routed top and the
 # extraction of eco_extract.tcl, with each slice's view of the corner: port buffers, repeaters on
 # the scan gates' port wires and the clock moves of the gated branches, legalized and routed.
-# The later rounds (eco_repair.tcl, then eco_final.tcl) repair timing on their extraction:
+# The later rounds (eco_repair.tcl, twice) repair timing on their extraction:
 # slew on long nets and hold on scan links, whose skew the final tree sets, which the repair
 # after global routing leaves to the routed wires.
 set eco_odb $::env(RESULTS_DIR)/5_3_fillcell.odb

@@ -2,7 +2,8 @@
 # and hold repair on the previous round's routed database and extraction, with each slice's view
 # of the corner, so that the clock nets that the first round changed are read as routed, and
 # in the third round the nets that the second round's repair made (on top-15 they left 49 slew
-# misses and -19.6 ps of setup, seen on the placement estimate alone; runs/top-15.rst).
+# misses and -19.6 ps of setup, seen on the placement estimate alone; runs/top-15.rst). The
+# third round runs this script again.
 set eco_odb $::env(RESULTS_DIR)/5_4_eco.odb
 source $::env(PROJECT_DIR)/flow/scripts/eco_load.tcl
 
@@ -21,15 +22,9 @@ estimate_parasitics -placement
 read_corners $::env(RESULTS_DIR)/5_4_eco.spef
 report_corners first_round
 
-# the third round trims the slice clock pins first (eco_final.tcl)
-if {[info exists eco_pre_repair]} {
-  source $eco_pre_repair
-  report_corners trimmed
-}
-
 # scan_en is constant in mode func, so it is freed for the electrical repair alone (as after the tree)
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 60 -verbose
 set_case_analysis 0 [get_ports scan_en]
 # Buffer removal stays off, as it would take out the hold repair's delay cells. On top-15's
 # third round it stopped the incremental global route in the first pass (GRT-0703, no segment
