@@ -24,7 +24,7 @@ report_corners first_round
 
 # scan_en is constant in mode func, so it is freed for the electrical repair alone (as after the tree)
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 60 -verbose
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 set_case_analysis 0 [get_ports scan_en]
 # Buffer removal stays off, as it would take out the hold repair's delay cells. On top-15's
 # third round it stopped the incremental global route in the first pass (GRT-0703, no segment

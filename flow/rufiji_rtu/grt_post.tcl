@@ -6,7 +6,7 @@
 estimate_parasitics -global_routing
 # scan_en is constant in mode func, so it is freed for the electrical repair alone
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 60 -verbose
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
