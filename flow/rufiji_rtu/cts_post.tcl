@@ -8,8 +8,7 @@ estimate_parasitics -placement
 # loads. It is freed for the electrical repair alone, which builds its buffer tree.
 # Wires are cut at 60 um. In run top-15, 36 pins broke the slew limit once routed, each on a net
 # whose loads sat in one cluster 80 to 110 um from a large driver, where the routed wire came out
-# on the lower layers at up to 44 ohm/um against the estimate's 32. The cut is made here alone:
-# on the global route's lengths it took an hour and 6,000 more buffers on top-15's placement.
+# on the lower layers at up to 44 ohm/um against the estimate's 32.
 unset_case_analysis [get_ports scan_en]
 repair_design -max_wire_length 60 -verbose
 set_case_analysis 0 [get_ports scan_en]

@@ -6,6 +6,8 @@
 estimate_parasitics -global_routing
 # scan_en is constant in mode func, so it is freed for the electrical repair alone
 unset_case_analysis [get_ports scan_en]
+# Wires are cut at 60 um in the repair after the clock tree alone: on the global route's
+# lengths the cut took an hour and 6,000 more buffers on top-15's placement.
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
