@@ -9,6 +9,8 @@ Rows A to E are faults found later in rules that the design added, each with its
 Row F is a fault that the top testbench found after the RTL was written, and its fix changed the architecture.
 Row G is a timing fault that the first top clock tree showed, and its fix took the last spare cycle of the result path.
 The changed result path was reviewed again in the same way, and no fault was found in it.
+Rows H1 to H8 come from a review of the slice clock distribution (Rufiji-RTU plan, section Power and clock), given only the requirements and the plan.
+Their coverage names the check that judges each on a routed top; where no routed top with the distribution exists yet, the row says so.
 All fixes are part of Rufiji-RTU specification or Rufiji-RTU interface.
 Coverage marked open has not been run yet.
 Testbench runs marked as passing pass in the sign-off command's bench check.
@@ -131,3 +133,56 @@ Testbench runs marked as passing pass in the sign-off command's bench check.
      - Top testbench (all runs), tests/latency (6 cycles).
        Pass.
        A probe of the FIFOs, allocator and crossbar under random traffic and resets, with a result offered every cycle, found no lost, repeated or changed result in about 200,000 results.
+   * - H1
+     - A slice pin may stand up to 58.8 ps (5% of the period) from the top registers' mean, while the rebudgeted port set leaves 32 ps of setup at ``qw_data``, 33 ps at ``res_valid`` and 15 ps of hold at ``res_data``.
+       An offset within the clock-pin limit can still break a port budget.
+     - high
+     - The distribution is joined to the tree and the top's tree delayed so that the offset is least at both corners, not merely within the limit (at the clock tree on top-15's placement, -13.2 to -10.0 ps at SS and +23.9 to +26.4 ps at FF).
+     - scripts/check_clock_pins.tcl on the final extraction at SS and FF, and the budget table from flat timing per port group and instance.
+       Open until a routed top with the distribution exists.
+   * - H2
+     - Below the tap the slice path (six buffers and the slice's tree) and the top's path (the delay buffers and the top's tree) share nothing, so the 5% derate applies to both in full.
+       At FF this can take more than the 15 ps of hold left at ``res_data``.
+     - high
+     - None in the structure.
+       The port paths are timed with the derate and reconvergence credit as the sign-off applies them.
+     - The sign-off's slack check at SS and FF in both modes, and flat timing.
+       Open until a routed top with the distribution exists.
+   * - H3
+     - The offset is taken against the mean of all top registers, while each slice port meets particular registers (packer, credit counters, result FIFOs), whose clock can differ from the mean by the top tree's own skew.
+     - medium
+     - The budget table judges each port group against the registers it meets, from flat timing.
+     - scripts/budget_table.py on flat timing of the routed top.
+       Open until a routed top with the distribution exists.
+   * - H4
+     - The delay buffers ahead of the top's tree delay every top register, so the top's own ports lose setup margin on outputs and hold margin on inputs.
+     - medium
+     - The top port constraints stand as they are, and their paths are timed with the delayed tree.
+     - The sign-off's slack check on the top ports at SS and FF.
+       Open until a routed top with the distribution exists.
+   * - H5
+     - A tap below a clock gate would stop the slices' clock whenever the gate closes.
+     - high
+     - The tap is chosen only among the outputs of buffers that reach the clock port through buffers alone (flow/rufiji_rtu/slice_clock_tap.tcl).
+     - The tap script's own test on each candidate.
+       No separate check of the final database traces the slice pins back to the port.
+   * - H6
+     - The slice path carries about 307 um of M6 and M7 wire and the top's path is mostly cells, so one number of delay buffers cannot zero the offset at both corners.
+     - medium
+     - The number of delay buffers minimizes the worse of the two corners' offsets.
+       The remainder at the clock tree on top-15's placement is about 36 ps between the corners.
+     - scripts/check_clock_pins.tcl at SS and FF on the final extraction.
+       Open until a routed top with the distribution exists.
+   * - H7
+     - The repairs could resize, move or remove the distribution's cells, among them four dummy leaves that drive nothing.
+     - high
+     - Every distribution cell and net is marked dont_touch when it is built, and the root once it is joined.
+     - The distribution's cells in the final database against the stage's list.
+       Not yet compared on a routed top.
+   * - H8
+     - Clock nets share M6 with the spine's straps and buses, and M7 is the top's only layer over the slices, so holding every clock net to M6 and M7 may crowd the junction.
+       No crosstalk, electromigration or duty-cycle analysis is made.
+     - medium
+     - Judged at global routing of the top, whose overflow by layer is recorded in the run.
+       Crosstalk, electromigration and duty cycle are not analysed.
+     - The top's global route report.
