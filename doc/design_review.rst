@@ -183,6 +183,6 @@ Testbench runs marked as passing pass in the sign-off command's bench check.
      - Clock nets share M6 with the spine's straps and buses, and M7 is the top's only layer over the slices, so holding every clock net to M6 and M7 may crowd the junction.
        No crosstalk, electromigration or duty-cycle analysis is made.
      - medium
-     - Judged at global routing of the top, whose overflow by layer is recorded in the run.
+     - Judged at global routing of the top: held to M6 and M7, the clock nets overflowed 236 tracks of M6 at the junction (358 in all), so clock nets route on M4 to M7.
        Crosstalk, electromigration and duty cycle are not analysed.
-     - The top's global route report.
+     - The top's global route report (record of run top-16).

@@ -595,7 +595,7 @@ Every pin is reached over six buffers, each driving half a column pitch (61.344 
 A column with one slice has a dummy leaf where the second pin would be, so that all branch buffers see the same load.
 The root's input joins the built tree at the net whose arrival puts the slices' flops nearest the mean clock arrival at the top's registers, at SS and FF, with the slice's insertion delay taken from its Liberty views (section Clock pin).
 Because the distribution and the slice's own tree are longer than the top's tree, the top's tree is then delayed behind that net by ``BUFx12f`` buffers until the offsets stop improving.
-Clock nets are routed on M6 and M7 only.
+Clock nets are routed on M4 to M7.
 
 For the chip, the unit's clock is the pin ``clk``, and all port budgets are taken against the mean clock arrival at the unit's registers.
 The chip's clock tree must therefore deliver ``clk`` to the unit earlier than to the traversal and register-file registers by the unit's insertion delay, so that those registers see the edge together with the unit's.

@@ -690,7 +690,7 @@ The branch of the middle column turns back at 2p, so that its wire equals the ot
 A column with one slice has a dummy leaf buffer where the second pin would be, so that every branch buffer has the same load.
 The root's input joins the built tree at the net whose arrival puts each slice's flip-flops nearest the top registers' mean clock arrival, at SS and FF, with the slice's insertion delay taken from its timing view.
 The distribution and the slice's own tree are longer than the top registers' tree, so the top's tree is then delayed behind that net by buffers (BUFx12f), one at a time while each brings the worst offset nearer zero.
-Clock nets are routed on M6 and M7 alone, and the placement estimate uses the mean of those two layers, so that the tree is built on the delays that it has once routed.
+Clock nets are routed on M4 to M7, and the placement estimate of a clock wire uses the mean resistance and capacitance of those four layers. With every stage driving no more than p/2 of wire, the spread of those layers changes a stage by a few ps. Held to M6 and M7 alone, the top's clock nets overflowed M6 at the junction in global routing.
 
 Clock gates are ``ICGx1`` cells with their SE pin on ``scan_en``, behind the wrapper ``rtu_clock_gate``.
 Scan flip-flops replace the mapped flip-flops after synthesis, and the chains are listed in Rufiji-RTU interface, section Scan.

@@ -99,10 +99,10 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_pre.tcl
 export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/parasitics.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-# Clock nets are held to M6 and M7, whose resistance differs by 5%, so that the estimate that
-# the tree and the slice distribution are built on holds once routed. On M4 and M5 the routed
-# tree of run top-15 reached slices 5 to 7 about 100 ps after its estimate.
-export MIN_CLK_ROUTING_LAYER = M6
+# Clock nets route on M4 to M7. Held to M6 and M7, the top's 1,659 clock nets overflowed M6 at
+# the junction in global routing (236 of 358 overflowing tracks), where the spine's straps take
+# part of that layer.
+export MIN_CLK_ROUTING_LAYER = M4
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 

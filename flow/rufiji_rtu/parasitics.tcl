@@ -7,5 +7,5 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # 1.048 on those (0.993 over all), so the layer values that it uses stay as they are.
 set_wire_rc -signal -resistance 3.23151E-02 -capacitance [expr {1.2 * 1.73323E-01}]
 
-# clock nets are routed on M6 and M7 (MIN_CLK_ROUTING_LAYER), at the mean of the two layers
-set_wire_rc -clock -resistance 1.21965E-02 -capacitance 1.61588E-01
+# clock nets are routed on M4 to M7 (MIN_CLK_ROUTING_LAYER), at the mean of those layers
+set_wire_rc -clock -resistance 1.60005E-02 -capacitance 1.71051E-01
