@@ -6,11 +6,8 @@ estimate_parasitics -placement
 
 # scan_en is constant in mode func, so the resizer would leave it unbuffered on its 12,000
 # loads. It is freed for the electrical repair alone, which builds its buffer tree.
-# Wires are cut at 60 um. In run top-15, 36 pins broke the slew limit once routed, each on a net
-# whose loads sat in one cluster 80 to 110 um from a large driver, where the routed wire came out
-# on the lower layers at up to 44 ohm/um against the estimate's 32.
 unset_case_analysis [get_ports scan_en]
-repair_design -max_wire_length 60 -verbose
+repair_design -verbose
 set_case_analysis 0 [get_ports scan_en]
 
 source $::env(TOP_FLOW_DIR)/slice_clock_tap.tcl

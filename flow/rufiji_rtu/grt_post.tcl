@@ -6,9 +6,12 @@
 estimate_parasitics -global_routing
 # scan_en is constant in mode func, so it is freed for the electrical repair alone
 unset_case_analysis [get_ports scan_en]
-# Wires are cut at 60 um in the repair after the clock tree alone: on the global route's
-# lengths the cut took an hour and 6,000 more buffers on top-15's placement.
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+# In run top-15, 36 pins broke the slew limit once routed, each on a net whose loads sat in one
+# cluster 80 to 110 um from a large driver, where the routed wire came out on the lower layers at
+# up to 44 ohm/um; the worst read 1.63 times its slew on the global route's parasitics, so the
+# slew margin is 40%. A cut of every wire at 60 um after the clock tree took 9,535 buffers and
+# overflowed the global route at the corner of slice 5's pin edge.
+repair_design -slew_margin 40 -cap_margin 20 -verbose
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
