@@ -1,0 +1,152 @@
+Run top-16 and slice-11: the release build
+==========================================
+
+The release build is `make` from a clean checkout into an empty build folder, with the thread counts pinned in the Makefile (8 for the slice, 12 for the top, 14 for the top's detailed routing and ECO).
+It began at commit 4fc726a and took each later commit as it landed, between stages, so that every stage ran on the content its stamp names.
+
+Slice-11
+--------
+
+The slice stages (synthesis to finish and the three views) ran at 4fc726a to 0f99421 in 1 h 46 min, the ECO stage included.
+Its layout is the layout of run slice-10: the netlist, extraction and GDS differ only in the source path inside some net names, and the three Liberty views are byte for byte the same.
+``signoff run signoff/rtu_slice.toml`` on it::
+
+   PASS  slack        36 of 36 items passed, 97 s
+   PASS  electrical   13 of 13 items passed, 96 s
+   PASS  drc          3 of 3 items passed, 338 s
+   PASS  goals        1 of 1 items passed, 0 s
+   figures: synth_cells=35979 die_area_um2=18431 core_area_um2=17839 cell_area_um2=5947.8
+            wire_length_um=2.53e+05 power_mw=30.05 period_ns=1.176 setup_slack_ns=0.053972
+            hold_slack_ns=0.002951 timed_endpoints=23964
+   SIGNOFF PASS rtu_slice: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+The lock check reads N/A there, since the clean checkout stands where the specification's lock folder is not beside it.
+The die area goal (18,431 um2) passes.
+
+Slice clock distribution
+------------------------
+
+The top's clock tree stage now builds the slice clock distribution first (flow/rufiji_rtu/slice_clock_tree.tcl), takes the slice pins off the clock net, lets the tree builder build the tree of the top's 11,785 registers, and then joins the distribution to that tree (flow/rufiji_rtu/slice_clock_tap.tcl).
+The structure is described in Rufiji-RTU specification, section Power and clock.
+Its stage log on top-16's placement, at commit 038596f::
+
+   slice clock: columns at 56.172 um, pitch 122.688 um, junction 362.892 194.805 um
+   slice clock: distribution delay 250.7 ps (slow, late) and 137.4 ps (fast, early)
+   slice clock: tap clk predicted 34.4 ps, joined 121.4 ps
+   slice clock: root joined to clk, worst offset 121.4 ps
+   slice clock: 8 delay buffers ahead of the top registers' tree, worst offset 26.6 ps
+
+Every later tap on the tree was later still, so the root joins the clock port's net, and the top's tree is delayed behind it by eight BUFx12f.
+scripts/check_clock_pins.tcl on the clock tree stage's database (placement estimate, clock wires at the mean of M4 to M7)::
+
+   top registers on clk: 11785, insertion delay (mean arrival) 638.2 ps, skew 136.4 ps      (SS)
+   instance     pin_ps insertion_ps internal_ps  offset_ps  verdict
+   u_slice0      366.9        264.9      631.8       -6.5  within
+   u_slice2      363.5        264.9      628.4       -9.9  within
+   u_slice5      363.2        264.9      628.1      -10.1  within
+   u_slice7      364.5        264.9      629.4       -8.9  within
+   PASS clock_pins: slow: every slice within 58.8 ps of the top's mean clock arrival
+
+   top registers on clk: 11785, insertion delay (mean arrival) 409.0 ps, skew 106.7 ps      (FF)
+   u_slice0      248.2        183.8      432.0       23.0  within
+   u_slice5      244.7        183.8      428.4       19.5  within
+   PASS clock_pins: fast: every slice within 58.8 ps of the top's mean clock arrival
+
+.. list-table:: Slice clock pins against the top registers' mean, ps
+   :header-rows: 1
+
+   * - Run, database
+     - SS
+     - FF
+   * - top-15, clock tree stage, placement estimate
+     - slices 5 to 7 at -9.8, -4.7 and -34.6 (the others not recorded)
+     - not recorded
+   * - top-15, before the ECO, extraction
+     - up to +107.8 (slices 5 to 7)
+     - over +100 (slices 5 to 7)
+   * - top-15, final, extraction
+     - -34.3 to +35.0
+     - -5.4 to +80.1
+   * - top-16, clock tree stage, placement estimate
+     - -10.1 to -6.4
+     - +19.5 to +23.0
+   * - top-16, extraction
+     - not yet routed
+     - not yet routed
+
+The eight pins lie within 3.7 ps of each other at both corners.
+The offset between the corners (about 30 ps) stays, because the slice path holds about 307 um of wire and the top's tree is mostly cells.
+Whether the extraction agrees with the estimate at the slice pins is open until top-16 is routed.
+The post-route trim of top-15's third ECO round (slice_clock_trim.tcl) has left the flow, and the third ECO round runs the second round's repair again.
+
+Clock layers
+------------
+
+With the clock nets held to M6 and M7 (commit a43ead9), the global route failed::
+
+   M6             1248179        206470           16.54%             2 /  0 / 236
+   Total         11446804       2341408           20.45%            19 / 13 / 358
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+All 18 overflowing cells stood at the north-west corner of slice 5 (x 368 to 371 um, y 163 to 165 um), at the end of its pin edge next to the top column.
+That run also carried a cut of every wire at 60 um in the repair after the clock tree (``RSZ-0038 Inserted 9535 buffers in 5018 nets``), and a global route of the same database with clock nets on M4 to M7 gave the same 358 overflows, so the cut, not the clock layers, crowded that corner.
+Clock nets route on M4 to M7 again (commit 2d739e8), with the clock wire estimate at the mean of those four layers, and the cut left the flow (commit 038596f).
+
+Slew
+----
+
+Top-15's 36 slew misses after its ECO sat on nets whose loads stood in one cluster 80 to 110 um from a large driver.
+On the final extraction one of them reads::
+
+     Cap   Slew  Delay   Time   Description
+    40.9   12.7   27.8 1353.2 v wire33206/Y (BUFx16f_ASAP7_75t_L)
+          413.7  137.6 1490.8 v _076262_/A2 (OAI22x1_ASAP7_75t_L)
+
+with 31.2 fF of wire on eight loads 78 um away, about 44 ohm/um, the resistance of the lower layers, against the 32 ohm/um of the estimate.
+The cut at 60 um (above) was dropped for its buffer count.
+The repair after global routing now takes a slew margin of 40% in place of 20%, since the worst of these read 1.63 times its global-route slew once extracted.
+Whether that clears the misses is open until top-16 is routed.
+Top-16's global route, with that repair, at commit 038596f, routed without overflow::
+
+   M6             1248179        285117           22.84%             0 /  0 /  0
+   Total         11446782       2103542           18.38%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1356304 um
+
+The repair found 1,449 slew violations on the global route's parasitics, resized 627 cells and added 1,083 buffers, and 24 pins were left over the limit, the worst of them eight OAI22 inputs on one net, and the root of the slice clock distribution, which the clock port feeds over about 240 um of wire::
+
+   _073270_/A2                           320.00  373.53  -53.53 (VIOLATED)
+   _079276_/A2                           320.00  373.40  -53.40 (VIOLATED)
+   slice_clock_root/A                    320.00  335.20  -15.20 (VIOLATED)
+
+ECO route checkpoint
+--------------------
+
+Each route of the top's ECO stage now writes a checkpoint after its second iteration (5_4_eco_droute.odb), and the next session routes on from it (flow/scripts/eco_route.tcl, ECO_ROUTE_CHECKPOINT_ITER in the Makefile).
+After a DRT-1231 stop past the checkpoint, the access step moves the named cell, takes the wires off its nets and routes them globally on the checkpoint, and the route goes on from there.
+The router's continuation was run on the platform's gcd design: its route to the checkpoint ended at 9 violations, and the route from the checkpoint, in a new session, kept the existing wires and ended at 0.
+The stage's sequence (checkpoint, stop, access step, route on, report) was run with a stand-in for openroad that writes the same files.
+No real stop has met the checkpoint yet, so the stage time after a stop is not measured; in top-15 the three stops of round 2 cost about four hours of its 4 h 56 min.
+
+Stage times
+-----------
+
+.. list-table:: release build, top
+   :header-rows: 1
+
+   * - Stage
+     - Threads
+     - Time
+   * - synthesis and floorplan
+     - 12
+     - 5 min (21:53 to 21:58, commit 2d739e8)
+   * - placement
+     - 12
+     - 13 min
+   * - clock tree
+     - 12
+     - 11 min (commit 038596f)
+   * - global routing with its repair
+     - 12
+     - 26 min (the repair after it 18 min of that)
+
+The release build was stopped after its global routing, at the end of this session's time, so detailed routing, the ECO, the finish and the top's sign-off are still to run.
