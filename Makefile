@@ -223,3 +223,6 @@ check: tests bench early floorplan-check scan-check
 
 clean:
 	rm -rf build/rtu_slice build/rufiji_rtu build/tests build/signoff
+
+# hand-off views and their check against the netlists
+include mk/handoff.mk

@@ -45,6 +45,45 @@ The eleven other shader cores use the same slice views and the same top.
 The slice views are valid in both orientations used here (R0 and MX), and its one set of port budgets covers the worst of the eight placements of this floorplan.
 A core that places the unit in another outline must keep each slice within the wire lengths of Rufiji-RTU specification, section Port budgets.
 
+Building the hand-off
+---------------------
+
+The sentence above holds once ``make handoff`` has run: the target (mk/handoff.mk) collects the views from the final databases of both levels into build/handoff/, with the slice in rtu_slice/ and the top in rufiji_rtu/.
+The flow's stage targets build what is missing first, and a missing file stops the target.
+``make handoff HANDOFF_BUILD=DIR`` collects them from finished runs in DIR and runs no stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - File
+     - ``rtu_slice``
+     - ``rufiji_rtu``
+   * - GDS, netlist, SPEF
+     - 6_final.gds, 6_final.v and 6_final.spef of the slice's finish stage
+     - the same files of the top's finish stage
+   * - LEF
+     - written by flow/rtu_slice/views.tcl in its SS session
+     - written by flow/rufiji_rtu/views.tcl in its SS session
+   * - Liberty
+     - SS, TT and FF, by flow/rtu_slice/views.tcl (``make slice-views``)
+     - SS and FF, by flow/rufiji_rtu/views.tcl (``make top-views``), each against the slice view of its corner
+   * - SDC
+     - constraints/rtu_slice_func.sdc and rtu_slice_shift.sdc
+     - constraints/rufiji_rtu_func.sdc and rufiji_rtu_shift.sdc
+
+The top's LEF is the die's bounding rectangle (727.812 x 389.61 um, run top-15) with an obstruction over all of it on every layer, the notch included.
+ORFS extracts ASAP7 with one process corner (rcx_patterns.rules), so each level has one SPEF, and it serves SS, TT and FF alike.
+Each Liberty view is written in an openroad session that loads only its own corner, from the level's functional SDC without set_driving_cell and with ``scan_en`` free, so that one view serves both modes.
+The SDC files read the sign-off procedures of /opt/signoff/sdc.tcl for their port budgets, so the chip's timing setup must provide that file or replace ``at_mean_arrival``.
+build/handoff/MANIFEST.tsv lists every file with its size, SHA-256, the stage that made it, its corners and the commit of the checkout (``git describe --dirty``).
+
+``make views-check`` times each Liberty view against its own level's netlist and SPEF at the view's corner (scripts/check_views.tcl), with the top's netlist bound to the slice view of the same corner.
+It compares clock-to-output delays, late and early, and setup and hold at every input, port by port, and fails when any of them differs by more than 5 ps.
+Its tables are in build/handoff/check/.
+The views of runs slice-10 and top-15 fail it at every corner, mostly on the optimistic side at the level above, since write_timing_model leaves the derates out of the setup and hold figures and takes every output arc from its latest path (runs/views-check.rst).
+Until the views pass, hold and setup across the slice boundary are judged by flat timing (``make flat``), not by the views.
+
 Slice abstract
 ==============
 

@@ -261,5 +261,25 @@ slice-1, slice-2 and top-2 ran on the RTL of the commit named with flow scripts 
      - 0 (router); deck 0 on 570 windows
      - 11,580
      - top-15.rst
+   * - slice-11
+     - 0f99421
+     - release build from a clean checkout; the layout of slice-10; full sign-off SIGNOFF PASS with the die-area goal
+     - +54.0 (sign-off)
+     - 0
+     - +3.0 (FF, sign-off)
+     - 0
+     - 0 (router and deck)
+     - 5,948
+     - top-16.rst
+   * - top-16
+     - 038596f
+     - release build: slice clock distribution, global route without overflow, 24 slew pins left on its parasitics; stopped before detailed routing
+     - +3.3 (after the tree)
+     - not run
+     - not run
+     - 0
+     - not run
+     - not run
+     - top-16.rst
 
 The bench and mutant runs that decided something are in bench-batch16.rst and mutants-slice.rst, and the synthesis at each FMA_UNITS in sizing.rst.

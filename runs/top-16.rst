@@ -118,6 +118,30 @@ The repair found 1,449 slew violations on the global route's parasitics, resized
    _079276_/A2                           320.00  373.40  -53.40 (VIOLATED)
    slice_clock_root/A                    320.00  335.20  -15.20 (VIOLATED)
 
+Feed of the distribution's root
+-------------------------------
+
+The root's input, on the clock port's net, had 335 ps of slew on the global route, with about 240 um of wire from the port.
+The tap now gets a repeater (BUFx12f) every 60 um along the column and the spine up to the root, and the top's tree is delayed behind the tap after that.
+On the same placement, at the clock tree stage (run in a folder of its own, not part of the release build)::
+
+   slice clock: root joined to clk, worst offset 120.6 ps
+   slice clock: 4 repeaters from the tap to the root, worst offset 179.8 ps
+   slice clock: 12 delay buffers ahead of the top registers' tree, worst offset 18.6 ps
+   slice clock: u_slice0 offset -13.3 ps slow, 18.6 ps fast
+   slice clock: u_slice5 offset -17.1 ps slow, 15.4 ps fast
+
+The offsets now span -17.1 to -13.2 ps at SS and +15.4 to +18.6 ps at FF, and the corners differ by about 32 ps where they differed by 38.
+Its global route had no overflow, the root was no longer over the slew limit, and 10 pins were left over it, the worst at 329.8 ps (eight OAI22 inputs of one net and two more).
+A buffer at the centroid of each such load cluster, inserted right after the repair, found no violator at that point, because the pins go over the limit only once the changed nets are legalized and routed again, so it was not kept.
+
+Hold at the slice outputs
+-------------------------
+
+The slice's Liberty view gives each output one arc, from its latest path, which the level above also takes for the early side, so the slice's outputs reach the top up to 12.8 ps earlier in its netlist than in its FF view (runs/views-check.rst).
+The top's hold repairs after the clock tree and in the ECO now time the slice arcs with an early derate of 0.89 in place of 0.95, about 12 ps at FF, and set it back afterwards.
+This has not run yet.
+
 ECO route checkpoint
 --------------------
 
@@ -149,4 +173,5 @@ Stage times
      - 12
      - 26 min (the repair after it 18 min of that)
 
-The release build was stopped after its global routing, at the end of this session's time, so detailed routing, the ECO, the finish and the top's sign-off are still to run.
+The release build was stopped after its global routing at commit 038596f, at the end of this session's time.
+The next commit changes the clock tree stage (the root's feed and the hold derate), so the top goes on from its clock tree, and detailed routing, the ECO, the finish and the top's sign-off are still to run.

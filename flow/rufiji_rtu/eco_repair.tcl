@@ -34,7 +34,12 @@ repair_timing -setup -setup_margin 0 -repair_tns 25 -skip_gate_cloning -skip_buf
 # The delay cells serve hold alone, as after the tree: freed before the electrical repair, they
 # became its repeaters (top-13, first round: wire30775, an HB1xp67, drove 27 fF with 514 ps).
 unset_dont_use [get_lib_cells */HB*]
+# The slice's Liberty view gives each output one arc, from its latest path, which the early side
+# takes too, so at FF its outputs arrive up to 12.8 ps earlier in the slice's netlist than in the
+# view (runs/views-check.rst). Hold is repaired with the slice arcs 6% earlier, about that much.
+set_timing_derate -early -cell_delay 0.89 [get_cells u_slice*]
 repair_timing -hold -hold_margin 10 -verbose
+set_timing_derate -early -cell_delay 0.95 [get_cells u_slice*]
 set_dont_use [get_lib_cells */HB*]
 
 report_corners repaired

@@ -142,6 +142,53 @@ odb::dbNet_destroy $root_net
 lassign [slice_offsets] worst offsets
 puts [format "slice clock: root joined to %s, worst offset %.1f ps" [$tap_net getName] $worst]
 
+# The tap can lie far from the root (the clock port is about 240 um from the junction), so its
+# wire to the root gets a repeater every 60 um, along the column and then the spine.
+proc pin_center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+if {[llength [$tap_net getBTerms]]} {
+  lassign [pin_center [[lindex [$tap_net getBTerms] 0] getBBox]] from_x from_y
+} else {
+  foreach iterm [$tap_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [pin_center [$iterm getBBox]] from_x from_y
+    }
+  }
+}
+lassign [pin_center [$::root_input getBBox]] to_x to_y
+set dbu [$block getDbUnitsPerMicron]
+set rise [expr {$to_y - $from_y}]
+set run [expr {$to_x - $from_x}]
+set length [expr {abs($rise) + abs($run)}]
+set feeds [expr {int($length / (60.0 * $dbu))}]
+set feed_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set feed_input $tap_net
+for {set feed 1} {$feed <= $feeds} {incr feed} {
+  set along [expr {$length * $feed / ($feeds + 1)}]
+  if {$along <= abs($rise)} {
+    set x $from_x
+    set y [expr {$from_y + ($rise < 0 ? -$along : $along)}]
+  } else {
+    set x [expr {$from_x + ($run < 0 ? -1 : 1) * ($along - abs($rise))}]
+    set y $to_y
+  }
+  set name slice_clock_feed_$feed
+  set feed_net [odb::dbNet_create $block $name]
+  $feed_net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $feed_master $name]
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed_input
+  [$buffer findITerm Y] connect $feed_net
+  set feed_input $feed_net
+}
+$::root_input disconnect
+$::root_input connect $feed_input
+estimate_parasitics -placement
+lassign [slice_offsets] worst offsets
+puts [format "slice clock: %d repeaters from the tap to the root, worst offset %.1f ps" $feeds $worst]
+
 # Where the slices are still late, the top registers' tree is delayed behind the tap, one buffer
 # at a time, while each brings the worst offset nearer zero.
 proc mean_offsets {offsets} {
@@ -163,7 +210,7 @@ for {set added 0} {$added < 16} {incr added} {
   set x 0
   set y 0
   foreach iterm [$tap_net getITerms] {
-    if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq "slice_clock_root"} continue
+    if {[$iterm isOutputSignal] || [string match slice_clock_* [[$iterm getInst] getName]]} continue
     lappend loads $iterm
     set box [[$iterm getInst] getBBox]
     incr x [expr {([$box xMin] + [$box xMax]) / 2}]

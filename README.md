@@ -58,7 +58,8 @@ the slice clock offsets differ by about 38 ps between SS and FF on the clock tre
 the 40% slew margin after global routing rests on top-15's worst ratio of routed to estimated slew, and no routed top has shown yet whether it clears the slew misses;
 the ECO's clock moves of the gated branches are chosen from the arrivals before it, once, and the top's gated branches spread about their registers' mean;
 five mutants of the top's default draw survive the bench (26 of 30 caught, the bar): the result FIFO's registered ready and second-entry clock gate, the slice output_free and the tester sequencer's slot_free, which no stimulus at the top's ports seems to reach (a result waits at most seven cycles in its FIFO's first entry, and the slice's next one comes 12 cycles later; by reasoning and by probes in every bench run, not proved), and bit 19 of the leaves-completed counter, which needs 524,288 leaves;
-duplicates reports the Hilbert-curve code shared by flow/scripts/scan_stitch.tcl and top_scan_stitch.tcl and the rounding code shared by rtu_fadd and rtu_fma; both are inputs of the signed-off slice, whose every stage a change would rebuild, so they stay as they are.
+duplicates reports the Hilbert-curve code shared by flow/scripts/scan_stitch.tcl and top_scan_stitch.tcl and the rounding code shared by rtu_fadd and rtu_fma, both inputs of the signed-off slice, whose every stage a change would rebuild, and the view steps that flow/rufiji_rtu/views.tcl repeats from flow/rtu_slice/views.tcl, which a change of the slice's views (runs/views-check.rst) is to replace;
+`make views-check` fails on the views of slice-10 and top-15 at every corner (runs/views-check.rst), so hold and setup across the slice boundary rest on flat timing, and the correction of the views is not applied yet.
 One unit per tester comes nearest the cell estimate but cannot reach the throughput target (runs/sizing.rst).
 
 ## Tools
@@ -74,6 +75,8 @@ The project needs these installed tools:
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make slice-route`, `make top-place` and the other stage targets | run one flow stage of one level and the stages before it, each only when its inputs have changed |
 | `make signoff` | builds every level to GDS and runs the full sign-off |
+| `make handoff` | collects the hand-off views of both levels into build/handoff/ with a manifest (mk/handoff.mk) |
+| `make views-check` | times each Liberty view against its own level's netlist and extraction (scripts/check_views.tcl) |
 
 CI runs `.ci/run`, which installs what is missing and calls `make check`.
 
