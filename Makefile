@@ -38,7 +38,7 @@ top_floorplan_inputs = $(addprefix flow/rufiji_rtu/, die_area.tcl floorplan.tcl 
   flow/scripts/top_geometry.tcl flow/scripts/scan_swap.tcl
 top_place_inputs = flow/scripts/top_scan_stitch.tcl flow/rufiji_rtu/parasitics.tcl
 
-.PHONY: all check model model-check tests test-fp test-models test-latency test-rate test-xprop \
+.PHONY: all check model model-check tests test-fp test-models test-latency test-rate test-xprop test-eco \
         bench bench-slice bench-top early early-slice early-top floorplan-check scan-check \
         slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-finish slice-views \
         top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-finish \
@@ -54,7 +54,7 @@ model-check:
 	python3 model/test_fp32.py
 
 # project tests
-tests: model-check test-models test-fp test-latency test-rate test-xprop
+tests: model-check test-models test-fp test-latency test-rate test-xprop test-eco
 
 test-models:
 	tests/models/run.sh
@@ -70,6 +70,9 @@ test-rate:
 
 test-xprop:
 	tests/xprop/run.sh
+
+test-eco:
+	tests/eco/run.sh
 
 # sign-off benches on the RTL
 bench: bench-slice bench-top
@@ -155,7 +158,9 @@ top-route: top-grt
 # timing and electrical repair on the routed top, against its extraction, in three rounds
 # The route of a round writes a checkpoint after its second iteration, so that a stop on a pin
 # without access point (DRT-1231), which came an hour into a round of run top-15, is routed again
-# from the checkpoint.
+# from the checkpoint. The stage keeps its state after each step (5_4_eco_state.txt), so that a
+# run cut off by the end of a session goes on from its last round, repair or checkpoint when the
+# stage's inputs are the same (tests/eco/run.sh).
 top_eco_rounds = flow/rufiji_rtu/eco.tcl flow/rufiji_rtu/eco_repair.tcl flow/rufiji_rtu/eco_repair.tcl
 top-eco: top-route
 	$(stage) $(top_stamps)/eco_extract $(top_results)/5_3_fillcell.spef "$(top_stamps)/route flow/scripts/eco_extract.tcl" -- \

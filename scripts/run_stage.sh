@@ -30,6 +30,8 @@ fi
 
 mkdir -p "$(dirname "$stamp")"
 rm -f "$stamp"
-"$@"
+# a stage that keeps its own state between runs (flow/scripts/eco_run.tcl) resumes only under
+# the same digest
+STAGE_DIGEST=$digest "$@"
 [ -e "$output" ] || { echo "stage did not produce $output" >&2; exit 1; }
 echo "$digest" > "$stamp"

@@ -24,28 +24,113 @@ proc eco_step {script} {
 }
 
 set scripts $::env(PROJECT_DIR)/flow/scripts
-set access_file $::env(RESULTS_DIR)/5_4_eco_access.txt
-set checkpoint $::env(RESULTS_DIR)/5_4_eco_droute.odb
+set results $::env(RESULTS_DIR)
+set access_file $results/5_4_eco_access.txt
+set checkpoint $results/5_4_eco_droute.odb
+set groute $results/5_4_eco_groute.odb
 set attempts 4
+
+# Resume across sessions. A round of the top's ECO takes about an hour, and a session can end
+# inside the stage. After each step that completes, the stage's state goes to 5_4_eco_state.txt:
+# the digest of the stage's inputs (STAGE_DIGEST, from scripts/run_stage.sh), the round, its
+# phase (repaired: 5_4_eco_groute.odb written; checkpoint: the route's checkpoint written;
+# done: 5_4_eco.odb and its extraction written) and the sha256 of the files that phase rests on.
+# A new run of the stage with the same digest, whose files still have those sums, begins where
+# the state ends; any other state is deleted and the stage begins at round 1.
+set state_file $results/5_4_eco_state.txt
+set digest [expr {[info exists ::env(STAGE_DIGEST)] ? $::env(STAGE_DIGEST) : ""}]
+set phase_files [dict create \
+  repaired [list $groute] \
+  checkpoint [list $groute $checkpoint] \
+  done [list $results/5_4_eco.odb $results/5_4_eco.spef $results/5_route.odb]]
+
+proc file_sum {path} {
+  return [lindex [exec sha256sum $path] 0]
+}
+
+proc save_state {round phase} {
+  if {$::digest eq ""} {
+    return
+  }
+  set temporary $::state_file.tmp
+  set out [open $temporary w]
+  puts $out "digest $::digest"
+  puts $out "round $round $phase"
+  foreach path [dict get $::phase_files $phase] {
+    puts $out "file [file tail $path] [file_sum $path]"
+  }
+  close $out
+  file rename -force $temporary $::state_file
+  puts "eco: state round $round $phase"
+}
+
+# returns {round phase} of a valid saved state, or {0 none}
+proc load_state {} {
+  if {$::digest eq "" || ![file exists $::state_file]} {
+    return {0 none}
+  }
+  set in [open $::state_file]
+  set lines [split [string trim [read $in]] \n]
+  close $in
+  if {[lindex $lines 0] ne "digest $::digest"} {
+    puts "eco: saved state is from other inputs, not resumed"
+    return {0 none}
+  }
+  lassign [lindex $lines 1] tag round phase
+  if {$tag ne "round" || ![string is integer -strict $round] || ![dict exists $::phase_files $phase]} {
+    error "eco: unreadable state in $::state_file: [lindex $lines 1]"
+  }
+  set expected {}
+  foreach path [dict get $::phase_files $phase] {
+    lappend expected "file [file tail $path] [expr {[file exists $path] ? [file_sum $path] : "missing"}]"
+  }
+  if {[lrange $lines 2 end] ne $expected} {
+    puts "eco: files of the saved state (round $round $phase) have changed, not resumed"
+    return {0 none}
+  }
+  return [list $round $phase]
+}
+
+lassign [load_state] resume_round resume_phase
+if {$resume_round == 0} {
+  file delete -force $state_file
+} else {
+  puts "eco: resuming after round $resume_round $resume_phase"
+}
+
 set round 0
 foreach repair $::env(ECO_REPAIR) {
   incr round
-  puts "eco: round $round"
-  file delete -force $::env(RESULTS_DIR)/5_4_eco_groute.odb
-  eco_step $repair
-  if {![file exists $::env(RESULTS_DIR)/5_4_eco_groute.odb]} {
-    error "eco: $repair wrote no 5_4_eco_groute.odb"
+  if {$round < $resume_round || ($round == $resume_round && $resume_phase eq "done")} {
+    puts "eco: round $round done in an earlier run"
+    continue
   }
-  file delete -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_4_eco.spef $checkpoint
+  puts "eco: round $round"
+  if {$round == $resume_round} {
+    puts "eco: repair of round $round done in an earlier run"
+    if {$resume_phase ne "checkpoint"} {
+      file delete -force $checkpoint
+    }
+  } else {
+    file delete -force $groute
+    eco_step $repair
+    if {![file exists $groute]} {
+      error "eco: $repair wrote no 5_4_eco_groute.odb"
+    }
+    file delete -force $checkpoint
+    save_state $round repaired
+  }
+  file delete -force $results/5_4_eco.odb $results/5_4_eco.spef
   for {set attempt 1} {1} {incr attempt} {
     file delete -force $access_file
     if {![catch {eco_step $scripts/eco_route.tcl} message]} {
-      if {[file exists $::env(RESULTS_DIR)/5_4_eco.odb]} {
+      if {[file exists $results/5_4_eco.odb]} {
         break
       }
       if {![file exists $checkpoint]} {
         error "eco: the route wrote neither 5_4_eco.odb nor its checkpoint"
       }
+      save_state $round checkpoint
       # a checkpoint is no attempt: the route goes on from it in a new session
       incr attempt -1
       continue
@@ -57,11 +142,13 @@ foreach repair $::env(ECO_REPAIR) {
       error "eco: detailed routing stopped on pins without access point $attempts times"
     }
     eco_step $scripts/eco_access.tcl
+    save_state $round [expr {[file exists $checkpoint] ? "checkpoint" : "repaired"}]
   }
-  if {![file exists $::env(RESULTS_DIR)/5_4_eco.odb]} {
+  if {![file exists $results/5_4_eco.odb]} {
     error "eco: the route wrote no 5_4_eco.odb"
   }
   eco_step $scripts/eco_report.tcl
+  save_state $round done
 }
 if {$round == 0} {
   error "eco: ECO_REPAIR names no repair script"
