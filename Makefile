@@ -22,7 +22,7 @@ slice_results = build/rtu_slice/results/asap7/rtu_slice/base
 slice_stamps = build/rtu_slice/stamps
 slice_rtl = $(addprefix rtl/, rtu_slice.v rtu_slice_queue.v rtu_queue_ram.v rtu_tester.v rtu_tester_seq.v \
   rtu_result_buf.v rtu_fma.v rtu_fadd.v rtu_rcp_seed.v rtu_clock_gate.v)
-slice_signoff_scripts = flow/scripts/eco_extract.tcl flow/rtu_slice/eco.tcl flow/rtu_slice/eco_repair.tcl flow/rtu_slice/views.tcl
+slice_signoff_scripts = flow/scripts/eco_extract.tcl flow/rtu_slice/eco.tcl flow/rtu_slice/eco_repair.tcl flow/rtu_slice/views.tcl flow/scripts/view_timing.tcl
 slice_inputs = $(slice_rtl) $(filter-out $(slice_signoff_scripts),$(sort $(wildcard flow/rtu_slice/*))) \
   flow/scripts/synth.tcl flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl \
   constraints/rtu_slice_func.sdc constraints/rtu_slice_shift.sdc
@@ -123,7 +123,7 @@ slice-finish: slice-eco
 slice-views: slice-finish
 	for corner in slow fast typical; do \
 	  $(stage) $(slice_stamps)/views_$$corner $(slice_views)/rtu_slice_$$corner.lib \
-	    "$(slice_stamps)/finish flow/rtu_slice/views.tcl" -- \
+	    "$(slice_stamps)/finish flow/rtu_slice/views.tcl flow/scripts/view_timing.tcl" -- \
 	    env VIEW_CORNER=$$corner SLICE_VIEWS=$(CURDIR)/$(slice_views) \
 	    $(slice_orfs) run RUN_SCRIPT=$(CURDIR)/flow/rtu_slice/views.tcl RUN_LOG_NAME_STEM=6_views_$$corner; \
 	done

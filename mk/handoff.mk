@@ -18,7 +18,7 @@ top_views_orfs = $(orfs) NUM_CORES=2 DESIGN_CONFIG=$(CURDIR)/flow/rufiji_rtu/con
 top-views: $(handoff_stages)
 	for corner in slow fast; do \
 	  $(stage) $(handoff_top_stamps)/views_$$corner $(handoff_top_views)/rufiji_rtu_$$corner.lib \
-	    "$(handoff_top_stamps)/finish $(handoff_slice_views)/rtu_slice_$$corner.lib flow/rufiji_rtu/views.tcl" -- \
+	    "$(handoff_top_stamps)/finish $(handoff_slice_views)/rtu_slice_$$corner.lib flow/rufiji_rtu/views.tcl flow/scripts/view_timing.tcl" -- \
 	    env VIEW_CORNER=$$corner TOP_VIEWS=$(abspath $(handoff_top_views)) \
 	    $(top_views_orfs) run RUN_SCRIPT=$(CURDIR)/flow/rufiji_rtu/views.tcl RUN_LOG_NAME_STEM=6_views_$$corner; \
 	done

@@ -17,7 +17,8 @@ source $::env(TOP_FLOW_DIR)/slice_clock_tap.tcl
 unset_dont_use [get_lib_cells */HB*]
 
 # setup repair stops after the worst quarter of the failing endpoints, to bound the run time
-# The slice arcs are taken 6% earlier for hold, as in the ECO's hold repair (eco_repair.tcl).
+# The slice arcs are taken 6% earlier for hold, as in the ECO's hold repair (eco_repair.tcl),
+# where the reason is given.
 set_timing_derate -early -cell_delay 0.89 [get_cells u_slice*]
 repair_timing -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 25 -max_buffer_percent 30 -skip_gate_cloning -verbose
 set_timing_derate -early -cell_delay 0.95 [get_cells u_slice*]

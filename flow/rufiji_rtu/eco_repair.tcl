@@ -34,9 +34,11 @@ repair_timing -setup -setup_margin 0 -repair_tns 25 -skip_gate_cloning -skip_buf
 # The delay cells serve hold alone, as after the tree: freed before the electrical repair, they
 # became its repeaters (top-13, first round: wire30775, an HB1xp67, drove 27 fF with 514 ps).
 unset_dont_use [get_lib_cells */HB*]
-# The slice's Liberty view gives each output one arc, from its latest path, which the early side
-# takes too, so at FF its outputs arrive up to 12.8 ps earlier in the slice's netlist than in the
-# view (runs/views-check.rst). Hold is repaired with the slice arcs 6% earlier, about that much.
+# A Liberty view gives each slice output one arc. The slow view takes it from the latest path and
+# serves setup; its early side is up to 27.7 ps (qw_credit) and 22.1 ps (res_valid) later than the
+# slice's netlist at SS, about 6% of those arcs (runs/views-check.rst). Hold is repaired with the
+# slice arcs 6% earlier, which covers that at SS. The fast view takes the earliest path, so at FF
+# this margin is about 14 ps more than the view needs.
 set_timing_derate -early -cell_delay 0.89 [get_cells u_slice*]
 repair_timing -hold -hold_margin 10 -verbose
 set_timing_derate -early -cell_delay 0.95 [get_cells u_slice*]

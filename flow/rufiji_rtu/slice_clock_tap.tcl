@@ -18,7 +18,7 @@ set ::slice_tree_fast [tree_midpoint $::env(SLICE_FAST_VIEW)]
 set block [ord::get_db_block]
 set ::root_input [[$block findInst slice_clock_root] findITerm A]
 set root_net [$::root_input getNet]
-if {[$root_net getName] ne "slice_clock_root"} {
+if {[$root_net getName] ne "slice_clock_root_in"} {
   error "slice clock: the distribution's root is already joined to [$root_net getName]"
 }
 
@@ -174,7 +174,7 @@ for {set feed 1} {$feed <= $feeds} {incr feed} {
     set y $to_y
   }
   set name slice_clock_feed_$feed
-  set feed_net [odb::dbNet_create $block $name]
+  set feed_net [odb::dbNet_create $block ${name}_out]
   $feed_net setSigType CLOCK
   set buffer [odb::dbInst_create $block $feed_master $name]
   $buffer setLocation [expr {round($x)}] [expr {round($y)}]
@@ -220,7 +220,7 @@ for {set added 0} {$added < 16} {incr added} {
     break
   }
   set name top_clock_delay_$added
-  set delay_net [odb::dbNet_create $block $name]
+  set delay_net [odb::dbNet_create $block ${name}_out]
   $delay_net setSigType CLOCK
   set buffer [odb::dbInst_create $block $delay_master $name]
   $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
@@ -260,4 +260,17 @@ foreach net [$block getNets] {
   if {[string match slice_clock_* [$net getName]]} {
     $net setDoNotTouch 1
   }
+}
+
+# A net named like an instance has SPEF nodes (NET:N) that readers take for the instance's pins,
+# and is left without parasitics: the distribution's nets, named after their drivers, were so in
+# the extraction of run top-16. No net of the block may carry an instance's name.
+set clashes {}
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    lappend clashes [$net getName]
+  }
+}
+if {[llength $clashes]} {
+  error "slice clock: [llength $clashes] nets carry an instance's name: [lrange $clashes 0 9]"
 }

@@ -76,6 +76,9 @@ proc slice_clock_buffer {name master x y input output} {
   return $inst
 }
 
+# A net takes the name of the buffer that drives it with "_out" (the root's input net "_in"):
+# a net named like an instance has SPEF nodes (NET:N) that readers take for the instance's pins,
+# which left the distribution's nets without parasitics in the extraction of run top-16.
 proc slice_clock_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
@@ -88,8 +91,8 @@ set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double
 
 # root
 set trunk_master BUFx12f_ASAP7_75t_L
-set root_net [slice_clock_net slice_clock_root]
-set split_net [slice_clock_net slice_clock_split]
+set root_net [slice_clock_net slice_clock_root_in]
+set split_net [slice_clock_net slice_clock_root_out]
 slice_clock_buffer slice_clock_root BUFx24_ASAP7_75t_L $junction_x $spine_y $root_net $split_net
 
 # trunks and branches, west side (-1) and east side (+1)
@@ -97,7 +100,7 @@ set leaf_count 0
 foreach side {west east} sign {-1 1} {
   set input $split_net
   foreach step {1 2 3} {
-    set net [slice_clock_net slice_clock_${side}_$step]
+    set net [slice_clock_net slice_clock_${side}_${step}_out]
     set master [expr {$step == 3 ? "BUFx16f_ASAP7_75t_L" : $trunk_master}]
     slice_clock_buffer slice_clock_${side}_$step $master [expr {$junction_x + $sign * $step * $half}] \
       [expr {$spine_y + ($step == 2 ? 2 : 0) * $row_height}] $input $net
@@ -106,7 +109,7 @@ foreach side {west east} sign {-1 1} {
 
   # branch position in half pitches, the column it feeds, its row offset
   foreach branch {inner middle outer} position {2 4 4} column_step {1 3 5} offset {-2 2 -2} {
-    set branch_net [slice_clock_net slice_clock_${side}_$branch]
+    set branch_net [slice_clock_net slice_clock_${side}_${branch}_out]
     slice_clock_buffer slice_clock_${side}_$branch $trunk_master [expr {$junction_x + $sign * $position * $half}] \
       [expr {$spine_y + $offset * $row_height}] $input $branch_net
     set column_x [expr {$junction_x + $sign * $column_step * $half}]
@@ -144,7 +147,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net [$block getNets] {
-  if {[string match slice_clock_* [$net getName]] && [$net getName] ne "slice_clock_root"} {
+  if {[string match slice_clock_* [$net getName]] && [$net getName] ne "slice_clock_root_in"} {
     $net setDoNotTouch 1
   }
 }

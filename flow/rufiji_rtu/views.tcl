@@ -34,7 +34,8 @@ source $::env(LAYER_PARASITICS_FILE)
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name rufiji_rtu_$corner $views/rufiji_rtu_$corner.lib
+source $::env(PROJECT_DIR)/flow/scripts/view_timing.tcl
+write_corrected_timing_model rufiji_rtu_$corner $views/rufiji_rtu_$corner.lib $corner
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/rufiji_rtu.lef
