@@ -82,6 +82,9 @@ build/handoff/MANIFEST.tsv lists every file with its size, SHA-256, the stage th
 It compares clock-to-output delays, late and early, and setup and hold at every input, port by port, and fails when any of them differs by more than 5 ps.
 Its tables are in build/handoff/check/.
 The views of runs slice-10 and top-15 fail it at every corner, mostly on the optimistic side at the level above, since write_timing_model leaves the derates out of the setup and hold figures and takes every output arc from its latest path (runs/views-check.rst).
+Since commit 4945870 both levels write their views through flow/scripts/view_timing.tcl, which puts the derated netlist's setup and hold figures into the view and moves each output arc to the netlist's arrival at the SDC's load: the latest path in the SS view, which serves setup, and the earliest in the TT and FF views, which serve hold.
+On the slice views of the release build every setup and hold figure and the served side of every output agree to 0.00 ps; the other side of each output does not, by up to 27.7 ps at SS (early side, qw_credit) and 23.6 ps at TT (late side, qw_credit), since a view holds one arc per output (runs/top-16.rst, section Views of the slice).
+So the SS view is late on the early side of the slice outputs, which matters for hold at SS, and the TT and FF views are early on their late side, which matters for setup at those corners.
 Until the views pass, hold and setup across the slice boundary are judged by flat timing (``make flat``), not by the views.
 
 Slice abstract

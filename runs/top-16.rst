@@ -140,7 +140,67 @@ Hold at the slice outputs
 
 The slice's Liberty view gives each output one arc, from its latest path, which the level above also takes for the early side, so the slice's outputs reach the top up to 12.8 ps earlier in its netlist than in its FF view (runs/views-check.rst).
 The top's hold repairs after the clock tree and in the ECO now time the slice arcs with an early derate of 0.89 in place of 0.95, about 12 ps at FF, and set it back afterwards.
-This has not run yet.
+It ran in the clock tree stage at b04a35e (1,471 hold buffers, against 1,467 without it at 038596f); no routed top has been judged with it yet.
+With the corrected views (section Views of the slice) the margin now stands for the early side at SS.
+
+First route and the extraction of the distribution's nets
+--------------------------------------------------------
+
+At commit b04a35e (the root's feed repeaters and the hold derate), the top went on from its clock tree.
+The clock tree stage (13 min) gave::
+
+   slice clock: root joined to clk, worst offset 120.6 ps
+   slice clock: 4 repeaters from the tap to the root, worst offset 179.8 ps
+   slice clock: 12 delay buffers ahead of the top registers' tree, worst offset 18.6 ps
+   slice clock: u_slice5 offset -17.1 ps slow, 15.4 ps fast
+   [INFO RSZ-0032] Inserted 1471 hold buffers.
+
+Global routing (26 min) had no overflow (1,354,844 um), and its repair left 10 pins over the slew limit, the worst _077088_/A2 at 329.8 ps.
+Detailed routing (2 h 10 min on 14 threads, 31.4 GB at the peak) went 31,651, 5,531, 4,270, 167, 4 and 0 violations, 1,210,264 um.
+
+The first ECO round then read the extraction of the routed database and reported hold at -138.0 ps (SS) and -124.0 ps (FF), TNS -86.4 ns and -122.8 ns, at the result FIFO registers fed by slices 5 and 6.
+The extraction's reader had warned 1,001 times::
+
+   [WARNING STA-1652] .../5_3_fillcell.spef line 489754, pin slice_clock_west_3:63 not found.
+
+and scripts/check_clock_pins.tcl, run on the same database and extraction, failed at both corners::
+
+   FAIL clock_pins: .../5_3_fillcell.spef leaves 28 clock net drivers unannotated, first slice_clock_east_1/Y
+
+The distribution's nets had the names of the buffers that drive them (a net slice_clock_west_3 driven by the instance slice_clock_west_3).
+A SPEF node of such a net (slice_clock_west_3:63) reads as a pin of the instance, so the reader dropped those nets' parasitics, the slice pins' clock came out early by the whole wire delay of the distribution, and the slices' outputs reached the FIFOs too early for hold.
+The estimates before routing do not go through a SPEF file, so the clock tree stage's figures were not affected.
+The ECO was stopped in its first round, before any hold repair, since its repairs would have followed the missing wires.
+Commit 4945870 names each net after its driver with ``_out`` (the root's input ``slice_clock_root_in``), and the clock tree stage now fails if any net of the block carries an instance's name.
+The top is rebuilt from its floorplan, since the same commit changes the slice's views (see Views below) and the ECO stage's script changed the slice's stamps.
+
+Views of the slice
+------------------
+
+Commit 4945870 writes the slice's views through flow/scripts/view_timing.tcl, the correction of runs/views-check.rst (section Proposed change to the views): setup and hold at the inputs from the derated netlist, and each output table moved to the netlist's arrival at the constraints' load, the latest path in the slow view and the earliest in the typical and fast views.
+The slice's ECO stage ran again, since its script (flow/scripts/eco_run.tcl) had changed, and wrote a database (5_4_eco.odb, 6_final.odb) and netlist equal byte for byte to those of slice-11; the GDS and SPEF carry the date of writing, and their contents were not compared further.
+The LEF abstract is unchanged; 1,600 lines of each Liberty view changed.
+scripts/check_views.tcl on the new views against the slice's netlist and extraction (run by hand with the stage's files, not through ``make views-check``)::
+
+   rtu_slice at slow, view rtu_slice_slow: rtu_slice_slow.lib against 6_final.v and 6_final.spef
+   group        check       paths  worst port       edge      view   netlist difference
+   qw_credit    output max      2  qw_credit        rise    500.89    500.89     0.00
+   qw_credit    output min      2  qw_credit        fall    441.45    413.80    27.66  optimistic
+   qw_data      setup         642  qw_data[103]     rise    -57.64    -57.64     0.00
+   qw_data      hold          642  qw_data[107]     rise    131.66    131.66     0.00
+   res_valid    output min      2  res_valid        fall    357.49    335.35    22.14  optimistic
+   VIEWS FAIL rtu_slice slow: 284 faults among 1884 port paths
+
+   rtu_slice at fast, view rtu_slice_fast: rtu_slice_fast.lib against 6_final.v and 6_final.spef
+   qw_credit    output max      2  qw_credit        fall    303.35    322.01   -18.66  optimistic
+   qw_credit    output min      2  qw_credit        fall    274.46    274.46     0.00
+   qw_valid     hold            2  qw_valid         rise     81.96     81.96     0.00
+   res_valid    output max      2  res_valid        rise    231.76    246.22   -14.47  optimistic
+   VIEWS FAIL rtu_slice fast: 284 faults among 1884 port paths
+
+Every setup and hold figure agrees to 0.00 ps at SS, TT and FF, and so does each output on the side that its view serves.
+The 284 faults at each corner are the other side of the outputs (qw_credit, res_valid, res_data, scan_out): the early side at SS, up to 27.7 ps late, and the late side at TT and FF, up to 23.6 and 18.7 ps early.
+The top's hold repairs keep the 6% early derate on the slice arcs, which covers the SS side (about 6% of those arcs) and gives about 14 ps more than needed at FF; setup at TT and FF keeps over 160 ps of margin in every earlier run.
 
 ECO route checkpoint
 --------------------
@@ -150,6 +210,10 @@ After a DRT-1231 stop past the checkpoint, the access step moves the named cell,
 The router's continuation was run on the platform's gcd design: its route to the checkpoint ended at 9 violations, and the route from the checkpoint, in a new session, kept the existing wires and ended at 0.
 The stage's sequence (checkpoint, stop, access step, route on, report) was run with a stand-in for openroad that writes the same files.
 No real stop has met the checkpoint yet, so the stage time after a stop is not measured; in top-15 the three stops of round 2 cost about four hours of its 4 h 56 min.
+
+Since commit 49f8c04 the stage also keeps its state after each repair, checkpoint and round (5_4_eco_state.txt, with the stage's digest and the sha256 of the files that the state rests on), so that a run cut off by the end of a session goes on from its last step when the stage's inputs are the same.
+tests/eco/run.sh runs the stage's script with a stand-in for openroad in eight cases (three rounds, a stop on a pin, a run cut off in a route and in a repair, other inputs, a changed file, an unreadable state, no digest); two mutants of the resume code fail it.
+In the first route above, the real stage wrote its state after round 1's repair (``eco: state round 1 repaired``) before it was stopped; no real run has resumed from a state yet.
 
 Stage times
 -----------
@@ -173,5 +237,18 @@ Stage times
      - 12
      - 26 min (the repair after it 18 min of that)
 
-The release build was stopped after its global routing at commit 038596f, at the end of this session's time.
-The next commit changes the clock tree stage (the root's feed and the hold derate), so the top goes on from its clock tree, and detailed routing, the ECO, the finish and the top's sign-off are still to run.
+   * - clock tree
+     - 12
+     - 13 min (commit b04a35e)
+   * - global routing with its repair
+     - 12
+     - 26 min
+   * - detailed routing, fill
+     - 14
+     - 2 h 10 min (00:49 to 02:59, 31.4 GB at the peak)
+   * - extraction ahead of the ECO
+     - 1
+     - 2 min
+
+The release build was stopped after its global routing at commit 038596f, at the end of a session's time, went on from its clock tree at b04a35e, and was stopped again in the first ECO round (section First route and the extraction of the distribution's nets).
+At commit 4945870 the slice's ECO, finish and views ran again (8 threads, 03:19 to 04:03), and the top began again from its floorplan.

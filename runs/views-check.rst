@@ -180,6 +180,13 @@ The figures left are the sides that each view does not serve, so ``make views-ch
 With the proposed slice FF view the top's own timing reads -7.30 ps at g_slice[1].u_result_fifo.g_entry[0].data_q[64], against -7.67 ps flat, and its worst hold at FF in mode func falls from +0.80 ps to -7.30 ps (TNS -9.09 ps on three endpoints, flat -8 ps and -10 ps).
 The top's sign-off at FF would then miss hold where flat timing already does.
 
+The correction in the flow
+--------------------------
+
+The proposed writer is now flow/scripts/view_timing.tcl, called by flow/rtu_slice/views.tcl and flow/rufiji_rtu/views.tcl (commit 4945870).
+On the slice views of the release build (slice-11's layout), scripts/check_views.tcl gives 0.00 ps on every setup and hold figure and on the served side of every output at SS, TT and FF, and 284 faults at each corner, all on the side that the view does not serve (runs/top-16.rst, section Views of the slice).
+``make views-check`` therefore still fails; its release-build run waits for the top's final database.
+
 Failing run on a view of the wrong corner
 -----------------------------------------
 
