@@ -281,5 +281,25 @@ slice-1, slice-2 and top-2 ran on the RTL of the commit named with flow scripts 
      - not run
      - not run
      - top-16.rst
+   * - top-16
+     - b04a35e
+     - release build from its clock tree: feed repeaters, global route without overflow (10 slew pins), detailed route 0 violations in 2 h 10 min; the extraction left the slice clock distribution's nets without parasitics (nets named like their buffers), so the ECO was stopped in its first round
+     - -71.7 (extraction, clock nets unannotated)
+     - -155.6 ps
+     - -138.0 (SS, same extraction)
+     - 0
+     - 0 (router)
+     - not read
+     - top-16.rst
+   * - top-16
+     - 4945870
+     - release build from its floorplan: corrected slice views, renamed distribution nets; clock tree (5,111 hold buffers, slice pins -2.0 to +1.3 ps SS and +17.5 to +20.8 ps FF on the estimate), global route without overflow, 25 slew pins left on its parasitics; stopped before detailed routing
+     - +0.6 (after the tree)
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - top-16.rst
 
 The bench and mutant runs that decided something are in bench-batch16.rst and mutants-slice.rst, and the synthesis at each FMA_UNITS in sizing.rst.

@@ -70,7 +70,13 @@ scripts/check_clock_pins.tcl on the clock tree stage's database (placement estim
    * - top-16, clock tree stage, placement estimate
      - -10.1 to -6.4
      - +19.5 to +23.0
-   * - top-16, extraction
+   * - top-16, extraction at b04a35e
+     - not read: the extraction left the distribution's nets without parasitics (section First route)
+     - not read
+   * - top-16 at 4945870, clock tree stage, placement estimate
+     - -2.0 to +1.3
+     - +17.5 to +20.8
+   * - top-16 at 4945870, extraction
      - not yet routed
      - not yet routed
 
@@ -202,6 +208,42 @@ Every setup and hold figure agrees to 0.00 ps at SS, TT and FF, and so does each
 The 284 faults at each corner are the other side of the outputs (qw_credit, res_valid, res_data, scan_out): the early side at SS, up to 27.7 ps late, and the late side at TT and FF, up to 23.6 and 18.7 ps early.
 The top's hold repairs keep the 6% early derate on the slice arcs, which covers the SS side (about 6% of those arcs) and gives about 14 ps more than needed at FF; setup at TT and FF keeps over 160 ps of margin in every earlier run.
 
+Second build from the floorplan (4945870)
+-----------------------------------------
+
+With the corrected slice views and the renamed nets, the top ran floorplan, placement, clock tree and global routing again (04:04 to 04:53).
+The clock tree stage passed its net-name check and gave::
+
+   slice clock: distribution delay 270.3 ps (slow, late) and 150.6 ps (fast, early)
+   slice clock: tap clk predicted 79.7 ps, joined 193.2 ps
+   slice clock: root joined to clk, worst offset 193.2 ps
+   slice clock: 4 repeaters from the tap to the root, worst offset 252.2 ps
+   slice clock: 16 delay buffers ahead of the top registers' tree, worst offset 24.6 ps
+   [INFO RSZ-0046] Found 7781 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 5111 hold buffers.
+
+The delay buffers reached their limit of 16, where b04a35e's placement took 12.
+scripts/check_clock_pins.tcl on the stage's database (placement estimate, after the hold repair)::
+
+   top registers on clk: 11785, insertion delay (mean arrival) 639.6 ps, skew 123.4 ps      (SS)
+   u_slice2      372.7        264.9      637.6       -2.0  within
+   u_slice3      376.0        264.9      640.9        1.3  within
+   PASS clock_pins: slow: every slice within 58.8 ps of the top's mean clock arrival
+   top registers on clk: 11785, insertion delay (mean arrival) 402.2 ps, skew 99.3 ps       (FF)
+   u_slice2      235.9        183.8      419.6       17.5  within
+   u_slice3      239.1        183.8      422.9       20.8  within
+   PASS clock_pins: fast: every slice within 58.8 ps of the top's mean clock arrival
+
+The hold repair took 5,111 buffers, against 1,471 at b04a35e, from a worst of -71.1 ps (TNS -60.3 ns) at g_slice[2].u_result_fifo.g_entry[1].data_q[103].
+Of the 6,641 cells named hold* in the database, 2,534 drive only result FIFO registers, the loads of the slice outputs res_data and res_valid, where the fast view's arcs now come from the earliest path, about 12 ps earlier than before, and the 6% margin comes on top (about 14 ps at FF, which is more than the view now needs).
+Global routing had no overflow (1,353,407 um, 0 / 0 / 0 on every layer); its repair found 1,540 slew violations, resized 643 cells and added 1,235 buffers, and 25 pins stayed over the limit on the global route's parasitics, the worst OAI22 inputs on single nets::
+
+   _074758_/A2                           320.00  371.48  -51.48 (VIOLATED)
+   _077206_/B1                           320.00  371.42  -51.42 (VIOLATED)
+   _079531_/B1                           320.00  333.14  -13.14 (VIOLATED)
+
+The build was stopped after global routing, at the end of the session's time, so the top goes on from its detailed routing.
+
 ECO route checkpoint
 --------------------
 
@@ -251,4 +293,25 @@ Stage times
      - 2 min
 
 The release build was stopped after its global routing at commit 038596f, at the end of a session's time, went on from its clock tree at b04a35e, and was stopped again in the first ECO round (section First route and the extraction of the distribution's nets).
-At commit 4945870 the slice's ECO, finish and views ran again (8 threads, 03:19 to 04:03), and the top began again from its floorplan.
+At commit 4945870 the slice's ECO, finish and views ran again (8 threads, 03:19 to 04:03), and the top began again from its floorplan:
+
+.. list-table:: release build, top, commit 4945870
+   :header-rows: 1
+
+   * - Stage
+     - Threads
+     - Time
+   * - floorplan
+     - 12
+     - 1 min (04:04)
+   * - placement
+     - 12
+     - 11 min
+   * - clock tree
+     - 12
+     - 11 min
+   * - global routing with its repair
+     - 12
+     - 27 min (to 04:53)
+
+Detailed routing, the ECO, the finish and the top's sign-off are still to run.

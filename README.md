@@ -12,7 +12,8 @@ The picture is the final top level of run top-15 after its three ECO rounds, dra
 **The design is not signed off.**
 The release build, `make` from a clean checkout into an empty build folder (runs/top-16.rst), is under way.
 Its slice (run slice-11, the layout of slice-10) gives SIGNOFF PASS at commit 0f99421.
-Its top (run top-16) takes the slice clock distribution of Rufiji-RTU specification, section Power and clock, and had reached its clock tree and global routing when this was written, so no sign-off of it exists yet.
+Its top (run top-16) takes the slice clock distribution of Rufiji-RTU specification, section Power and clock.
+It was routed once (0 violations), but the extraction dropped the parasitics of the distribution's nets, whose names were those of their buffers, so its ECO was stopped; with the nets renamed and the slice's corrected timing views (commit 4945870), the top is being built again from its floorplan, and no sign-off of it exists yet (runs/top-16.rst).
 The latest top through the whole sign-off is run top-15 after its three ECO rounds (commit a1d809b, runs/top-15.rst), with the earlier clock tree: 27 checks pass, among them slack (setup +2.2 ps at SS, hold +0.8 ps at FF) and drc, while electrical (36 slew misses at SS) stays open, and faults cannot judge its clock-pin fault, because the project's clock-pin check fails on that layout at FF (slices 5 and 7 at +66.1 and +80.1 ps against 58.8 ps), so that run ends in SIGNOFF FAIL.
 Its cell count (54,876) now passes the specification's corrected ceiling of 110,000 cells.
 The misses are listed in `signoff/pending`, with the project's own checks of the targets that the command does not measure.
@@ -42,7 +43,7 @@ Timing through the SRAMs rests on their typical-only view with a 10% derate, so 
 | Slice port budgets, rebudgeted set | one set for all eight slices | runs/budget-top13-slice9: every group within budget in every instance, setup margin +0.034 ns at u_slice7 qw_data and res_valid, hold margin +0.015 ns at u_slice4 res_data (flat timing, top-13's final netlists with slice-9's after its second ECO) | top-13 with ECO, slice-9 | 7a3982a | superseded by the row below |
 | Slice port budgets, rebudgeted set, with slice-10 | one set for all eight slices | runs/budget-top15r3-slice10: setup margin -0.018 ns at u_slice7 qw_credit (the only group under budget), hold margin +0.015 ns at u_slice1 qw_credit; flat timing func SS setup +0.002 ns, func FF hold -0.008 ns at a result FIFO register fed by u_slice1 res_data, shift SS hold -0.001 ns at a scan input (final netlists and extraction) | top-15, slice-10 | a1d809b | open |
 | Slice clock pins against the top registers | within 5% of the period (58.8 ps) | SS: slices -34.3 to +35.0 ps, PASS; FF: u_slice5 +66.1 ps and u_slice7 +80.1 ps, FAIL, the others -5.4 to +45.7 ps (scripts/check_clock_pins.tcl, final database and extraction) | top-15 | a1d809b | open |
-| Slice clock pins with the scripted distribution | within 5% of the period (58.8 ps) | SS: -10.1 to -6.4 ps, FF: +19.5 to +23.0 ps, the eight pins within 3.7 ps of each other (scripts/check_clock_pins.tcl on the clock tree stage, placement estimate, clock wires at the mean of M4 to M7) | top-16, clock tree stage | 038596f | open (estimate only; not yet routed) |
+| Slice clock pins with the scripted distribution | within 5% of the period (58.8 ps) | SS: -2.0 to +1.3 ps, FF: +17.5 to +20.8 ps, the eight pins within 3.4 ps of each other (scripts/check_clock_pins.tcl on the clock tree stage, placement estimate, clock wires at the mean of M4 to M7) | top-16, clock tree stage | 4945870 | open (estimate only; not yet routed and extracted) |
 | Cells per slice | about 27,000 (estimate) | 35,979 at synthesis | slice-7 | 1e30f9e | estimate |
 | Cells at the top | about 55,000 planned (corrected from 18,000), at most 110,000 | 60,509 at synthesis (54,876 without buffers and ties, judged by top-15's sign-off against the ceiling of 54,000 then in force); 75,882 standard cells placed in the final database | top-15 | a1d809b | estimate; within the corrected ceiling, not yet judged by a sign-off |
 | Scan | full scan, 36 chains | 4 chains per slice, chains 32 to 35 at the top; shift simulation through the routed netlists of both levels passes (36 chains of 86 to 3,929 flops, 8,131 shift cycles) | top-15 | a1d809b | closed |
@@ -53,13 +54,14 @@ FMA_UNITS is 2.
 
 Known weaknesses, besides the open items of `signoff/pending`:
 `make signoff` has not yet run through in one call: the release build ran `make slice-views top-synth signoff-slice` and then `make top-finish` in a clean checkout, which took each new commit between stages, and its top had not finished when this was written (runs/top-16.rst);
-the top's ECO stage has not yet run its three rounds in one stage from a clean build, and its route checkpoint after DRT-1231 (flow/scripts/eco_run.tcl) has run on a small design and on a scripted stand-in for the router, not on a real stop;
-the slice clock offsets differ by about 38 ps between SS and FF on the clock tree's estimate (-10.1 to -6.4 ps at SS, +19.5 to +23.0 ps at FF on top-16, scripts/check_clock_pins.tcl), because the slice path holds about 307 um of wire and the top's tree is mostly cells;
-the 40% slew margin after global routing rests on top-15's worst ratio of routed to estimated slew, and no routed top has shown yet whether it clears the slew misses;
+the top's ECO stage has not yet run its three rounds in one stage from a clean build, and its route checkpoint after DRT-1231 (flow/scripts/eco_run.tcl) has run on a small design and on a scripted stand-in for the router, not on a real stop; its resume from a saved state after a run is cut off (tests/eco/run.sh) has run only with that stand-in;
+the slice clock offsets differ by about 20 ps between SS and FF on the clock tree's estimate (-2.0 to +1.3 ps at SS, +17.5 to +20.8 ps at FF on top-16 at 4945870, scripts/check_clock_pins.tcl), because the slice path holds about 307 um of wire and the top's tree is mostly cells;
+the top's hold repairs take the slice arcs 6% earlier, which the SS view's early side needs and which is about 14 ps more than the corrected FF view needs, so the clock tree stage of top-16 at 4945870 took 5,111 hold buffers (1,471 at b04a35e), 2,534 of them on the slice outputs' paths to the result FIFOs;
+the 40% slew margin after global routing rests on top-15's worst ratio of routed to estimated slew, and 25 pins stay over the limit on top-16's global route at 4945870 (worst 371.5 ps, OAI22 inputs in one cluster on a net), which no stage of the flow repairs yet;
 the ECO's clock moves of the gated branches are chosen from the arrivals before it, once, and the top's gated branches spread about their registers' mean;
 five mutants of the top's default draw survive the bench (26 of 30 caught, the bar): the result FIFO's registered ready and second-entry clock gate, the slice output_free and the tester sequencer's slot_free, which no stimulus at the top's ports seems to reach (a result waits at most seven cycles in its FIFO's first entry, and the slice's next one comes 12 cycles later; by reasoning and by probes in every bench run, not proved), and bit 19 of the leaves-completed counter, which needs 524,288 leaves;
 duplicates reports the Hilbert-curve code shared by flow/scripts/scan_stitch.tcl and top_scan_stitch.tcl and the rounding code shared by rtu_fadd and rtu_fma, both inputs of the signed-off slice, whose every stage a change would rebuild, and the view steps that flow/rufiji_rtu/views.tcl repeats from flow/rtu_slice/views.tcl, which a change of the slice's views (runs/views-check.rst) is to replace;
-`make views-check` fails on the views of slice-10 and top-15 at every corner (runs/views-check.rst), so hold and setup across the slice boundary rest on flat timing, and the correction of the views is not applied yet.
+`make views-check` fails on the views of slice-10 and top-15 at every corner (runs/views-check.rst); the corrected views of the release build agree with the slice's netlist on every figure that each view serves, but one arc per output cannot serve both sides, so the early side at SS (up to 27.7 ps late) and the late side at TT and FF (up to 23.6 ps early) stay off, and hold and setup across the slice boundary rest on flat timing.
 One unit per tester comes nearest the cell estimate but cannot reach the throughput target (runs/sizing.rst).
 
 ## Tools
