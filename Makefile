@@ -73,6 +73,7 @@ test-xprop:
 
 test-eco:
 	tests/eco/run.sh
+	tests/eco/slew_split.sh
 
 # sign-off benches on the RTL
 bench: bench-slice bench-top
@@ -165,7 +166,7 @@ top_eco_rounds = flow/rufiji_rtu/eco.tcl flow/rufiji_rtu/eco_repair.tcl flow/ruf
 top-eco: top-route
 	$(stage) $(top_stamps)/eco_extract $(top_results)/5_3_fillcell.spef "$(top_stamps)/route flow/scripts/eco_extract.tcl" -- \
 	  $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(stage) $(top_stamps)/eco $(top_results)/5_4_eco.odb "$(top_stamps)/eco_extract $(sort $(top_eco_rounds)) flow/rufiji_rtu/gate_clock_balance.tcl $(eco_scripts)" -- \
+	$(stage) $(top_stamps)/eco $(top_results)/5_4_eco.odb "$(top_stamps)/eco_extract $(sort $(top_eco_rounds)) flow/rufiji_rtu/gate_clock_balance.tcl flow/rufiji_rtu/eco_slew_split.tcl $(eco_scripts)" -- \
 	  $(top_orfs) NUM_CORES=$(TOP_ROUTE_CORES) ECO_ROUTE_CHECKPOINT_ITER=1 ECO_REPAIR="$(addprefix $(CURDIR)/,$(top_eco_rounds))" ECO_SDC=$(CURDIR)/constraints/rufiji_rtu_func.sdc ECO_SCAN_EN_FREE=0 \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_run.tcl RUN_LOG_NAME_STEM=5_4_eco
 

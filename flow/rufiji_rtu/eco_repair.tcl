@@ -44,6 +44,11 @@ repair_timing -hold -hold_margin 10 -verbose
 set_timing_derate -early -cell_delay 0.95 [get_cells u_slice*]
 set_dont_use [get_lib_cells */HB*]
 
+# last, so that no repair of this round resizes or removes the repeaters; the next round's
+# extraction judges them, and the sign-off after the last round
+source $::env(PROJECT_DIR)/flow/rufiji_rtu/eco_slew_split.tcl
+slew_split::run $block
+
 report_corners repaired
 report_check_types -max_slew -max_capacitance -violators
 
