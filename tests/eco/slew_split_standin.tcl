@@ -1,7 +1,7 @@
 # Stand-ins for the timer and the database that flow/rufiji_rtu/eco_slew_split.tcl uses, for
-# tests/eco/slew_split.sh. A case is a Tcl file that sets ::report (the text of the slew report)
-# and builds the block with the procedures below; the result is the block's connections and the
-# new cells' locations, printed in a fixed order.
+# tests/eco/slew_split.sh. A case is a Tcl file that sets the slew report (slew_report) and
+# builds the block with the procedures below; the result is the block's connections and the new
+# cells' locations, printed in a fixed order.
 set ::objects 0
 proc object {kind fields} {
   set name ${kind}[incr ::objects]
@@ -101,6 +101,12 @@ proc net {name type args} {
   set net [object net [dict create name $name type $type ports {}]]
   foreach pin $args { [$::block findITerm $pin] connect $net }
   return $net
+}
+
+# the slew report of OpenSTA's report_check_types with the pin lines given
+proc slew_report {lines} {
+  set ::report "max slew\n\nPin                                    Limit    Slew   Slack\n"
+  append ::report "------------------------------------------------------------\n$lines"
 }
 
 namespace eval sta {

@@ -6,10 +6,7 @@ foreach {i x y} {0 316.12 175.77 1 324.65 176.04 2 326.97 175.50 3 329.18 175.23
   lappend loads l$i/A2
 }
 net n1 SIGNAL drv/Y {*}$loads
-set ::report {max slew
-
-Pin                                    Limit    Slew   Slack
-------------------------------------------------------------
+slew_report {
 l0/A2                                 320.00  416.90  -96.90 (VIOLATED)
 l1/A2                                 320.00  414.90  -94.90 (VIOLATED)
 }
