@@ -6,14 +6,14 @@ Rufiji-RTU is delivered as two hardened levels.
 The slice ``rtu_slice`` is placed eight times inside the top ``rufiji_rtu``, and the top is placed once in each of the twelve shader cores, around the core's L1 and texture block.
 The ports, formats, transfer rules and reset behaviour are specified in Rufiji-RTU interface, and the floorplan in Rufiji-RTU specification, section Floorplan.
 
-The figures in these notes come from run slice-10, the slice signed off with the rebudgeted port set, and from run top-15 after its three ECO rounds, which was built against the views of slice-10.
+The figures in these notes come from run slice-10, the slice signed off with the rebudgeted port set, and from run top-15 after its three ECO rounds, which was built against the views of slice-10, except where a passage names the release build (runs slice-11 and top-16, runs/top-16.rst).
 The queue SRAM ``fakeram_256x128`` has a typical view only, and its power is taken at 3 mW per macro as the specification states.
 The power and IR-drop figures below are therefore estimates.
 
 Hand-off views
 ==============
 
-The Makefile builds the views from a clean checkout with the installed tools.
+``make handoff`` (section Building the hand-off) is to build these views from the final databases of both levels. It has not yet run on the release build, whose top is not yet signed off; its one run so far collected the views of runs slice-10 and top-15 (runs/views-check.rst).
 
 .. list-table::
    :header-rows: 1
@@ -27,30 +27,30 @@ The Makefile builds the views from a clean checkout with the installed tools.
      - routed layout with the eight slices merged
    * - LEF
      - abstract with pins on the port edge and obstructions on M1 to M6
-     - abstract of the L, with the notch as an obstruction on all layers
+     - abstract with obstructions over the L on every layer and the notch left free; its SIZE is the bounding rectangle
    * - Liberty
-     - timing model, one file for SS and one for FF
+     - timing model, one file each for SS, TT and FF
      - timing model, one file for SS and one for FF
    * - Netlist
      - Verilog after scan insertion and ECOs
      - Verilog after scan insertion and ECOs, with the slice as a module
    * - SPEF
-     - extracted parasitics for each corner
-     - extracted parasitics for each corner, without the slice's inside
+     - one extraction, which serves SS, TT and FF (see below)
+     - one extraction, which serves SS, TT and FF, without the slice's inside
    * - SDC
      - one file for mode func and one for mode shift
      - one file for mode func and one for mode shift
 
-The eleven other shader cores use the same slice views and the same top.
-The slice views are valid in both orientations used here (R0 and MX), and its one set of port budgets covers the worst of the eight placements of this floorplan.
+The eleven other shader cores are to use the same slice views and the same top, once the release build is signed off.
+The slice views are valid in both orientations used here (R0 and MX; the hand-off's abstract states SYMMETRY X, section Outline and orientation), and its one set of port budgets is set for the worst of the eight placements of this floorplan; in run top-15, ``qw_credit`` of ``u_slice7`` missed it by 0.018 ns (section Slice port budgets against flat timing).
 A core that places the unit in another outline must keep each slice within the wire lengths of Rufiji-RTU specification, section Port budgets.
 
 Building the hand-off
 ---------------------
 
-The sentence above holds once ``make handoff`` has run: the target (mk/handoff.mk) collects the views from the final databases of both levels into build/handoff/, with the slice in rtu_slice/ and the top in rufiji_rtu/.
+The views above exist once ``make handoff`` has run, which it has not yet done on the release build: the target (mk/handoff.mk) collects the views from the final databases of both levels into build/handoff/, with the slice in rtu_slice/ and the top in rufiji_rtu/.
 The flow's stage targets build what is missing first, and a missing file stops the target.
-``make handoff HANDOFF_BUILD=DIR`` collects them from finished runs in DIR and runs no stage.
+``make handoff HANDOFF_BUILD=DIR`` collects them from finished runs in DIR and runs no flow stage, but it writes the top's Liberty views and abstract in DIR (``make top-views``) where their stamps are not current.
 
 .. list-table::
    :header-rows: 1
@@ -72,18 +72,18 @@ The flow's stage targets build what is missing first, and a missing file stops t
      - constraints/rtu_slice_func.sdc and rtu_slice_shift.sdc
      - constraints/rufiji_rtu_func.sdc and rufiji_rtu_shift.sdc
 
-The top's LEF is the die's bounding rectangle (727.812 x 389.61 um, run top-15) with an obstruction over all of it on every layer, the notch included.
+The top's LEF has the die's bounding rectangle as its SIZE (727.812 x 389.61 um, run top-15). The database holds the notch as a placement blockage with an obstruction on every routing layer, so the abstract writer covers the whole rectangle; flow/rufiji_rtu/views.tcl then cuts each such obstruction to the L (the band below the notch and the column west of it), so that the notch, from x = 358.884 um and y = 224.91 um to the die's north-east corner, is free for the L1 and texture block. A tool that takes a macro's SIZE as its placement outline must be allowed to overlap the notch. This was run on top-15's final database (development run); the LEF read back into OpenROAD with 28 obstruction rectangles.
 ORFS extracts ASAP7 with one process corner (rcx_patterns.rules), so each level has one SPEF, and it serves SS, TT and FF alike.
 Each Liberty view is written in an openroad session that loads only its own corner, from the level's functional SDC without set_driving_cell and with ``scan_en`` free, so that one view serves both modes.
 The SDC files read the sign-off procedures of /opt/signoff/sdc.tcl for their port budgets, so the chip's timing setup must provide that file or replace ``at_mean_arrival``.
-build/handoff/MANIFEST.tsv lists every file with its size, SHA-256, the stage that made it, its corners and the commit of the checkout (``git describe --dirty``).
+build/handoff/MANIFEST.tsv lists every file with its size, SHA-256, the stage that made it, its corners and the commit of the checkout (``git describe --always --dirty --abbrev=12``).
 
 ``make views-check`` times each Liberty view against its own level's netlist and SPEF at the view's corner (scripts/check_views.tcl), with the top's netlist bound to the slice view of the same corner.
 It compares clock-to-output delays, late and early, and setup and hold at every input, port by port, and fails when any of them differs by more than 5 ps.
 Its tables are in build/handoff/check/.
-The views of runs slice-10 and top-15 fail it at every corner, mostly on the optimistic side at the level above, since write_timing_model leaves the derates out of the setup and hold figures and takes every output arc from its latest path (runs/views-check.rst).
+It has run on the views of runs slice-10 and top-15 only, which fail it at every corner, mostly on the optimistic side at the level above, since write_timing_model leaves the derates out of the setup and hold figures and takes every output arc from its latest path (runs/views-check.rst).
 Since commit 4945870 both levels write their views through flow/scripts/view_timing.tcl, which puts the derated netlist's setup and hold figures into the view and moves each output arc to the netlist's arrival at the SDC's load: the latest path in the SS view, which serves setup, and the earliest in the TT and FF views, which serve hold.
-On the slice views of the release build every setup and hold figure and the served side of every output agree to 0.00 ps; the other side of each output does not, by up to 27.7 ps at SS (early side, qw_credit) and 23.6 ps at TT (late side, qw_credit), since a view holds one arc per output (runs/top-16.rst, section Views of the slice).
+On the slice views of the release build, scripts/check_views.tcl, run outside ``make views-check``, finds every setup and hold figure and the served side of every output in agreement to 0.00 ps; the other side of each output does not, by up to 27.7 ps at SS (early side, qw_credit) and 23.6 ps at TT (late side, qw_credit), since a view holds one arc per output (runs/top-16.rst, section Views of the slice).
 So the SS view is late on the early side of the slice outputs, which matters for hold at SS, and the TT and FF views are early on their late side, which matters for setup at those corners.
 Until the views pass, hold and setup across the slice boundary are judged by flat timing (``make flat``), not by the views.
 
@@ -181,8 +181,10 @@ Each pin keeps its x, and the pins of the two slices in one column line up acros
      - Not valid.
        The M5 signal pins and the M6 supply straps would run against the preferred direction of their layers.
 
-The abstract of slice-10 carries no SYMMETRY statement.
+The abstract that the flow writes carries no SYMMETRY statement.
 OpenROAD places it in MX without one, but a tool that follows the LEF rule for a macro without SYMMETRY allows R0 only, and needs SYMMETRY X for the lower row.
+The hand-off's copy of the abstract therefore states SYMMETRY X after its SIZE (mk/handoff.mk), and the target stops if the abstract has no SIZE line or already a SYMMETRY statement.
+The flow's own abstract stays as it is, since the top is built against it; OpenROAD read the edited copy of slice-10's abstract back with symmetry X set (development run).
 
 Slice pins
 ----------
@@ -213,14 +215,14 @@ The positions are the pin centres in the abstract of slice-10.
      - 93.516 to 94.284
 
 The supply pins are on M6 only.
-VDD and VSS have 30 straps each, 0.288 um wide and 5.4 um apart, across the core width from x = 1.08 um to x = 111.564 um, with each VSS strap 0.384 um below its VDD strap.
+In the abstract of slice-10, VDD and VSS have 30 straps each, 0.288 um wide and 5.4 um apart, across the core width from x = 1.08 um to x = 111.564 um, with each VSS strap 0.384 um below its VDD strap.
 
 Halo, channels and routing over the slice
 -----------------------------------------
 
 The slice owns M1 to M6, which its abstract obstructs over the outline.
 The top's signals cross a slice only on M7, which runs vertically, and M8 and M9 carry the power mesh over it.
-The top's clock nets are routed on M6 and M7 and cross a slice on M7 only.
+The top's clock nets are routed on M4 to M7 and cross a slice on M7 only.
 
 The top's standard-cell rows keep a halo of 1 um from each slice outline.
 Slices in one row stand at a column pitch of 122.688 um, which is the slice width and 10 um rounded up to a step of 0.432 um.
@@ -599,13 +601,13 @@ Power
      - each slice at the 30.05 mW of slice-10, with the activity of the slice testbench's stream run
    * - Top's cells
      - 23.1 mW
-     - internal 13.3 mW, switching 9.6 mW, leakage 0.17 mW, of which the clock network takes 9.2 mW
+     - internal 13.3 mW, switching 9.6 mW, leakage 0.17 mW; the clock network takes 9.2 mW of the 23.1 mW
 
 IR drop
 -------
 
 The top's drop was analysed with the chip's supply bumps as the only sources: a 45 um array over the block with VDD and VSS alternating as on a checkerboard, each 16 um pad feeding the M9 straps of its rail under it at three points.
-Bumps over the notch belong to the L1 and texture block and are not counted, which leaves 56 bumps and 492 feed points per rail.
+Bumps over the notch belong to the L1 and texture block and are not counted, which leaves 56 bumps and 492 feed points per rail (scripts/bump_sources.tcl on the floorplan, as listed in the top's sign-off configuration).
 The figure holds only for a bump plan at least as dense as that array.
 
 .. list-table:: Static IR drop per rail (estimates)
@@ -632,7 +634,7 @@ The unit has one core clock pin, ``clk``, on the south edge under the top column
 From it the tree builder makes the tree of the top's registers, and the eight slice clock pins get a scripted distribution of their own, which is built before that tree (Rufiji-RTU specification, section Power and clock).
 
 The slice pins stand in six columns at the column pitch, symmetric about the junction, 60.210 um apart across the spine.
-The root buffer (``BUFx24``) sits in the middle of the spine at the junction, at x = 362.892 um, midway between the outer pin columns.
+The root buffer (``BUFx24``) sits in the middle of the spine at the junction, at x = 362.892 um (clock tree stage of top-16), midway between the outer pin columns.
 Every pin is reached over six buffers, each driving half a column pitch (61.344 um) of spine wire, and the last of them, the leaf, drives a 10 um stub to its pin.
 A column with one slice has a dummy leaf where the second pin would be, so that all branch buffers see the same load.
 The root's input joins the built tree at the net whose arrival puts the slices' flops nearest the mean clock arrival at the top's registers, at SS and FF, with the slice's insertion delay taken from its Liberty views (section Clock pin).
@@ -1264,7 +1266,7 @@ On the same FF path the top's timing with the slice view reads +3.6 ps, and the 
 
 Flat timing of the same run gives, over all paths, these worst slacks.
 
-.. list-table:: Flat timing, run top-15 after three ECO rounds with slice-10 (ns)
+.. list-table:: Flat timing, run top-15 after three ECO rounds with slice-10 (ns; estimates, since paths at the queue SRAMs rest on their typical-only view)
    :header-rows: 1
    :widths: 34 33 33
 
@@ -1288,7 +1290,9 @@ Status and what was not measured
 ================================
 
 The design is not signed off.
-The slice of run slice-10 gives SIGNOFF PASS with the rebudgeted port set, and its GDS, abstract and per-corner Liberty views can be used by the other shader cores.
+The slice of run slice-10 gives SIGNOFF PASS with the rebudgeted port set, and so does its layout in the release build (run slice-11, commit 0f99421).
+The views of slice-10 fail the views check (runs/views-check.rst); the release build's slice views, written by flow/scripts/view_timing.tcl since commit 4945870, agree with the netlist on every figure that each view serves, and they are the views for the other shader cores once the release build is signed off.
+The release build's top (run top-16) has not yet been signed off (runs/top-16.rst).
 The sign-off of run top-15 after three ECO rounds passes 27 checks, setup and hold among them, and ends in SIGNOFF FAIL.
 Its open items are these:
 

@@ -29,6 +29,14 @@ handoff_file = test -s $(1) || { echo "handoff: $(1) is missing" >&2; exit 1; };
   printf '%s\t%s\t%s\t%s\t%s\t%s\n' $(2) $$(stat -c %s $(handoff)/$(2)) $$(sha256sum $(handoff)/$(2) | cut -d' ' -f1) \
     '$(3)' '$(4)' '$(handoff_commit)' >> $(handoff)/manifest.part
 
+# The slice abstract is placed in R0 and MX. The flow's abstract has no SYMMETRY statement, which
+# OpenROAD does not need, but a tool that follows the LEF rule then allows R0 only, so the
+# hand-off's copy states SYMMETRY X. Source, copy.
+handoff_lef_symmetry = test -s $(1) || { echo "handoff: $(1) is missing" >&2; exit 1; }; \
+  ! grep -q SYMMETRY $(1) || { echo "handoff: $(1) has a SYMMETRY statement already" >&2; exit 1; }; \
+  sed '/^  SIZE .* ;$$/a\  SYMMETRY X ;' $(1) > $(2); \
+  test "$$(grep -c '^  SYMMETRY X ;$$' $(2))" = 1 || { echo "handoff: no SIZE line for SYMMETRY in $(1)" >&2; exit 1; }
+
 # ORFS extracts once on asap7 (rcx_patterns.rules holds a single process corner), so each level
 # hands over one SPEF for SS, TT and FF.
 spef_corners = SS TT FF from one extraction corner
@@ -38,7 +46,9 @@ handoff: top-views
 	mkdir -p $(handoff)/rtu_slice $(handoff)/rufiji_rtu
 	$(call handoff_file,$(handoff_slice)/6_final.gds,rtu_slice/rtu_slice.gds,slice finish,all)
 	$(call handoff_file,$(handoff_slice)/6_final.v,rtu_slice/rtu_slice.v,slice finish after scan and ECO,all)
-	$(call handoff_file,$(handoff_slice_views)/rtu_slice.lef,rtu_slice/rtu_slice.lef,slice views (flow/rtu_slice/views.tcl),all)
+	$(call handoff_lef_symmetry,$(handoff_slice_views)/rtu_slice.lef,$(handoff)/rtu_slice.lef.part)
+	$(call handoff_file,$(handoff)/rtu_slice.lef.part,rtu_slice/rtu_slice.lef,slice views (flow/rtu_slice/views.tcl) with SYMMETRY X,all)
+	rm $(handoff)/rtu_slice.lef.part
 	$(call handoff_file,$(handoff_slice_views)/rtu_slice_slow.lib,rtu_slice/rtu_slice_slow.lib,slice views (flow/rtu_slice/views.tcl),SS)
 	$(call handoff_file,$(handoff_slice_views)/rtu_slice_typical.lib,rtu_slice/rtu_slice_typical.lib,slice views (flow/rtu_slice/views.tcl),TT)
 	$(call handoff_file,$(handoff_slice_views)/rtu_slice_fast.lib,rtu_slice/rtu_slice_fast.lib,slice views (flow/rtu_slice/views.tcl),FF)
