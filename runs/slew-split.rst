@@ -86,6 +86,11 @@ Checks run
   the three packer nets to slice qw_data inputs (one or two repeaters) and the 195 um net (two);
   it left clknet_5_29_0_clk_regs as a clock net. That run did not route or extract the result,
   so it shows where the repeaters go, not the slew they give.
+- The database keeps brackets in names escaped (``u_packer.credit_pulse_q\[0\]$_SDFF_PP0_``),
+  while the report prints them plain, so the script finds each reported pin through the timer
+  (``get_pins``, exactly one pin of that name). In the same development session, a report that
+  named ``u_packer.credit_pulse_q[0]$_SDFF_PP0_/D`` and ``u_slice5/qw_data[241]`` was resolved:
+  the first net was left (its loads 0.9 um from the driver), the second split.
 
 Not yet known
 -------------

@@ -62,10 +62,13 @@ proc slew_split::run {block} {
   }
   set nets {}
   foreach name [violating_pins] {
-    set pin [$block findITerm $name]
-    if {$pin eq "NULL"} {
+    # The report prints names as the timer does; the database keeps brackets escaped, so each
+    # name is found through the timer, as exactly that pin.
+    set found [get_pins -quiet $name]
+    if {[llength $found] != 1 || [get_full_name $found] ne $name} {
       error "eco: slew report names $name, which is no pin of the block"
     }
+    set pin [sta::sta_to_db_pin $found]
     set net [$pin getNet]
     if {$net ne "NULL"} {
       dict set nets [$net getName] $net

@@ -115,6 +115,18 @@ namespace eval sta {
     set text $::report
   }
 }
+# the timer's pins are the database's here, named inst/term
+proc get_pins {args} {
+  set name [lindex $args end]
+  set pin [$::block findITerm $name]
+  return [expr {$pin eq "NULL" ? "" : $pin}]
+}
+proc get_full_name {pin} {
+  return [field [field $pin inst] name]/[field $pin term]
+}
+namespace eval sta {
+  proc sta_to_db_pin {pin} { return $pin }
+}
 namespace eval ord {
   proc get_db {} { return $::block }
 }
