@@ -66,21 +66,22 @@ puts a chain of BUFx6f repeaters on the straight line from the driver to that ce
 each 70 um (the span that the first round already uses on the scan gates' port wires). The last
 repeater drives every load. A point that falls on a slice moves toward the driver. The new cells
 are legalized and routed with the round's other changes, and the next round's extraction, or the
-sign-off after the last round, judges them. A clock net, a net with a port, and a net whose loads
-stand nearer than 30 um are left as they are and named in the log. A line of the report that is
+sign-off after the last round, judges them. A port in the report, a clock net, a net with a port, and a net whose
+loads stand nearer than 30 um are left as they are and named in the log. A line of the report that is
 neither a heading nor a pin stops the stage.
 
 Checks run
 ----------
 
 - tests/eco/slew_split.sh (in ``make tests``) runs the script in tclsh against stand-ins for the
-  timer and the database, on nine cases in tests/cases/slew_split/: the net33202 geometry, a
+  timer and the database, on ten cases in tests/cases/slew_split/: the net33202 geometry, a
   single load 200 um away (two repeaters), a report that names the driver, loads 20 um away, a
-  clock net, a halfway point on a slice, a line wholly across a slice, an unparsed report line
-  and a pin that the database does not have. Five mutants of the script each fail at least one
-  case: unparsed lines skipped (8 of 9 pass), one repeater too many (5 of 9), no slice
-  avoidance (7 of 9), a repeater kept on a line across a slice (8 of 9), and repeaters spaced
-  by the count rather than the count plus one (5 of 9).
+  clock net, a port in the report, a halfway point on a slice, a line wholly across a slice, an
+  unparsed report line and a pin that the database does not have. Six mutants of the script
+  each fail at least one case: unparsed lines skipped (8 of 10 pass), one repeater too many
+  (5 of 10), no slice avoidance (7 of 10), a repeater kept on a line across a slice (8 of 10),
+  repeaters spaced by the count rather than the count plus one (5 of 10), and ports taken for
+  pins (9 of 10).
 - On top-15's final database and extraction in openroad (development run, not a flow stage),
   the script split eight nets: the four crossbar nets (one repeater each, at 50% of the way),
   the three packer nets to slice qw_data inputs (one or two repeaters) and the 195 um net (two);

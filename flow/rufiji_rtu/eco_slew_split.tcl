@@ -64,6 +64,10 @@ proc slew_split::run {block} {
   foreach name [violating_pins] {
     # The report prints names as the timer does; the database keeps brackets escaped, so each
     # name is found through the timer, as exactly that pin.
+    if {[llength [get_ports -quiet $name]] == 1} {
+      puts "eco: slew split leaves port $name"
+      continue
+    }
     set found [get_pins -quiet $name]
     if {[llength $found] != 1 || [get_full_name $found] ne $name} {
       error "eco: slew report names $name, which is no pin of the block"

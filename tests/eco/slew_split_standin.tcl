@@ -121,6 +121,11 @@ proc get_pins {args} {
   set pin [$::block findITerm $name]
   return [expr {$pin eq "NULL" ? "" : $pin}]
 }
+# the block's ports, by name
+set ::ports {}
+proc get_ports {args} {
+  return [expr {[lindex $args end] in $::ports ? [lindex $args end] : ""}]
+}
 proc get_full_name {pin} {
   return [field [field $pin inst] name]/[field $pin term]
 }
