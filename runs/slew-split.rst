@@ -66,9 +66,10 @@ puts a chain of BUFx6f repeaters on the straight line from the driver to that ce
 each 70 um (the span that the first round already uses on the scan gates' port wires). The last
 repeater drives every load. A point that falls on a slice moves toward the driver. The new cells
 are legalized and routed with the round's other changes, and the next round's extraction, or the
-sign-off after the last round, judges them. A port in the report, a clock net, a net with a port, and a net whose
-loads stand nearer than 30 um are left as they are and named in the log. A line of the report that is
-neither a heading nor a pin stops the stage.
+sign-off after the last round, judges them. A port in the report, a clock net, a net with a
+port, and a net whose loads stand nearer than 30 um are left as they are and named in the log.
+A line of the report that is neither a heading nor a pin, or a pin that the block does not have,
+stops the stage.
 
 Checks run
 ----------
