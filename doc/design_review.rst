@@ -11,6 +11,7 @@ Row G is a timing fault that the first top clock tree showed, and its fix took t
 The changed result path was reviewed again in the same way, and no fault was found in it.
 Rows H1 to H8 come from a review of the slice clock distribution (Rufiji-RTU plan, section Power and clock), given only the requirements and the plan.
 Their coverage names the check that judges each on a routed top; where no routed top with the distribution exists yet, the row says so.
+Rows I1 to I3 are faults that the runs of the distribution showed in the flow's own rules.
 All fixes are part of Rufiji-RTU specification or Rufiji-RTU interface.
 Coverage marked open has not been run yet.
 Testbench runs marked as passing pass in the sign-off command's bench check.
@@ -186,3 +187,23 @@ Testbench runs marked as passing pass in the sign-off command's bench check.
      - Judged at global routing of the top: held to M6 and M7, the clock nets overflowed 236 tracks of M6 at the junction (358 in all), so clock nets route on M4 to M7.
        Crosstalk, electromigration and duty cycle are not analysed.
      - The top's global route report (record of run top-16).
+   * - I1
+     - A net named like the buffer that drives it (the distribution's nets were named after their buffers) makes the SPEF reader take the net's nodes for pins of that buffer (STA-1652), so the extraction leaves the net without parasitics.
+       On top-16's first route all 28 distribution nets were read without wire, and the ECO's first round read hold at -138.0 ps (SS) at the result FIFOs.
+     - high
+     - The distribution's nets are named after their driver with ``_out`` (the root's input ``slice_clock_root_in``), and the clock tree stage fails when any net carries an instance's name.
+     - The clock tree stage's name check, and scripts/check_clock_pins.tcl, which fails when a clock net driver is left unannotated (it failed on that extraction).
+       Open until the release build's extraction is read (runs/top-16.rst).
+   * - I2
+     - repair_design buffers a net from the wire estimate, 32 ohm/um, also where the extraction shows about twice that, so nets of eight loads 80 um from a BUFx16f stayed over the slew limit through three ECO rounds of top-15 (36 pins at SS) and through the release build's global route (25 pins).
+     - medium
+     - The ECO's later rounds put a chain of repeaters on the straight line from the driver to its loads' centre of each net still over the limit (flow/rufiji_rtu/eco_slew_split.tcl, runs/slew-split.rst).
+     - tests/eco/slew_split.sh on stand-ins, and the sign-off's electrical check on the release build.
+       Open until the release build's ECO has run.
+   * - I3
+     - A Liberty view holds one arc for each output and corner, so the SS view, which takes the latest path for setup, is up to 27.7 ps late on the early side, and the TT and FF views, which take the earliest path for hold, are up to 23.6 and 18.7 ps early on the late side (runs/views-check.rst).
+       Timed with the views alone, the top would miss hold at SS or setup at TT and FF across the slice boundary without seeing it.
+     - high
+     - The top's hold repair takes the slice arcs 6% earlier, which covers the SS early side, and flat timing of both netlists judges the slice boundary at SS and FF.
+     - ``make flat`` (scripts/flat_timing.tcl) on the final netlists and extractions, and the budget table.
+       Open until the release build's top is finished.
