@@ -76,13 +76,13 @@ scripts/check_clock_pins.tcl on the clock tree stage's database (placement estim
    * - top-16 at 4945870, clock tree stage, placement estimate
      - -2.0 to +1.3
      - +17.5 to +20.8
-   * - top-16 at 4945870, extraction
-     - not yet routed
-     - not yet routed
+   * - top-16 at 4945870, route's extraction, before the ECO
+     - -22.1 to +0.5
+     - +4.8 to +19.4
 
 The eight pins lie within 3.7 ps of each other at both corners.
 The offset between the corners (about 30 ps) stays, because the slice path holds about 307 um of wire and the top's tree is mostly cells.
-Whether the extraction agrees with the estimate at the slice pins is open until top-16 is routed.
+At 4945870 the route's extraction agrees with the estimate within 9.2 ps at SS on slices 0 to 5, and differs by up to 18.5 ps at FF and by about -15 ps at SS on slices 6 and 7 (section Route of the second build).
 The post-route trim of top-15's third ECO round (slice_clock_trim.tcl) has left the flow, and the third ECO round runs the second round's repair again.
 
 Clock layers
@@ -244,6 +244,104 @@ Global routing had no overflow (1,353,407 um, 0 / 0 / 0 on every layer); its rep
 
 The build was stopped after global routing, at the end of the session's time, so the top goes on from its detailed routing.
 
+Route of the second build (4945870)
+-----------------------------------
+
+The next session went on from the global route in the same build folder, at commit 04daee3 (documents only since 4945870, so every stamp up to the global route was current).
+Detailed routing on 14 threads went 33,346, 5,631, 4,329, 186, 21, 3 and 0 violations, 1,204,571 um of wire, in 1 h 43 min (05:31 to 07:14, 32.7 GB at the peak).
+The stage was stopped once its stamp was written, so that the ECO stage ran with the slew repeaters of commit 45bfad6, and went on from the extraction.
+
+scripts/check_clock_pins.tcl on the route's database and extraction (5_3_fillcell.odb and .spef, before the ECO) gave no unannotated clock net and no STA-1652 warning::
+
+   top registers on clk: 11785, insertion delay (mean arrival) 646.2 ps, skew 216.3 ps      (SS)
+   u_slice6      359.9        264.9      624.8      -21.4  within
+   u_slice7      359.3        264.9      624.2      -22.1  within
+   PASS clock_pins: slow: every slice within 58.8 ps of the top's mean clock arrival
+   top registers on clk: 11785, insertion delay (mean arrival) 420.7 ps, skew 177.4 ps      (FF)
+   u_slice6      241.9        183.8      425.7        5.0  within
+   u_slice7      241.7        183.8      425.5        4.8  within
+   PASS clock_pins: fast: every slice within 58.8 ps of the top's mean clock arrival
+
+.. list-table:: Slice clock pin arrival, clock tree stage's estimate against the route's extraction (before the ECO), ps
+   :header-rows: 1
+
+   * - Slice
+     - SS estimate
+     - SS extracted
+     - SS difference
+     - FF estimate
+     - FF extracted
+     - FF difference
+   * - u_slice0
+     - 375.9
+     - 376.9
+     - +1.0
+     - 239.1
+     - 253.3
+     - +14.2
+   * - u_slice1
+     - 375.3
+     - 380.6
+     - +5.3
+     - 238.6
+     - 256.0
+     - +17.4
+   * - u_slice2
+     - 372.7
+     - 381.9
+     - +9.2
+     - 235.9
+     - 254.4
+     - +18.5
+   * - u_slice3
+     - 376.0
+     - 377.0
+     - +1.0
+     - 239.1
+     - 253.4
+     - +14.3
+   * - u_slice4
+     - 375.5
+     - 380.9
+     - +5.4
+     - 238.8
+     - 256.3
+     - +17.5
+   * - u_slice5
+     - 372.8
+     - 373.6
+     - +0.8
+     - 236.0
+     - 251.6
+     - +15.6
+   * - u_slice6
+     - 374.7
+     - 359.9
+     - -14.8
+     - 238.1
+     - 241.9
+     - +3.8
+   * - u_slice7
+     - 374.0
+     - 359.3
+     - -14.7
+     - 237.5
+     - 241.7
+     - +4.2
+
+The estimate and the extraction agree within 9.2 ps at SS on slices 0 to 5, but not within a few ps everywhere: at FF every pin is 3.8 to 18.5 ps later than estimated, and slices 6 and 7, the outer column east of the junction, are about 15 ps earlier than the others at both corners.
+The offsets against the top registers' mean stay within the limit (SS -22.1 to +0.5 ps, FF +4.8 to +19.4 ps), since the top's tree moved too: its mean arrival rose by 6.6 ps (SS) and 18.5 ps (FF), and its skew from 123.4 to 216.3 ps (SS) and from 99.3 to 177.4 ps (FF), between u_packer.p1_data_q[173] (earliest) and u_packer.qw_valid_q[7] (latest).
+Why slices 6 and 7 came out earlier was not traced; the routed layers of their distribution nets were not read.
+The final check is on the finish stage's extraction, after the ECO's clock changes.
+
+The ECO stage's first round read the routed top at::
+
+   eco before slow: setup WNS -81.9 ps TNS -1625.4 ps, hold WNS -95.4 ps TNS -11143.8 ps
+   eco before fast: setup WNS 213.7 ps TNS 0.0 ps, hold WNS -111.1 ps TNS -39615.4 ps
+
+with 51 pins over the slew limit, the worst _081457_/A2 at 421.8 ps (OAI22 inputs, the nets of section Slew).
+The first round added 22 port buffers and 44 repeaters on the scan gates' port wires, moved the clock pins of six result FIFO clock gates (slices 5 to 7) earlier, put 7 clock slew buffers on leaf nets, and delayed the clock pins of 9 clock gates whose enables missed (1 to 4 delay buffers each; the worst, u_closest_hit.g_lane[2].g_ray[2], from -82.6 to +9.9 ps of enable slack).
+
 ECO route checkpoint
 --------------------
 
@@ -313,5 +411,11 @@ At commit 4945870 the slice's ECO, finish and views ran again (8 threads, 03:19 
    * - global routing with its repair
      - 12
      - 27 min (to 04:53)
+   * - detailed routing, fill
+     - 14
+     - 1 h 44 min (05:31 to 07:14, next session, 32.7 GB at the peak)
+   * - extraction ahead of the ECO
+     - 12
+     - 1 min
 
-Detailed routing, the ECO, the finish and the top's sign-off are still to run.
+The ECO, the finish and the top's sign-off are still to run.
