@@ -150,7 +150,7 @@ It ran in the clock tree stage at b04a35e (1,471 hold buffers, against 1,467 wit
 With the corrected views (section Views of the slice) the margin now stands for the early side at SS.
 
 First route and the extraction of the distribution's nets
---------------------------------------------------------
+---------------------------------------------------------
 
 At commit b04a35e (the root's feed repeaters and the hold derate), the top went on from its clock tree.
 The clock tree stage (13 min) gave::
