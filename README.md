@@ -13,7 +13,7 @@ The picture is the final top level of run top-15 after its three ECO rounds, dra
 The release build, `make` from a clean checkout into an empty build folder (runs/top-16.rst), is under way.
 Its slice (run slice-11, the layout of slice-10) gives SIGNOFF PASS at commit 0f99421.
 Its top (run top-16) takes the slice clock distribution of Rufiji-RTU specification, section Power and clock.
-It was routed once (0 violations), but the extraction dropped the parasitics of the distribution's nets, whose names were those of their buffers, so its ECO was stopped; with the nets renamed and the slice's corrected timing views (commit 4945870), the top is being built again from its floorplan, and no sign-off of it exists yet (runs/top-16.rst).
+It was routed once (0 violations), but the extraction dropped the parasitics of the distribution's nets, whose names were those of their buffers, so its ECO was stopped; with the nets renamed and the slice's corrected timing views (commit 4945870), the top was built again from its floorplan and routed with 0 violations, and its ECO stage is under way; no sign-off of it exists yet (runs/top-16.rst).
 The latest top through the whole sign-off is run top-15 after its three ECO rounds (commit a1d809b, runs/top-15.rst), with the earlier clock tree: 27 checks pass, among them slack (setup +2.2 ps at SS, hold +0.8 ps at FF) and drc, while electrical (36 slew misses at SS) stays open, and faults cannot judge its clock-pin fault, because the project's clock-pin check fails on that layout at FF (slices 5 and 7 at +66.1 and +80.1 ps against 58.8 ps), so that run ends in SIGNOFF FAIL.
 Its cell count (54,876) now passes the specification's corrected ceiling of 110,000 cells.
 The misses are listed in `signoff/pending`, with the project's own checks of the targets that the command does not measure.
@@ -43,7 +43,7 @@ Timing through the SRAMs rests on their typical-only view with a 10% derate, so 
 | Slice port budgets, rebudgeted set | one set for all eight slices | runs/budget-top13-slice9: every group within budget in every instance, setup margin +0.034 ns at u_slice7 qw_data and res_valid, hold margin +0.015 ns at u_slice4 res_data (flat timing, top-13's final netlists with slice-9's after its second ECO) | top-13 with ECO, slice-9 | 7a3982a | superseded by the row below |
 | Slice port budgets, rebudgeted set, with slice-10 | one set for all eight slices | runs/budget-top15r3-slice10: setup margin -0.018 ns at u_slice7 qw_credit (the only group under budget), hold margin +0.015 ns at u_slice1 qw_credit; flat timing func SS setup +0.002 ns, func FF hold -0.008 ns at a result FIFO register fed by u_slice1 res_data, shift SS hold -0.001 ns at a scan input (final netlists and extraction) | top-15, slice-10 | a1d809b | open |
 | Slice clock pins against the top registers | within 5% of the period (58.8 ps) | SS: slices -34.3 to +35.0 ps, PASS; FF: u_slice5 +66.1 ps and u_slice7 +80.1 ps, FAIL, the others -5.4 to +45.7 ps (scripts/check_clock_pins.tcl, final database and extraction) | top-15 | a1d809b | open |
-| Slice clock pins with the scripted distribution | within 5% of the period (58.8 ps) | SS: -2.0 to +1.3 ps, FF: +17.5 to +20.8 ps, the eight pins within 3.4 ps of each other (scripts/check_clock_pins.tcl on the clock tree stage, placement estimate, clock wires at the mean of M4 to M7) | top-16, clock tree stage | 4945870 | open (estimate only; not yet routed and extracted) |
+| Slice clock pins with the scripted distribution | within 5% of the period (58.8 ps) | on the route's extraction before the ECO: SS -22.1 to +0.5 ps, FF +4.8 to +19.4 ps, PASS at both (scripts/check_clock_pins.tcl); on the clock tree stage's estimate SS -2.0 to +1.3 ps, FF +17.5 to +20.8 ps, so the two differ by up to 18.5 ps at a pin (runs/top-16.rst) | top-16, detailed route | 4945870 | open (the final extraction after the ECO is not yet read) |
 | Cells per slice | about 27,000 (estimate) | 35,979 at synthesis | slice-7 | 1e30f9e | estimate |
 | Cells at the top | about 55,000 planned (corrected from 18,000), at most 110,000 | 60,509 at synthesis (54,876 without buffers and ties, judged by top-15's sign-off against the ceiling of 54,000 then in force); 75,882 standard cells placed in the final database | top-15 | a1d809b | estimate; within the corrected ceiling, not yet judged by a sign-off |
 | Scan | full scan, 36 chains | 4 chains per slice, chains 32 to 35 at the top; shift simulation through the routed netlists of both levels passes (36 chains of 86 to 3,929 flops, 8,131 shift cycles) | top-15 | a1d809b | closed |
