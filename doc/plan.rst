@@ -936,6 +936,15 @@ scripts/bump_sources.tcl prints these feed points from the top's floorplan for t
 The sign-off of run top-12, with M9 straps of 1.6 um every 10.8 um and no M8 over the slices, read 3.67% on VSS (25.7 mV, inside slice 0), against the top's 2%, and could not analyse VDD, whose grid was not in one piece.
 The mesh was then widened as above.
 
+Power
+-----
+
+The sign-off reports power in mode func at TT, from the activity of a simulated workload, with each SRAM at 3 mW, so both figures are estimates.
+The slice takes 30.05 mW with the activity of the slice testbench's stream run (run slice-11, the layout of slice-10, commit 0f99421).
+The unit takes 263.5 mW with the top's activity from the testbench workload run, of which 240.4 mW are the eight slices at the slice's own figure and 23.1 mW the top's cells (run top-15 after its three ECO rounds, commit a1d809b; Rufiji-RTU integration notes, section Power).
+The slices are not counted under the unit's workload, and glitch power is left out.
+The release build's top has no power figure yet.
+
 Result latency
 --------------
 

@@ -44,6 +44,7 @@ Timing through the SRAMs rests on their typical-only view with a 10% derate, so 
 | Slice port budgets, rebudgeted set, with slice-10 | one set for all eight slices | runs/budget-top15r3-slice10: setup margin -0.018 ns at u_slice7 qw_credit (the only group under budget), hold margin +0.015 ns at u_slice1 qw_credit; flat timing func SS setup +0.002 ns, func FF hold -0.008 ns at a result FIFO register fed by u_slice1 res_data, shift SS hold -0.001 ns at a scan input (final netlists and extraction) | top-15, slice-10 | a1d809b | open |
 | Slice clock pins against the top registers | within 5% of the period (58.8 ps) | SS: slices -34.3 to +35.0 ps, PASS; FF: u_slice5 +66.1 ps and u_slice7 +80.1 ps, FAIL, the others -5.4 to +45.7 ps (scripts/check_clock_pins.tcl, final database and extraction) | top-15 | a1d809b | open |
 | Slice clock pins with the scripted distribution | within 5% of the period (58.8 ps) | on the route's extraction before the ECO: SS -22.1 to +0.5 ps, FF +4.8 to +19.4 ps, PASS at both (scripts/check_clock_pins.tcl); on the clock tree stage's estimate SS -2.0 to +1.3 ps, FF +17.5 to +20.8 ps, so the two differ by up to 18.5 ps at a pin (runs/top-16.rst) | top-16, detailed route | 4945870 | open (the final extraction after the ECO is not yet read) |
+| Power, mode func, TT | no limit; from the sustained workload's activity | slice 30.05 mW (slice testbench's stream activity); unit 263.5 mW (top's workload activity, the eight slices at the slice's own figure, 23.1 mW in the top's cells); estimates, since each SRAM counts at 3 mW (sign-off) | slice-11; top-15 | 0f99421; a1d809b | stated; no figure of the release build's top yet |
 | Cells per slice | about 27,000 (estimate) | 35,979 at synthesis | slice-7 | 1e30f9e | estimate |
 | Cells at the top | about 55,000 planned (corrected from 18,000), at most 110,000 | 60,509 at synthesis (54,876 without buffers and ties, judged by top-15's sign-off against the ceiling of 54,000 then in force); 75,882 standard cells placed in the final database | top-15 | a1d809b | estimate; within the corrected ceiling, not yet judged by a sign-off |
 | Scan | full scan, 36 chains | 4 chains per slice, chains 32 to 35 at the top; shift simulation through the routed netlists of both levels passes (36 chains of 86 to 3,929 flops, 8,131 shift cycles) | top-15 | a1d809b | closed |
