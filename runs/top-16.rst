@@ -331,7 +331,9 @@ scripts/check_clock_pins.tcl on the route's database and extraction (5_3_fillcel
 
 The estimate and the extraction agree within 9.2 ps at SS on slices 0 to 5, but not within a few ps everywhere: at FF every pin is 3.8 to 18.5 ps later than estimated, and slices 6 and 7, the outer column east of the junction, are about 15 ps earlier than the others at both corners.
 The offsets against the top registers' mean stay within the limit (SS -22.1 to +0.5 ps, FF +4.8 to +19.4 ps), since the top's tree moved too: its mean arrival rose by 6.6 ps (SS) and 18.5 ps (FF), and its skew from 123.4 to 216.3 ps (SS) and from 99.3 to 177.4 ps (FF), between u_packer.p1_data_q[173] (earliest) and u_packer.qw_valid_q[7] (latest).
-Why slices 6 and 7 came out earlier was not traced; the routed layers of their distribution nets were not read.
+The distribution's routed wires, read from the route's database by layer, run mostly on M4: the east spine (slice_clock_east_1_out to east_3_out, 247 um) lies on M4 alone, the six branch nets on M4 (60 to 62 um each, one 11 um) and M5 (40 um each), the root's net on M6 (97 of 150 um), and none on M7.
+The estimate takes the mean of M4 to M7 for clock wires, so it is low on wire resistance, which fits the later arrivals at FF, where wire is a larger share of the delay.
+Why slices 6 and 7 came out earlier than the others was not traced: their branch nets have the same lengths and layers as slice 5's.
 The final check is on the finish stage's extraction, after the ECO's clock changes.
 
 The ECO stage's first round read the routed top at::
