@@ -344,6 +344,41 @@ The ECO stage's first round read the routed top at::
 with 51 pins over the slew limit, the worst _081457_/A2 at 421.8 ps (OAI22 inputs, the nets of section Slew).
 The first round added 22 port buffers and 44 repeaters on the scan gates' port wires, moved the clock pins of six result FIFO clock gates (slices 5 to 7) earlier, put 7 clock slew buffers on leaf nets, and delayed the clock pins of 9 clock gates whose enables missed (1 to 4 delay buffers each; the worst, u_closest_hit.g_lane[2].g_ray[2], from -82.6 to +9.9 ps of enable slack).
 
+ECO of the second build
+-----------------------
+
+Round 1 (flow/rufiji_rtu/eco.tcl) changed 94 cells and 136 nets in 2 minutes (07:15 to 07:17).
+Its route then ran in three sessions:
+
+- from the global route of the round: 1,523 and 785 violations, then the checkpoint after the
+  second iteration (07:17 to 08:00, 43 min);
+- from the checkpoint: iterations 0 and 1 again at 785 violations each (the router counts its
+  iterations from 0 in a new session, and its first iterations did not reduce them), then a stop
+  in the next iteration on a pin without access point::
+
+     [ERROR DRT-1231] Pin g_slice\[3\].u_result_fifo.valid_q\[0\]$_SDFF_PP0_/SI does not have access point
+
+  (08:00 to 08:52, 52 min);
+- the access step moved that flop to another site (08:52, under a minute), and the route went on
+  from the checkpoint: 820, 785, 785, 25, 7, 7 and 0 violations (08:52 to 10:25, 1 h 33 min).
+
+This is the first stop on a pin that met the route checkpoint on a real run, and the stage finished the round unattended.
+The round's route took 3 h 8 min in all, and about 1 h 50 min of it went to iterations on the checkpoint that made no progress: in the second session iterations 0 and 1 (42 min) and the start of iteration 2 up to the stop, in the third iterations 0 to 2 (820, 785 and 785 violations, 59 min).
+The 785 violations were mostly spacing on M1 (311) and M2 (437).
+On the checkpoint the router begins again at its first iteration's settings, and the violations fell only from the fourth iteration of a session on (25, 7, 7 and 0, in 29 min, partly beside a CI run).
+A resume at the later iterations' settings would save most of that time; the route step is shared
+with the slice (flow/scripts/eco_route.tcl), so a change to it rebuilds the slice and, through its
+views, the top, and it was not made in this build.
+
+After the round, on its own extraction::
+
+   eco after slow: setup WNS -33.0 ps TNS -1031.1 ps, hold WNS -109.0 ps TNS -17012.9 ps
+   eco after fast: setup WNS 220.8 ps TNS 0.0 ps, hold WNS -83.6 ps TNS -29993.2 ps
+
+Round 2 (flow/rufiji_rtu/eco_repair.tcl, with the slew repeaters) began at 10:28 and was stopped
+at the end of the session's time, before its repair was written, so the next run of the stage goes
+on from the saved state ``round 1 done``.
+
 ECO route checkpoint
 --------------------
 
@@ -351,11 +386,11 @@ Each route of the top's ECO stage now writes a checkpoint after its second itera
 After a DRT-1231 stop past the checkpoint, the access step moves the named cell, takes the wires off its nets and routes them globally on the checkpoint, and the route goes on from there.
 The router's continuation was run on the platform's gcd design: its route to the checkpoint ended at 9 violations, and the route from the checkpoint, in a new session, kept the existing wires and ended at 0.
 The stage's sequence (checkpoint, stop, access step, route on, report) was run with a stand-in for openroad that writes the same files.
-No real stop has met the checkpoint yet, so the stage time after a stop is not measured; in top-15 the three stops of round 2 cost about four hours of its 4 h 56 min.
+In top-15 the three stops of round 2 cost about four hours of its 4 h 56 min. The first real stop to meet the checkpoint came in round 1 of the second build's ECO (section ECO of the second build): the stage went on unattended, and the round's route took 3 h 8 min, about 1 h 50 min of it in iterations on the checkpoint without progress.
 
 Since commit 49f8c04 the stage also keeps its state after each repair, checkpoint and round (5_4_eco_state.txt, with the stage's digest and the sha256 of the files that the state rests on), so that a run cut off by the end of a session goes on from its last step when the stage's inputs are the same.
 tests/eco/run.sh runs the stage's script with a stand-in for openroad in eight cases (three rounds, a stop on a pin, a run cut off in a route and in a repair, other inputs, a changed file, an unreadable state, no digest); two mutants of the resume code fail it.
-In the first route above, the real stage wrote its state after round 1's repair (``eco: state round 1 repaired``) before it was stopped; no real run has resumed from a state yet.
+In the first route above, the real stage wrote its state after round 1's repair (``eco: state round 1 repaired``) before it was stopped. In the second build's ECO it wrote ``round 1 repaired``, ``round 1 checkpoint`` (twice) and ``round 1 done``; no real run has yet resumed from a saved state in a new run of the stage.
 
 Stage times
 -----------
@@ -419,5 +454,11 @@ At commit 4945870 the slice's ECO, finish and views ran again (8 threads, 03:19 
    * - extraction ahead of the ECO
      - 12
      - 1 min
+   * - ECO, round 1
+     - 14
+     - 3 h 13 min (07:15 to 10:28: repair 2 min, route 3 h 8 min in three sessions with one stop on a pin, report 3 min)
+   * - ECO, round 2
+     - 14
+     - begun 10:28, stopped at the end of the session's time before its repair was written
 
-The ECO, the finish and the top's sign-off are still to run.
+Rounds 2 and 3 of the ECO, the finish and the top's sign-off are still to run.
