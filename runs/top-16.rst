@@ -375,9 +375,42 @@ After the round, on its own extraction::
    eco after slow: setup WNS -33.0 ps TNS -1031.1 ps, hold WNS -109.0 ps TNS -17012.9 ps
    eco after fast: setup WNS 220.8 ps TNS 0.0 ps, hold WNS -83.6 ps TNS -29993.2 ps
 
-Round 2 (flow/rufiji_rtu/eco_repair.tcl, with the slew repeaters) began at 10:28 and was stopped
-at the end of the session's time, before its repair was written, so the next run of the stage goes
-on from the saved state ``round 1 done``.
+Round 2 (flow/rufiji_rtu/eco_repair.tcl, with the slew repeaters) repaired in 6 minutes (10:28 to
+10:35), on round 1's extraction with placement estimates for the nets it changed::
+
+   [INFO RSZ-0034] Found 9 slew violations.
+   [INFO RSZ-0038] Inserted 7 buffers in 9 nets.
+   [INFO RSZ-0094] Found 61 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 3 instances: 0 up, 0 up match, 0 down, 3 VT
+   [INFO RSZ-0046] Found 2716 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 285 hold buffers.
+   eco: slew split leaves clknet_1_1_0_clk (CLOCK, 0 ports)
+   eco: slew split net21155: 1 loads 117.4 um from place21156, repeaters slew_split_1
+   eco repaired slow: setup WNS 1.2 ps TNS 0.0 ps, hold WNS 14.3 ps TNS 0.0 ps
+   eco repaired fast: setup WNS 237.4 ps TNS 0.0 ps, hold WNS 10.0 ps TNS 0.0 ps
+   eco: 1913 new or resized cells, 3649 nets rerouted
+
+repair_design took the crossbar nets of section Slew this time (nine nets, seven buffers), and the
+slew split added one repeater, on the net into place21155, 117 um from its driver. Four pins stay
+over the limit on those parasitics, all on clock nets::
+
+   clone_1_g_slice[6].u_result_fifo.g_entry[1].u_gate.u_icg/CLK  320.00  345.35  -25.35 (VIOLATED)
+   clone_1_g_slice[6].u_result_fifo.g_entry[0].u_gate.u_icg/CLK  320.00  345.00  -25.00 (VIOLATED)
+   clone_1_g_slice[7].u_result_fifo.g_entry[0].u_gate.u_icg_enable_delay_032047/A  320.00  330.56  -10.56 (VIOLATED)
+
+Round 1's gate balance moved the clock pins of these result FIFO clock gates of slices 6 and 7 to
+clknet_1_1_0_clk, a net high in the top's tree, to bring their registers earlier, and the wire from
+that net to the gates and to their enable skew delay buffers is long. Round 1's clock slew fix
+(flow/rufiji_rtu/gate_clock_balance.tcl) judged the clock pins on the old net's extraction, before
+the new wires existed, and the enable skew delay buffers came after it; the later rounds leave
+clock nets alone, so no round repairs these pins (a likely account from the logs; the moved pins'
+slew in round 1 was not printed).
+A fix has to come in a stage after the ECO stage: a change to the ECO's scripts changes its digest,
+and the stage would begin again at round 1.
+
+Round 2's route began at 10:35 and was stopped at once at the end of the session's time. The
+stage's state is ``round 2 repaired``, so its next run with the same inputs begins at round 2's
+route.
 
 ECO route checkpoint
 --------------------
@@ -459,6 +492,6 @@ At commit 4945870 the slice's ECO, finish and views ran again (8 threads, 03:19 
      - 3 h 13 min (07:15 to 10:28: repair 2 min, route 3 h 8 min in three sessions with one stop on a pin, report 3 min)
    * - ECO, round 2
      - 14
-     - begun 10:28, stopped at the end of the session's time before its repair was written
+     - repair 6 min (10:28 to 10:35); the route stopped at once, at the end of the session's time
 
 Rounds 2 and 3 of the ECO, the finish and the top's sign-off are still to run.
