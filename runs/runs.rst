@@ -293,12 +293,12 @@ slice-1, slice-2 and top-2 ran on the RTL of the commit named with flow scripts 
      - top-16.rst
    * - top-16
      - 4945870
-     - release build from its floorplan: corrected slice views, renamed distribution nets; clock tree (5,111 hold buffers, slice pins -2.0 to +1.3 ps SS and +17.5 to +20.8 ps FF on the estimate), global route without overflow, 25 slew pins left on its parasitics; stopped before detailed routing
-     - +0.6 (after the tree)
-     - not read
-     - not read
+     - release build from its floorplan: corrected slice views, renamed distribution nets; clock tree (5,111 hold buffers, slice pins -2.0 to +1.3 ps SS and +17.5 to +20.8 ps FF on the estimate), global route without overflow, 25 slew pins left on its parasitics; detailed route 0 violations in 1 h 44 min (slice pins -22.1 to +0.5 ps SS and +4.8 to +19.4 ps FF extracted, PASS); ECO round 1 routed (one stop on a pin met the checkpoint), round 2 repaired, not routed
+     - -81.9 (routed, extracted); -33.0 after ECO round 1 (extracted)
+     - -1,625.4 ps; -1,031.1 ps after round 1
+     - -111.1 (FF, routed); -109.0 (SS) after round 1
      - 0
-     - not run
+     - 0 (router, route and ECO round 1)
      - not read
      - top-16.rst
 
