@@ -91,7 +91,7 @@ CI runs `.ci/run`, which installs what is missing and calls `make check`.
 | rtl/ | Verilog of both levels, one module per file |
 | tb/ | the self-checking testbenches of the top and the slice |
 | model/ | the bit-exact reference model and the generator of `tests/cases/` |
-| tests/ | project tests: FP units, result latency, slice rate, four-state run, scan shift, simulation models, planted faults, the ECO stage's resume with a stand-in for the router |
+| tests/ | project tests: FP units, result latency, slice rate, four-state run, scan shift, simulation models, planted faults, the ECO stage's resume with a stand-in for the router, the ECO's slew repeaters with stand-ins for the timer and the database |
 | constraints/ | SDC of each level in modes func and shift |
 | flow/ | ORFS configurations and hooks of both levels and the shared synthesis and scan scripts |
 | scripts/ | floorplan, Vt and flat-timing checks and the stage runner |
