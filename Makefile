@@ -41,7 +41,7 @@ top_place_inputs = flow/scripts/top_scan_stitch.tcl flow/rufiji_rtu/parasitics.t
 .PHONY: all check model model-check tests test-fp test-models test-latency test-rate test-xprop test-eco \
         bench bench-slice bench-top early early-slice early-top floorplan-check scan-check \
         slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-finish slice-views \
-        top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-finish \
+        top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-clock top-finish \
         signoff signoff-slice signoff-top flat targets clean
 
 all: signoff
@@ -74,6 +74,7 @@ test-xprop:
 test-eco:
 	tests/eco/run.sh
 	tests/eco/slew_split.sh
+	tests/eco/clock_slew.sh
 
 # sign-off benches on the RTL
 bench: bench-slice bench-top
@@ -170,8 +171,23 @@ top-eco: top-route
 	  $(top_orfs) NUM_CORES=$(TOP_ROUTE_CORES) ECO_ROUTE_CHECKPOINT_ITER=1 ECO_REPAIR="$(addprefix $(CURDIR)/,$(top_eco_rounds))" ECO_SDC=$(CURDIR)/constraints/rufiji_rtu_func.sdc ECO_SCAN_EN_FREE=0 \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_run.tcl RUN_LOG_NAME_STEM=5_4_eco
 
-top-finish: top-eco
-	$(stage) $(top_stamps)/finish $(top_results)/6_final.gds "$(top_stamps)/eco flow/rufiji_rtu/final_pre.tcl" -- \
+# Clock pins over the slew limit after the ECO, which no round of the ECO repairs: buffers, with
+# setup, hold and slew repair after them, in one round of the ECO's steps (flow/rufiji_rtu/clock_eco.tcl).
+# It is a stage of its own, since the ECO stage resumes only with unchanged inputs, and it runs
+# in the results of the flow variant "clock", from copies of the ECO's routed database and
+# extraction, so that the ECO's own files stay as that stage wrote them. Its routed database
+# replaces 5_route.odb, which the finish stage reads.
+top_clock_results = build/rufiji_rtu/results/asap7/rufiji_rtu/clock
+top_clock_scripts = $(addprefix flow/rufiji_rtu/, clock_eco.tcl clock_slew.tcl eco_slew_split.tcl)
+top-clock: top-eco
+	$(stage) $(top_stamps)/clock $(top_clock_results)/5_4_eco.spef "$(top_stamps)/eco $(top_clock_scripts) $(eco_scripts)" -- \
+	  bash -c 'mkdir -p $(top_clock_results) && cp $(top_results)/5_4_eco.odb $(top_results)/5_4_eco.spef $(top_clock_results)/ && \
+	  $(top_orfs) FLOW_VARIANT=clock NUM_CORES=$(TOP_ROUTE_CORES) ECO_ROUTE_CHECKPOINT_ITER=1 ECO_REPAIR=$(CURDIR)/flow/rufiji_rtu/clock_eco.tcl \
+	    ECO_SDC=$(CURDIR)/constraints/rufiji_rtu_func.sdc ECO_SCAN_EN_FREE=0 run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_run.tcl RUN_LOG_NAME_STEM=5_5_clock && \
+	  cp $(top_clock_results)/5_route.odb $(top_results)/5_route.odb'
+
+top-finish: top-clock
+	$(stage) $(top_stamps)/finish $(top_results)/6_final.gds "$(top_stamps)/clock flow/rufiji_rtu/final_pre.tcl" -- \
 	  $(top_orfs) do-finish do-gds
 
 # checks before routing

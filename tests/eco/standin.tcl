@@ -1,7 +1,7 @@
-# Stand-ins for the timer and the database that flow/rufiji_rtu/eco_slew_split.tcl uses, for
-# tests/eco/slew_split.sh. A case is a Tcl file that sets the slew report (slew_report) and
-# builds the block with the procedures below; the result is the block's connections and the new
-# cells' locations, printed in a fixed order.
+# Stand-ins for the timer and the database that flow/rufiji_rtu/eco_slew_split.tcl and
+# flow/rufiji_rtu/clock_slew.tcl use, for tests/eco/standin_cases.sh. A case is a Tcl file that
+# sets the slew report (slew_report) and builds the block with the procedures below; the result
+# is the block's connections and the new cells' locations, printed in a fixed order.
 set ::objects 0
 proc object {kind fields} {
   set name ${kind}[incr ::objects]
@@ -59,6 +59,7 @@ proc dispatch {self method args} {
     disconnect { set_field $self net NULL }
     connect { set_field $self net [lindex $args 0] }
     getSigType { return [field $self type] }
+    setSigType { set_field $self type [lindex $args 0] }
     getBTerms { return [field $self ports] }
     getITerms {
       set pins {}
@@ -74,6 +75,10 @@ proc dispatch {self method args} {
 set ::masters [list [object master {name BUFx6f_ASAP7_75t_L block 0 terms {A in Y out}}] \
                     [object master {name OAI22x1_ASAP7_75t_L block 0 terms {A1 in A2 in B1 in B2 in Y out}}] \
                     [object master {name BUFx16f_ASAP7_75t_L block 0 terms {A in Y out}}] \
+                    [object master {name BUFx12f_ASAP7_75t_L block 0 terms {A in Y out}}] \
+                    [object master {name BUFx24_ASAP7_75t_L block 0 terms {A in Y out}}] \
+                    [object master {name BUFx4_ASAP7_75t_L block 0 terms {A in Y out}}] \
+                    [object master {name ICGx1_ASAP7_75t_L block 0 terms {CLK in ENA in SE in GCLK out}}] \
                     [object master {name rtu_slice block 1 terms {}}]]
 set ::block [object block {name rufiji_rtu insts {}}]
 
@@ -161,9 +166,13 @@ proc result {} {
       lappend pins [field $pin term]=[expr {$net eq "NULL" ? "-" : [field $net name]}]
     }
     set line "[field $inst name] [join $pins { }]"
-    if {[string match slew_split_* [field $inst name]]} {
+    if {[string match slew_split_* [field $inst name]] || [string match clock_slew_* [field $inst name]]} {
       lassign [field $inst location] x y
       append line [format " at %.1f %.1f" [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    }
+    set output [field [lindex [field $inst pins] end] net]
+    if {[string match clock_slew_* [field $inst name]] && $output ne "NULL"} {
+      append line " [field $output name] [field $output type]"
     }
     lappend lines $line
   }

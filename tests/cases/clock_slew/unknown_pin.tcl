@@ -1,0 +1,7 @@
+# a name in the report that is no pin of the block stops the stage
+cell drv BUFx24_ASAP7_75t_L 100 100
+cell g0 ICGx1_ASAP7_75t_L 200 100
+net clk_a CLOCK drv/Y g0/CLK
+slew_report {
+g9/CLK                                320.00  330.00  -10.00 (VIOLATED)
+}
