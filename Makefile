@@ -176,13 +176,16 @@ top-eco: top-route
 # It is a stage of its own, since the ECO stage resumes only with unchanged inputs, and it runs
 # in the results of the flow variant "clock", from copies of the ECO's routed database and
 # extraction, so that the ECO's own files stay as that stage wrote them. Its routed database
-# replaces 5_route.odb, which the finish stage reads.
+# replaces 5_route.odb, which the finish stage reads. Its route takes no checkpoint: on a
+# checkpoint the router begins again at its first iteration's settings, and in top-16's ECO
+# round 1 that cost about 1 h 50 min without progress; a stop on a pin (DRT-1231) costs a route
+# from the round's global route instead.
 top_clock_results = build/rufiji_rtu/results/asap7/rufiji_rtu/clock
 top_clock_scripts = $(addprefix flow/rufiji_rtu/, clock_eco.tcl clock_slew.tcl eco_slew_split.tcl)
 top-clock: top-eco
 	$(stage) $(top_stamps)/clock $(top_clock_results)/5_4_eco.spef "$(top_stamps)/eco $(top_clock_scripts) $(eco_scripts)" -- \
 	  bash -c 'mkdir -p $(top_clock_results) && cp $(top_results)/5_4_eco.odb $(top_results)/5_4_eco.spef $(top_clock_results)/ && \
-	  $(top_orfs) FLOW_VARIANT=clock NUM_CORES=$(TOP_ROUTE_CORES) ECO_ROUTE_CHECKPOINT_ITER=1 ECO_REPAIR=$(CURDIR)/flow/rufiji_rtu/clock_eco.tcl \
+	  $(top_orfs) FLOW_VARIANT=clock NUM_CORES=$(TOP_ROUTE_CORES) ECO_REPAIR=$(CURDIR)/flow/rufiji_rtu/clock_eco.tcl \
 	    ECO_SDC=$(CURDIR)/constraints/rufiji_rtu_func.sdc ECO_SCAN_EN_FREE=0 run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_run.tcl RUN_LOG_NAME_STEM=5_5_clock && \
 	  cp $(top_clock_results)/5_route.odb $(top_results)/5_route.odb'
 
