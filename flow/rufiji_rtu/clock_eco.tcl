@@ -27,6 +27,7 @@ clock_slew::run $block
 # new and changed nets on their placement estimate, the others extracted (as in eco_repair.tcl)
 estimate_parasitics -placement
 read_corners $::env(RESULTS_DIR)/5_4_eco.spef
+clock_slew::assume_wires
 report_corners buffered
 
 repair_timing -setup -setup_margin 0 -repair_tns 25 -skip_gate_cloning -skip_buffer_removal -verbose

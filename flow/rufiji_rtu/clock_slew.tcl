@@ -19,6 +19,8 @@ namespace eval clock_slew {
   variable share 0.6
   # a group nearer its driver than this is left as it is: its slew is not the wire's
   variable min_um 30.0
+  # each new buffer with its driver and the load that stays on the net nearest to it
+  variable added {}
 }
 
 proc clock_slew::run {block} {
@@ -59,7 +61,8 @@ proc clock_slew::run {block} {
     dict lappend nets [$net getName] $pin
     dict set printed $pin $name
   }
-  set added 0
+  variable added
+  set added {}
   dict for {name pins} $nets {
     set net [[lindex $pins 0] getNet]
     set driver ""
@@ -127,11 +130,60 @@ proc clock_slew::run {block} {
         $pin connect $output
         lappend names [dict get $printed $pin]
       }
+      # the load left on the net nearest to the buffer, whose wire stands for the buffer's
+      set nearest ""
+      set best 0
+      lassign [slew_split::centre [$buffer getBBox]] bx by
+      foreach pin [$net getITerms] {
+        set new 0
+        foreach record $added {
+          if {[$pin getInst] eq [lindex $record 0]} {
+            set new 1
+          }
+        }
+        if {![$pin isInputSignal] || [$pin getInst] eq $buffer || $new} {
+          continue
+        }
+        lassign [slew_split::centre [$pin getBBox]] x y
+        set gap [expr {abs($x - $bx) + abs($y - $by)}]
+        if {$nearest eq "" || $gap < $best} {
+          set nearest $pin
+          set best $gap
+        }
+      }
+      lappend added [list $buffer $driver $nearest]
       puts [format "clock slew: %s on %s drives %d pins %.1f um from %s: %s" [$buffer getName] $name \
         [llength $members] $distance [[$driver getInst] getName] [join $names {, }]]
-      incr added
+      if {$nearest ne ""} {
+        puts [format "clock slew: %s stands %.1f um from %s, which stays on %s" [$buffer getName] \
+          [expr {$best / $dbu}] [[$nearest getInst] getName] $name]
+      }
     }
   }
-  puts "clock slew: $added buffers"
-  return $added
+  puts "clock slew: [llength $added] buffers"
+  return [llength $added]
+}
+
+# The extraction read before the stage knows neither the buffer's input pin nor its wire, so
+# until the stage's own extraction the wire delay from the driver to it is taken as that to the
+# nearest load left on the net, and the same at every corner, as the wire's delay changes little
+# between them (flow/rufiji_rtu/gate_clock_balance.tcl takes the wire to a moved clock pin so).
+# Without it the buffer's pins would be read as clocked by up to the whole wire's delay early.
+proc clock_slew::assume_wires {} {
+  variable added
+  foreach record $added {
+    lassign $record buffer driver nearest
+    set from [get_pins [string map {\\ ""} [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+    set to [get_pins [string map {\\ ""} [$buffer getName]]/A]
+    if {$nearest eq ""} {
+      puts "clock slew: no load stays on the net of [$buffer getName]; its wire is taken as none"
+      continue
+    }
+    set load [get_pins [string map {\\ ""} [[$nearest getInst] getName]/[[$nearest getMTerm] getName]]]
+    set hop [expr {max(0.0, [get_property $load arrival_max_rise] - [get_property $from arrival_max_rise])}]
+    foreach corner $::env(CORNERS) {
+      set_assigned_delay -net -scene $corner -from $from -to $to $hop
+    }
+    puts [format "clock slew: wire to %s taken as %.1f ps, as to %s" [$buffer getName] $hop [get_full_name $load]]
+  }
 }
