@@ -11,7 +11,7 @@ Row G is a timing fault that the first top clock tree showed, and its fix took t
 The changed result path was reviewed again in the same way, and no fault was found in it.
 Rows H1 to H8 come from a review of the slice clock distribution (Rufiji-RTU plan, section Power and clock), given only the requirements and the plan.
 Their coverage names the check that judges each on a routed top; where no routed top with the distribution exists yet, the row says so.
-Rows I1 to I3 are faults that the runs of the distribution showed in the flow's own rules.
+Rows I1 to I4 are faults that the runs of the distribution showed in the flow's own rules.
 All fixes are part of Rufiji-RTU specification or Rufiji-RTU interface.
 Coverage marked open has not been run yet.
 Testbench runs marked as passing pass in the sign-off command's bench check.
@@ -207,3 +207,10 @@ Testbench runs marked as passing pass in the sign-off command's bench check.
      - The top's hold repair takes the slice arcs 6% earlier, which covers the SS early side, and flat timing of both netlists judges the slice boundary at SS and FF.
      - ``make flat`` (scripts/flat_timing.tcl) on the final netlists and extractions, and the budget table.
        Open until the release build's top is finished.
+   * - I4
+     - The ECO's first round moves clock gates of the result FIFOs to nets higher in the top's tree to bring their registers earlier, and no later round repairs clock nets.
+       In the release build's round 2, two clock gates of slice 6 and two enable skew delay buffers of slice 7, moved to clknet_1_1_0_clk 124 to 152 um from its driver, stayed at 330.6 to 345.4 ps against the slew limit of 320 ps.
+     - medium
+     - A clock stage after the ECO (flow/rufiji_rtu/clock_eco.tcl) gives each group of clock pins over the limit a buffer at 60% of the way from the net's driver, repairs setup, hold and slew after it, and routes (flow/rufiji_rtu/clock_slew.tcl).
+     - tests/eco/clock_slew.sh on stand-ins, and the sign-off's electrical check on the release build.
+       Open until the release build's clock stage has run.
