@@ -23,6 +23,20 @@ Its layout is the layout of run slice-10: the netlist, extraction and GDS differ
 The lock check reads N/A there, since the clean checkout stands where the specification's lock folder is not beside it.
 The die area goal (18,431 um2) passes.
 
+``make signoff-slice`` ran again in the clean checkout at 33190fd, whose slice stages are those of 4945870 (the slice's views written one corner a session with the corrected writer, the databases unchanged), on 25 December 2026 in 19 min beside the top's ECO route (the faults check rebuilds planted faults)::
+
+   PASS  electrical   13 of 13 items passed, 174 s
+   PASS  slack        36 of 36 items passed, 180 s
+   PASS  drc          3 of 3 items passed, 607 s
+   PASS  faults       5 of 5 items passed, 517 s
+   PASS  record       15 of 15 items passed, 0 s
+   figures: bench_slice_results_per_kcycle=83.3 synth_cells=35979 die_area_um2=18431 core_area_um2=17839
+            cell_area_um2=5947.8 wire_length_um=2.53e+05 power_mw=30.05 period_ns=1.176
+            setup_slack_ns=0.053972 hold_slack_ns=0.002951 timed_endpoints=23964 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS rtu_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The lock check passes here, since the specification's lock folder now stands beside the clean checkout.
+
 Slice clock distribution
 ------------------------
 
