@@ -41,7 +41,7 @@ top_place_inputs = flow/scripts/top_scan_stitch.tcl flow/rufiji_rtu/parasitics.t
 .PHONY: all check model model-check tests test-fp test-models test-latency test-rate test-xprop test-eco \
         bench bench-slice bench-top early early-slice early-top floorplan-check scan-check \
         slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-finish slice-views \
-        top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-clock top-finish \
+        top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-finish \
         signoff signoff-slice signoff-top flat targets clean
 
 all: signoff
@@ -157,40 +157,25 @@ top-route: top-grt
 	$(stage) $(top_stamps)/route $(top_results)/5_route.odb "$(top_stamps)/grt" -- \
 	  $(top_orfs) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# timing and electrical repair on the routed top, against its extraction, in three rounds
-# The route of a round writes a checkpoint after its second iteration, so that a stop on a pin
-# without access point (DRT-1231), which came an hour into a round of run top-15, is routed again
-# from the checkpoint. The stage keeps its state after each step (5_4_eco_state.txt), so that a
-# run cut off by the end of a session goes on from its last round, repair or checkpoint when the
-# stage's inputs are the same (tests/eco/run.sh).
+# timing and electrical repair on the routed top, against its extraction, in three rounds; the
+# later two first buffer clock pins over the slew limit (flow/rufiji_rtu/clock_slew.tcl)
+# The stage keeps its state after each step (5_4_eco_state.txt), so that a run cut off by the end
+# of a session goes on from its last round or repair when the stage's inputs are the same
+# (tests/eco/run.sh). The top's routes take no checkpoint: on a checkpoint the router begins
+# again at its first iteration's settings, and in top-16's ECO round 1 the iterations on the
+# checkpoint made no progress for about 1 h 50 min, as many iterations as a route from the
+# round's global route takes to the same count (runs/top-16.rst), so a stop on a pin (DRT-1231)
+# or a cut-off route goes on from the round's global route.
 top_eco_rounds = flow/rufiji_rtu/eco.tcl flow/rufiji_rtu/eco_repair.tcl flow/rufiji_rtu/eco_repair.tcl
 top-eco: top-route
 	$(stage) $(top_stamps)/eco_extract $(top_results)/5_3_fillcell.spef "$(top_stamps)/route flow/scripts/eco_extract.tcl" -- \
 	  $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(stage) $(top_stamps)/eco $(top_results)/5_4_eco.odb "$(top_stamps)/eco_extract $(sort $(top_eco_rounds)) flow/rufiji_rtu/gate_clock_balance.tcl flow/rufiji_rtu/eco_slew_split.tcl $(eco_scripts)" -- \
-	  $(top_orfs) NUM_CORES=$(TOP_ROUTE_CORES) ECO_ROUTE_CHECKPOINT_ITER=1 ECO_REPAIR="$(addprefix $(CURDIR)/,$(top_eco_rounds))" ECO_SDC=$(CURDIR)/constraints/rufiji_rtu_func.sdc ECO_SCAN_EN_FREE=0 \
+	$(stage) $(top_stamps)/eco $(top_results)/5_4_eco.odb "$(top_stamps)/eco_extract $(sort $(top_eco_rounds)) flow/rufiji_rtu/gate_clock_balance.tcl flow/rufiji_rtu/eco_slew_split.tcl flow/rufiji_rtu/clock_slew.tcl $(eco_scripts)" -- \
+	  $(top_orfs) NUM_CORES=$(TOP_ROUTE_CORES) ECO_REPAIR="$(addprefix $(CURDIR)/,$(top_eco_rounds))" ECO_SDC=$(CURDIR)/constraints/rufiji_rtu_func.sdc ECO_SCAN_EN_FREE=0 \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_run.tcl RUN_LOG_NAME_STEM=5_4_eco
 
-# Clock pins over the slew limit after the ECO, which no round of the ECO repairs: buffers, with
-# setup, hold and slew repair after them, in one round of the ECO's steps (flow/rufiji_rtu/clock_eco.tcl).
-# It is a stage of its own, since the ECO stage resumes only with unchanged inputs, and it runs
-# in the results of the flow variant "clock", from copies of the ECO's routed database and
-# extraction, so that the ECO's own files stay as that stage wrote them. Its routed database
-# replaces 5_route.odb, which the finish stage reads. Its route takes no checkpoint: on a
-# checkpoint the router begins again at its first iteration's settings, and in top-16's ECO
-# round 1 that cost about 1 h 50 min without progress; a stop on a pin (DRT-1231) costs a route
-# from the round's global route instead.
-top_clock_results = build/rufiji_rtu/results/asap7/rufiji_rtu/clock
-top_clock_scripts = $(addprefix flow/rufiji_rtu/, clock_eco.tcl clock_slew.tcl eco_slew_split.tcl)
-top-clock: top-eco
-	$(stage) $(top_stamps)/clock $(top_clock_results)/5_4_eco.spef "$(top_stamps)/eco $(top_clock_scripts) $(eco_scripts)" -- \
-	  bash -c 'mkdir -p $(top_clock_results) && cp $(top_results)/5_4_eco.odb $(top_results)/5_4_eco.spef $(top_clock_results)/ && \
-	  $(top_orfs) FLOW_VARIANT=clock NUM_CORES=$(TOP_ROUTE_CORES) ECO_REPAIR=$(CURDIR)/flow/rufiji_rtu/clock_eco.tcl \
-	    ECO_SDC=$(CURDIR)/constraints/rufiji_rtu_func.sdc ECO_SCAN_EN_FREE=0 run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_run.tcl RUN_LOG_NAME_STEM=5_5_clock && \
-	  cp $(top_clock_results)/5_route.odb $(top_results)/5_route.odb'
-
-top-finish: top-clock
-	$(stage) $(top_stamps)/finish $(top_results)/6_final.gds "$(top_stamps)/clock flow/rufiji_rtu/final_pre.tcl" -- \
+top-finish: top-eco
+	$(stage) $(top_stamps)/finish $(top_results)/6_final.gds "$(top_stamps)/eco flow/rufiji_rtu/final_pre.tcl" -- \
 	  $(top_orfs) do-finish do-gds
 
 # checks before routing

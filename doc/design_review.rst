@@ -211,6 +211,6 @@ Testbench runs marked as passing pass in the sign-off command's bench check.
      - The ECO's first round moves clock gates of the result FIFOs to nets higher in the top's tree to bring their registers earlier, and no later round repairs clock nets.
        In the release build's round 2, two clock gates of slice 6 and two enable skew delay buffers of slice 7, moved to clknet_1_1_0_clk 124 to 152 um from its driver, stayed at 330.6 to 345.4 ps against the slew limit of 320 ps.
      - medium
-     - A clock stage after the ECO (flow/rufiji_rtu/clock_eco.tcl) gives each group of clock pins over the limit a buffer at 60% of the way from the net's driver, repairs setup, hold and slew after it, and routes (flow/rufiji_rtu/clock_slew.tcl).
+     - The ECO's second and third rounds begin by giving each group of clock pins over the limit a buffer at 60% of the way from the net's driver (flow/rufiji_rtu/clock_slew.tcl), and repair setup, hold and slew after it (flow/rufiji_rtu/eco_repair.tcl).
      - tests/eco/clock_slew.sh on stand-ins, and the sign-off's electrical check on the release build.
-       Open until the release build's clock stage has run.
+       Open until the release build's ECO has run.

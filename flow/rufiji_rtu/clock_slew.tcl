@@ -1,10 +1,10 @@
-# Used by the top's clock stage after the ECO (flow/rufiji_rtu/clock_eco.tcl); tests/eco/clock_slew.sh
-# runs it against stand-ins for the timer and the database. Needs the procedures of
-# flow/rufiji_rtu/eco_slew_split.tcl (the slew report and the slices' outlines).
+# Used by the later rounds of the top's ECO stage (flow/rufiji_rtu/eco_repair.tcl), first in each
+# round; tests/eco/clock_slew.sh runs it against stand-ins for the timer and the database. Needs
+# the procedures of flow/rufiji_rtu/eco_slew_split.tcl (the slew report and the slices' outlines).
 #
 # A buffer for the clock pins over the slew limit. The ECO's first round moves clock gates of
 # the result FIFOs to nets higher in the tree (flow/rufiji_rtu/gate_clock_balance.tcl), and the
-# later rounds leave clock nets alone. In run top-16 that left a BUFx24 of the top's tree
+# later rounds' repairs leave clock nets alone. In run top-16 that left a BUFx24 of the top's tree
 # (clkbuf_1_1_0_clk) driving two clock gates of slice 6 and two enable skew delay buffers of
 # slice 7, 124 to 152 um to its east, at 330.6 to 345.4 ps against the limit of 320 ps
 # (runs/top-16.rst). The pins over the limit on one clock net are taken in groups of loads
@@ -37,15 +37,11 @@ proc clock_slew::run {block} {
   set nets [dict create]
   set printed [dict create]
   foreach name [slew_split::violating_pins] {
-    if {[llength [get_ports -quiet $name]] == 1} {
+    set pin [slew_split::report_pin $name "clock slew"]
+    if {$pin eq ""} {
       puts "clock slew: leaves port $name"
       continue
     }
-    set found [get_pins -quiet $name]
-    if {[llength $found] != 1 || [get_full_name $found] ne $name} {
-      error "clock slew: slew report names $name, which is no pin of the block"
-    }
-    set pin [sta::sta_to_db_pin $found]
     set net [$pin getNet]
     if {$net eq "NULL"} {
       error "clock slew: $name is on no net"
@@ -164,8 +160,8 @@ proc clock_slew::run {block} {
   return [llength $added]
 }
 
-# The extraction read before the stage knows neither the buffer's input pin nor its wire, so
-# until the stage's own extraction the wire delay from the driver to it is taken as that to the
+# The extraction read before the round knows neither the buffer's input pin nor its wire, so
+# until the round's own extraction the wire delay from the driver to it is taken as that to the
 # nearest load left on the net, and the same at every corner, as the wire's delay changes little
 # between them (flow/rufiji_rtu/gate_clock_balance.tcl takes the wire to a moved clock pin so).
 # Without it the buffer's pins would be read as clocked by up to the whole wire's delay early.

@@ -1,16 +1,29 @@
-# Second and third rounds of the top's ECO stage (flow/scripts/eco_run.tcl): electrical, setup
-# and hold repair on the previous round's routed database and extraction, with each slice's view
-# of the corner, so that the clock nets that the first round changed are read as routed, and
-# in the third round the nets that the second round's repair made (on top-15 they left 49 slew
-# misses and -19.6 ps of setup, seen on the placement estimate alone; runs/top-15.rst). The
-# third round runs this script again.
+# Second and third rounds of the top's ECO stage (flow/scripts/eco_run.tcl): clock buffers for
+# clock pins over the slew limit, then electrical, setup and hold repair on the previous round's
+# routed database and extraction, with each slice's view of the corner, so that the clock nets
+# that the first round changed are read as routed, and in the third round the nets that the
+# second round's repair made (on top-15 they left 49 slew misses and -19.6 ps of setup, seen on
+# the placement estimate alone; runs/top-15.rst). The third round runs this script again.
 set eco_odb $::env(RESULTS_DIR)/5_4_eco.odb
 source $::env(PROJECT_DIR)/flow/scripts/eco_load.tcl
+source $::env(PROJECT_DIR)/flow/rufiji_rtu/eco_slew_split.tcl
+source $::env(PROJECT_DIR)/flow/rufiji_rtu/clock_slew.tcl
+
+read_corners $::env(RESULTS_DIR)/5_4_eco.spef
+report_check_types -max_slew -max_capacitance -violators
 
 set masters_before [cell_masters $block]
 set pins_before [net_pins $block]
 remove_fillers
 global_route -start_incremental
+
+# The first round's gate balance moves clock pins of result FIFO clock gates to nets higher in
+# the tree, and no repair below touches clock nets: in run top-16 four such pins stayed over the
+# slew limit after round 2's repair (runs/top-16.rst). Each group of clock pins over the limit
+# gets a buffer (flow/rufiji_rtu/clock_slew.tcl), placed from the extraction's report, before any
+# estimate replaces it; setup and hold are repaired after it, since it moves the clock of the
+# registers behind it.
+clock_slew::run $block
 
 # Every net gets a placement estimate, which the extraction, read again, replaces on each net
 # that it has. A net that the repair makes or changes is then estimated from its placement,
@@ -20,6 +33,7 @@ global_route -start_incremental
 # EST-0104, so the first round places its cells without it.)
 estimate_parasitics -placement
 read_corners $::env(RESULTS_DIR)/5_4_eco.spef
+clock_slew::assume_wires
 report_corners first_round
 
 # scan_en is constant in mode func, so it is freed for the electrical repair alone (as after the tree)
@@ -46,7 +60,6 @@ set_dont_use [get_lib_cells */HB*]
 
 # last, so that no repair of this round resizes or removes the repeaters; the next round's
 # extraction judges them, and the sign-off after the last round
-source $::env(PROJECT_DIR)/flow/rufiji_rtu/eco_slew_split.tcl
 slew_split::run $block
 
 report_corners repaired

@@ -35,6 +35,20 @@ proc slew_split::violating_pins {} {
   return [lsort -unique $pins]
 }
 
+# The database pin of a name in the slew report, or "" where it names a port. The report prints
+# names as the timer does; the database keeps brackets escaped, so each name is found through the
+# timer, as exactly that pin. `who` begins the error.
+proc slew_split::report_pin {name who} {
+  if {[llength [get_ports -quiet $name]] == 1} {
+    return ""
+  }
+  set found [get_pins -quiet $name]
+  if {[llength $found] != 1 || [get_full_name $found] ne $name} {
+    error "$who: slew report names $name, which is no pin of the block"
+  }
+  return [sta::sta_to_db_pin $found]
+}
+
 proc slew_split::centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
@@ -62,17 +76,11 @@ proc slew_split::run {block} {
   }
   set nets {}
   foreach name [violating_pins] {
-    # The report prints names as the timer does; the database keeps brackets escaped, so each
-    # name is found through the timer, as exactly that pin.
-    if {[llength [get_ports -quiet $name]] == 1} {
+    set pin [report_pin $name eco]
+    if {$pin eq ""} {
       puts "eco: slew split leaves port $name"
       continue
     }
-    set found [get_pins -quiet $name]
-    if {[llength $found] != 1 || [get_full_name $found] ne $name} {
-      error "eco: slew report names $name, which is no pin of the block"
-    }
-    set pin [sta::sta_to_db_pin $found]
     set net [$pin getNet]
     if {$net ne "NULL"} {
       dict set nets [$net getName] $net

@@ -1,5 +1,5 @@
 #!/bin/bash
-# The clock stage's buffers for clock pins over the slew limit (flow/rufiji_rtu/clock_slew.tcl), on
+# The ECO's buffers for clock pins over the slew limit (flow/rufiji_rtu/clock_slew.tcl), on
 # the cases of tests/cases/clock_slew/ (described in its README.rst), against the stand-ins of
 # tests/eco/standin.tcl. CLOCK_SLEW names another copy of the script to test.
 root=$(cd "$(dirname "$0")/../.." && pwd)

@@ -58,11 +58,10 @@ Known weaknesses, besides the open items of `signoff/pending`:
 the top's ECO stage has not yet run its three rounds in one stage from a clean build; its route checkpoint met its first real stop on a pin (DRT-1231) in round 1 of top-16 at 4945870 and the stage went on unattended, but on a checkpoint the router begins again at its first iteration's settings, so about 1 h 50 min of that round's 3 h 8 min route made no progress (runs/top-16.rst); a resume at the later iterations' settings needs a change to the route step that the slice shares, which rebuilds the slice and the top; its resume from a saved state after a run is cut off (tests/eco/run.sh) has run only with a stand-in;
 the slice clock offsets differ by about 20 ps between SS and FF on the clock tree's estimate (-2.0 to +1.3 ps at SS, +17.5 to +20.8 ps at FF on top-16 at 4945870, scripts/check_clock_pins.tcl), because the slice path holds about 307 um of wire and the top's tree is mostly cells;
 the top's hold repairs take the slice arcs 6% earlier, which the SS view's early side needs and which is about 14 ps more than the corrected FF view needs, so the clock tree stage of top-16 at 4945870 took 5,111 hold buffers (1,471 at b04a35e), 2,534 of them on the slice outputs' paths to the result FIFOs;
-the 40% slew margin after global routing rests on top-15's worst ratio of routed to estimated slew, and 25 pins stay over the limit on top-16's global route at 4945870 (worst 371.5 ps, OAI22 inputs in one cluster on a net); since commit 45bfad6 the ECO's later rounds put repeaters on such nets (runs/slew-split.rst); in top-16's round 2 at 4945870 repair_design took those nets and the split one more, and four pins stayed over the limit on clock nets to result FIFO clock gates that round 1's gate balance had moved to an upper tree net, which no ECO round repairs (runs/top-16.rst); a clock stage after the ECO (flow/rufiji_rtu/clock_eco.tcl, since commit dd9aa94) buffers such pins and repairs setup, hold and slew after them, and has not yet run on the release build;
+the 40% slew margin after global routing rests on top-15's worst ratio of routed to estimated slew, and 25 pins stay over the limit on top-16's global route at 4945870 (worst 371.5 ps, OAI22 inputs in one cluster on a net); since commit 45bfad6 the ECO's later rounds put repeaters on such nets (runs/slew-split.rst); in top-16's round 2 at 4945870 repair_design took those nets and the split one more, and four pins stayed over the limit on clock nets to result FIFO clock gates that round 1's gate balance had moved to an upper tree net, which no ECO round repairs (runs/top-16.rst); the ECO's later rounds now begin by buffering such pins (flow/rufiji_rtu/clock_slew.tcl) and repair setup, hold and slew after them, which has not yet run on a routed top;
 the ECO's clock moves of the gated branches are chosen from the arrivals before it, once, and the top's gated branches spread about their registers' mean;
 five mutants of the top's default draw survive the bench (26 of 30 caught, the bar): the result FIFO's registered ready and second-entry clock gate, the slice output_free and the tester sequencer's slot_free, which no stimulus at the top's ports seems to reach (a result waits at most seven cycles in its FIFO's first entry, and the slice's next one comes 12 cycles later; by reasoning and by probes in every bench run, not proved), and bit 19 of the leaves-completed counter, which needs 524,288 leaves;
 duplicates reports the Hilbert-curve code shared by flow/scripts/scan_stitch.tcl and top_scan_stitch.tcl and the rounding code shared by rtu_fadd and rtu_fma, both inputs of the signed-off slice, whose every stage a change would rebuild, and the view steps that flow/rufiji_rtu/views.tcl repeats from flow/rtu_slice/views.tcl, which a change of the slice's views (runs/views-check.rst) is to replace;
-duplicates reports the pin lookup, the loading and the repair steps that the clock stage (flow/rufiji_rtu/clock_slew.tcl, clock_eco.tcl) repeats from the ECO's scripts, which are inputs of the ECO stage, whose change would begin that stage again at round 1;
 duplicates reports the port queries that flow/scripts/view_timing.tcl shares with scripts/check_views.tcl: the view writer takes its figures the way the check measures the netlist, so the check's 0.00 ps shows that the views carry those figures, not that the figures are right, which rests on flat timing (with the corrected FF view the top read res_data[64] within 0.4 ps of flat timing, runs/views-check.rst);
 `make views-check` fails on the views of slice-10 and top-15 at every corner (runs/views-check.rst); the corrected views of the release build agree with the slice's netlist on every figure that each view serves, but one arc per output cannot serve both sides, so the early side at SS (up to 27.7 ps late) and the late side at TT and FF (up to 23.6 ps early) stay off, and hold and setup across the slice boundary rest on flat timing.
 One unit per tester comes nearest the cell estimate but cannot reach the throughput target (runs/sizing.rst).
@@ -92,7 +91,7 @@ CI runs `.ci/run`, which installs what is missing and calls `make check`.
 | rtl/ | Verilog of both levels, one module per file |
 | tb/ | the self-checking testbenches of the top and the slice |
 | model/ | the bit-exact reference model and the generator of `tests/cases/` |
-| tests/ | project tests: FP units, result latency, slice rate, four-state run, scan shift, simulation models, planted faults, the ECO stage's resume with a stand-in for the router, the ECO's slew repeaters and the clock stage's buffers with stand-ins for the timer and the database |
+| tests/ | project tests: FP units, result latency, slice rate, four-state run, scan shift, simulation models, planted faults, the ECO stage's resume with a stand-in for the router, the ECO's slew repeaters and clock buffers with stand-ins for the timer and the database |
 | constraints/ | SDC of each level in modes func and shift |
 | flow/ | ORFS configurations and hooks of both levels and the shared synthesis and scan scripts |
 | scripts/ | floorplan, Vt and flat-timing checks and the stage runner |
