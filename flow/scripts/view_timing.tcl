@@ -116,3 +116,38 @@ proc write_corrected_timing_model {library model corner} {
   # clock, so it keeps write_timing_model's figure (scan_en against reg_clk at the top)
   puts "[llength $kept] constraints kept as written, timed only between clocks: $kept"
 }
+
+# The steps of a level's timing view once the Liberty of its corner is read (flow/rtu_slice/views.tcl,
+# flow/rufiji_rtu/views.tcl): the level's final database and extraction, its functional
+# constraints `sdc`, and the view of `corner`, with the abstract LEF in the slow session. The
+# constraints and the parasitics are read at the global level, as in a script of their own.
+proc write_level_view {name sdc views corner} {
+  read_db $::env(RESULTS_DIR)/6_final.odb
+
+  # The driving cell at the clock port would be counted into every arc of the model, and the
+  # level above adds its own drivers, so the constraints are read without set_driving_cell.
+  set source [open $sdc]
+  set copy $::env(OBJECTS_DIR)/${name}_views.sdc
+  set constraints [open $copy w]
+  foreach line [split [read $source] \n] {
+    if {![string match "set_driving_cell *" $line]} {
+      puts $constraints $line
+    }
+  }
+  close $source
+  close $constraints
+
+  # scan_en is left free, so that one view serves the functional and the shift mode
+  set ::clock_tree_built 1
+  uplevel #0 [list read_sdc $copy]
+  unset_case_analysis [get_ports scan_en]
+  uplevel #0 [list source $::env(LAYER_PARASITICS_FILE)]
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+
+  set_clock_latency -source 0 [all_clocks]
+  write_corrected_timing_model ${name}_$corner $views/${name}_$corner.lib $corner
+
+  if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/$name.lef
+  }
+}

@@ -61,7 +61,7 @@ the top's hold repairs take the slice arcs 6% earlier, which the SS view's early
 the 40% slew margin after global routing rests on top-15's worst ratio of routed to estimated slew, and 25 pins stay over the limit on top-16's global route at 4945870 (worst 371.5 ps, OAI22 inputs in one cluster on a net); since commit 45bfad6 the ECO's later rounds put repeaters on such nets (runs/slew-split.rst); in top-16's round 2 at 4945870 repair_design took those nets and the split one more, and four pins stayed over the limit on clock nets to result FIFO clock gates that round 1's gate balance had moved to an upper tree net, which no ECO round repairs (runs/top-16.rst); the ECO's later rounds now begin by buffering such pins (flow/rufiji_rtu/clock_slew.tcl) and repair setup, hold and slew after them, which has not yet run on a routed top;
 the ECO's clock moves of the gated branches are chosen from the arrivals before it, once, and the top's gated branches spread about their registers' mean;
 five mutants of the top's default draw survive the bench (26 of 30 caught, the bar): the result FIFO's registered ready and second-entry clock gate, the slice output_free and the tester sequencer's slot_free, which no stimulus at the top's ports seems to reach (a result waits at most seven cycles in its FIFO's first entry, and the slice's next one comes 12 cycles later; by reasoning and by probes in every bench run, not proved), and bit 19 of the leaves-completed counter, which needs 524,288 leaves;
-duplicates reports the Hilbert-curve code shared by flow/scripts/scan_stitch.tcl and top_scan_stitch.tcl and the rounding code shared by rtu_fadd and rtu_fma, both inputs of the signed-off slice, whose every stage a change would rebuild, and the view steps that flow/rufiji_rtu/views.tcl repeats from flow/rtu_slice/views.tcl, which a change of the slice's views (runs/views-check.rst) is to replace;
+duplicates reports the Hilbert-curve code shared by flow/scripts/scan_stitch.tcl and top_scan_stitch.tcl and the rounding code shared by rtu_fadd and rtu_fma, both inputs of the signed-off slice, whose every stage a change would rebuild;
 duplicates reports the port queries that flow/scripts/view_timing.tcl shares with scripts/check_views.tcl: the view writer takes its figures the way the check measures the netlist, so the check's 0.00 ps shows that the views carry those figures, not that the figures are right, which rests on flat timing (with the corrected FF view the top read res_data[64] within 0.4 ps of flat timing, runs/views-check.rst);
 `make views-check` fails on the views of slice-10 and top-15 at every corner (runs/views-check.rst); the corrected views of the release build agree with the slice's netlist on every figure that each view serves, but one arc per output cannot serve both sides, so the early side at SS (up to 27.7 ps late) and the late side at TT and FF (up to 23.6 ps early) stay off, and hold and setup across the slice boundary rest on flat timing.
 One unit per tester comes nearest the cell estimate but cannot reach the throughput target (runs/sizing.rst).
