@@ -1,0 +1,63 @@
+Run top-17 and slice-12: the release build from an empty build folder
+=====================================================================
+
+The build folder of the release build of runs top-16 and slice-11 did not survive a change of machine, so the release build began again: ``make`` from a clean checkout into an empty build folder, with the thread counts pinned in the Makefile (8 for the slice, 12 for the top, 14 for the top's detailed routing and ECO).
+It began on 25 December 2026 at 12:42 with ``make top-route`` at commit 8bc3d92, and took commits e63fc64 (the ECO's later rounds buffer clock pins, in place of the clock stage) and f068cf2 (one view procedure for both levels) before the stages that read them ran.
+The machine has 15 cores and 47 GB, and the stages below ran faster than on the machine of top-16.
+
+Slice-12
+--------
+
+The slice's inputs are those of slice-11 (commit 4945870 on), except the view script, whose steps moved into flow/scripts/view_timing.tcl at f068cf2.
+
+.. list-table:: release build, slice, 8 threads
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - synthesis
+     - 1 min (to 12:45)
+   * - floorplan
+     - 1 min
+   * - placement
+     - 4 min
+   * - clock tree
+     - 1 min
+   * - global routing
+     - 5 min
+   * - detailed routing, fill
+     - 27 min (12:56 to 13:23)
+   * - extraction ahead of the ECO
+     - under 1 min
+   * - ECO, two rounds
+     - 33 min (13:24 to 13:56; each route about 14 min)
+   * - finish
+     - 2 min
+   * - views, SS, FF and TT
+     - 5 min (to 14:03)
+
+The ECO's own reports on its extractions::
+
+   eco after slow: setup WNS 1.5 ps TNS 0.0 ps, hold WNS 14.1 ps TNS 0.0 ps      (round 1)
+   eco after fast: setup WNS 153.0 ps TNS 0.0 ps, hold WNS -16.7 ps TNS -177.2 ps
+   eco after slow: setup WNS 1.4 ps TNS 0.0 ps, hold WNS 17.5 ps TNS 0.0 ps      (round 2)
+   eco after fast: setup WNS 153.0 ps TNS 0.0 ps, hold WNS 3.0 ps TNS 0.0 ps
+
+These are the flow's figures with its own derates and uncertainty, not the sign-off's.
+The three Liberty views and the LEF abstract written by the stage are byte for byte the same as those that the view script of 8bc3d92 writes from the same database (run by hand into another folder, one corner a session, and compared with cmp).
+
+``make signoff-slice`` at f068cf2 (13:59 to 14:11, beside the top's floorplan and placement)::
+
+   PASS  electrical   13 of 13 items passed, 98 s
+   PASS  slack        36 of 36 items passed, 100 s
+   PASS  drc          3 of 3 items passed, 328 s
+   PASS  faults       5 of 5 items passed, 340 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       15 of 15 items passed, 0 s
+   figures: bench_slice_results_per_kcycle=83.3 synth_cells=35979 die_area_um2=18431 core_area_um2=17839
+            cell_area_um2=5947.8 wire_length_um=2.53e+05 power_mw=30.05 period_ns=1.176
+            setup_slack_ns=0.053972 hold_slack_ns=0.002951 timed_endpoints=23964 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS rtu_slice: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+Every figure is that of slice-11 (runs/top-16.rst), so the slice stages repeat at 8 threads on another machine.
+The lock check reads N/A, since the clean checkout does not stand where the specification's lock folder is beside it; ``signoff lock`` passes in the development checkout.
