@@ -61,3 +61,40 @@ The three Liberty views and the LEF abstract written by the stage are byte for b
 
 Every figure is that of slice-11 (runs/top-16.rst), so the slice stages repeat at 8 threads on another machine.
 The lock check reads N/A, since the clean checkout does not stand where the specification's lock folder is beside it; ``signoff lock`` passes in the development checkout.
+
+Top-17
+------
+
+The top's inputs up to its detailed route are those of top-16's second build at 4945870, and every figure that was read repeats it: 5,111 hold buffers in the clock tree stage; 1,540 slew violations, 643 cells resized and 1,235 buffers added by the repair after global routing, with 25 pins left over the limit (worst _074758_/A2 at 371.5 ps) and 1,353,407 um of global route; detailed routing went 33,346, 5,631, 4,329, 186, 21, 3 and 0 violations and ended at 1,204,571 um, the figures of top-16.
+The ECO's first round then gave the same 94 new or resized cells and 136 rerouted nets as there.
+
+.. list-table:: release build, top
+   :header-rows: 1
+
+   * - Stage
+     - Threads
+     - Time
+   * - synthesis
+     - 12
+     - 2 min (12:42 to 12:44, ahead of the slice stages)
+   * - floorplan
+     - 12
+     - 1 min (14:04)
+   * - placement
+     - 12
+     - 10 min
+   * - clock tree
+     - 12
+     - 10 min
+   * - global routing with its repair
+     - 12
+     - 25 min (to 14:50)
+   * - detailed routing, fill
+     - 14
+     - 1 h 58 min (14:50 to 16:48; the router's own count 1 h 54 min, 31.4 GB at the peak)
+   * - extraction ahead of the ECO
+     - 12
+     - 2 min
+   * - ECO, round 1
+     - 14
+     - repair 3 min (16:51 to 16:54); route from 16:54
