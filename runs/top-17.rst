@@ -98,3 +98,14 @@ The ECO's first round then gave the same 94 new or resized cells and 136 reroute
    * - ECO, round 1
      - 14
      - repair 3 min (16:51 to 16:54); route from 16:54
+
+The ECO's later rounds on real databases
+----------------------------------------
+
+The later rounds' script (flow/rufiji_rtu/eco_repair.tcl) now begins with the clock buffers of flow/rufiji_rtu/clock_slew.tcl, which until e63fc64 stood in a clock stage after the ECO, and no route of the top has yet run it as part of the stage.
+Two probes ran it on the release build's own databases, in work folders of their own, one thread each, beside the ECO's first route:
+
+- the whole script on the detailed route's database and extraction (5_3_fillcell.odb and .spef standing for a round's result), 16:49 to 17:08: no clock pin was over the limit on that extraction (``clock slew: 0 buffers``; the 33 pins over it are the OAI22 inputs and the input of place21155, on signal nets); repair_design added 7 buffers on 9 nets, setup repair resized 14 cells, hold repair added 278 buffers, the slew split put one repeater on the net into place21155, and the round ended at setup +1.6 ps and hold +21.3 ps at SS, setup +246.3 ps and hold +10.0 ps at FF, on that extraction with placement estimates for the changed nets, with 1,941 new or resized cells and 3,676 nets to route;
+- the clock buffers alone on the first round's result before its detailed route (5_4_eco_groute.odb, placement estimates), with the slew limit lowered to 200 ps for the probe so that a clock pin breaks it: the only clock pin over it was the clock pin of u_out_regs.u_dist_gate.u_icg, which the first round's gate balance had moved to clknet_leaf_13_clk, 272.5 um from that net's driver; it got clock_slew_1, whose input then read 114.3 ps of slew, with its input wire taken as 32.0 ps, the wire to the nearest load left on the net (wire23561/A, 51.5 um from the buffer).
+
+The first probe exercises the order of the script's steps on a real database; the second the buffer's placement, connection and wire assumption. Neither judges the buffers on an extraction: that comes with round 2 of the stage.
