@@ -301,5 +301,25 @@ slice-1, slice-2 and top-2 ran on the RTL of the commit named with flow scripts 
      - 0 (router, route and ECO round 1)
      - not read
      - top-16.rst
+   * - slice-12
+     - f068cf2
+     - release build again from an empty build folder; the layout of slice-10, every sign-off figure of slice-11; full sign-off SIGNOFF PASS with the die-area goal
+     - +54.0 (sign-off)
+     - 0
+     - +3.0 (FF, sign-off)
+     - 0
+     - 0 (router and deck)
+     - 5,948
+     - top-17.rst
+   * - top-17
+     - f068cf2
+     - release build again from an empty build folder: repeats top-16 at 4945870 through its detailed route (0 violations, 1,204,571 um, 1 h 58 min) and the ECO's first repair; the ECO's later-round script with the clock buffers run as probes on its databases; ECO route of round 1 under way at the end of the session
+     - -81.9 (routed, extracted, the probe's report)
+     - -1,625.4 ps
+     - -111.1 (FF, routed)
+     - 0
+     - 0 (router)
+     - not read
+     - top-17.rst
 
 The bench and mutant runs that decided something are in bench-batch16.rst and mutants-slice.rst, and the synthesis at each FMA_UNITS in sizing.rst.

@@ -10,10 +10,10 @@ It is implemented in ASAP7 at 850 MHz with OpenROAD-flow-scripts and the project
 The picture is the final top level of run top-15 after its three ECO rounds, drawn by scripts/layout_boxes.tcl and scripts/layout_picture.py from its database (slices grey, the L1 and texture notch hatched, flip-flops orange, other cells blue, filler cells included). The top's logic sits at the junction and along the spine west of it, with a cluster of flip-flops lower in the top column.
 
 **The design is not signed off.**
-The release build, `make` from a clean checkout into an empty build folder (runs/top-16.rst), is under way.
-Its slice (run slice-11, the layout of slice-10) gives SIGNOFF PASS at commit 0f99421.
-Its top (run top-16) takes the slice clock distribution of Rufiji-RTU specification, section Power and clock.
-It was routed once (0 violations), but the extraction dropped the parasitics of the distribution's nets, whose names were those of their buffers, so its ECO was stopped; with the nets renamed and the slice's corrected timing views (commit 4945870), the top was built again from its floorplan and routed with 0 violations, and its ECO stage is under way; no sign-off of it exists yet (runs/top-16.rst).
+The release build, `make` from a clean checkout into an empty build folder, is under way.
+Its build folder did not survive a change of machine after runs slice-11 and top-16 (runs/top-16.rst), so it began again from an empty folder (runs/top-17.rst).
+Its slice (run slice-12, the layout of slice-10) gives SIGNOFF PASS at commit f068cf2, with every figure of slice-11.
+Its top (run top-17) takes the slice clock distribution of Rufiji-RTU specification, section Power and clock, and repeats top-16 at 4945870 through its detailed route (the same hold buffers, slew repairs, pins over the limit and 1,204,571 um of wire with 0 violations) and the ECO's first repair; its ECO's routes are under way, and no sign-off of it exists yet.
 The latest top through the whole sign-off is run top-15 after its three ECO rounds (commit a1d809b, runs/top-15.rst), with the earlier clock tree: 27 checks pass, among them slack (setup +2.2 ps at SS, hold +0.8 ps at FF) and drc, while electrical (36 slew misses at SS) stays open, and faults cannot judge its clock-pin fault, because the project's clock-pin check fails on that layout at FF (slices 5 and 7 at +66.1 and +80.1 ps against 58.8 ps), so that run ends in SIGNOFF FAIL.
 Its cell count (54,876) now passes the specification's corrected ceiling of 110,000 cells.
 The misses are listed in `signoff/pending`, with the project's own checks of the targets that the command does not measure.
@@ -26,8 +26,8 @@ Timing through the SRAMs rests on their typical-only view with a 10% derate, so 
 
 | Target | Specification | Measured | Run | Commit | Status |
 |---|---|---|---|---|---|
-| Setup, slice, modes func and shift, SS, TT and FF | not negative at 1.176 ns | +54.0 ps at SS, res_ready to res_data_q[80] (sign-off, SIGNOFF PASS, rebudgeted port set) | slice-11 (the layout of slice-10) | 0f99421 | closed |
-| Hold, slice | not negative | +3.0 ps at FF, write_pointer[6] to ram[2] addr_in[6] (sign-off; an estimate, since it ends at an SRAM) | slice-11 (the layout of slice-10) | 0f99421 | closed |
+| Setup, slice, modes func and shift, SS, TT and FF | not negative at 1.176 ns | +54.0 ps at SS, res_ready to res_data_q[80] (sign-off, SIGNOFF PASS, rebudgeted port set) | slice-12 (the layout of slice-10) | f068cf2 | closed |
+| Hold, slice | not negative | +3.0 ps at FF, write_pointer[6] to ram[2] addr_in[6] (sign-off; an estimate, since it ends at an SRAM) | slice-12 (the layout of slice-10) | f068cf2 | closed |
 | Setup at SS, top | not negative at 1.176 ns | +2.2 ps, mode func, crossbar data to a closest-hit clock gate's enable; TT +165.8 ps, FF +239.3 ps; mode shift +327.6 ps at SS (sign-off after the three ECO rounds; before the ECO -106.3 ps extracted, after two rounds -19.6 ps) | top-15 | a1d809b | open (no sign-off of the release build) |
 | Hold, top | not negative | +8.7 ps SS, +11.0 ps TT, +0.8 ps FF, both modes, the worst a scan link in u_link_in (sign-off after the three ECO rounds; before the ECO -54.7 ps extracted) | top-15 | a1d809b | open (no sign-off of the release build) |
 | DRC, top | none | 0 violations on 570 of 2,847 windows, all items pass (sign-off; 197,834 markers in the 18 rules that stock blocks break too, not judged) | top-15 | a1d809b | open (no sign-off of the release build) |
@@ -48,13 +48,13 @@ Timing through the SRAMs rests on their typical-only view with a 10% derate, so 
 | Cells per slice | about 27,000 (estimate) | 35,979 at synthesis | slice-7 | 1e30f9e | estimate |
 | Cells at the top | about 55,000 planned (corrected from 18,000), at most 110,000 | 60,509 at synthesis (54,876 without buffers and ties, judged by top-15's sign-off against the ceiling of 54,000 then in force); 75,882 standard cells placed in the final database | top-15 | a1d809b | estimate; within the corrected ceiling, not yet judged by a sign-off |
 | Scan | full scan, 36 chains | 4 chains per slice, chains 32 to 35 at the top; shift simulation through the routed netlists of both levels passes (36 chains of 86 to 3,929 flops, 8,131 shift cycles) | top-15 | a1d809b | closed |
-| Die area, slice | at most 18,431 um2 (goal) | 18,431 um2, 112.644 x 163.620 um (sign-off goal, PASS) | slice-11 | 0f99421 | closed |
+| Die area, slice | at most 18,431 um2 (goal) | 18,431 um2, 112.644 x 163.620 um (sign-off goal, PASS) | slice-12 | f068cf2 | closed |
 | Die area, top | at most 283,564 um2 (goal) | 283,563 um2, 727.812 x 389.610 um (final database; the goal not yet judged by a sign-off) | top-15 | a1d809b | open (no sign-off with the goal) |
 
 FMA_UNITS is 2.
 
 Known weaknesses, besides the open items of `signoff/pending`:
-`make signoff` has not yet run through in one call: the release build ran `make slice-views top-synth signoff-slice` and then `make top-finish` in a clean checkout, which took each new commit between stages, and its top had not finished when this was written (runs/top-16.rst);
+`make signoff` has not yet run through in one call: the release build runs `make top-route`, `make signoff-slice` beside it and then `make top-eco` in a clean checkout, which took each new commit before the stages that read it, and its top had not finished when this was written (runs/top-17.rst); a full build takes more than one session, mostly in the top's detailed route and the three routes of its ECO;
 the top's ECO stage has not yet run its three rounds in one stage from a clean build; in round 1 of top-16 at 4945870 the route met a stop on a pin (DRT-1231) past its checkpoint and the stage went on unattended, but on a checkpoint the router begins again at its first iteration's settings, so about 1 h 50 min of that round's 3 h 8 min route made no progress (runs/top-16.rst); the top's ECO routes take no checkpoint since commit e63fc64 and go on from the round's global route after a stop, which takes as many iterations; its resume from a saved state after a run is cut off (tests/eco/run.sh) has run only with a stand-in;
 the slice clock offsets differ by about 20 ps between SS and FF on the clock tree's estimate (-2.0 to +1.3 ps at SS, +17.5 to +20.8 ps at FF on top-16 at 4945870, scripts/check_clock_pins.tcl), because the slice path holds about 307 um of wire and the top's tree is mostly cells;
 the top's hold repairs take the slice arcs 6% earlier, which the SS view's early side needs and which is about 14 ps more than the corrected FF view needs, so the clock tree stage of top-16 at 4945870 took 5,111 hold buffers (1,471 at b04a35e), 2,534 of them on the slice outputs' paths to the result FIFOs;
