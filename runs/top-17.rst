@@ -97,7 +97,15 @@ The ECO's first round then gave the same 94 new or resized cells and 136 reroute
      - 2 min
    * - ECO, round 1
      - 14
-     - repair 3 min (16:51 to 16:54); route from 16:54
+     - repair 3 min (16:51 to 16:54); route 16:54 to 18:04, 1,523 and 785 violations, then a stop at the start of the third iteration on a pin without access point; route again from 18:05, cut off by the end of the session
+
+The stop was the one of top-16's round 1, on the same pin::
+
+   [ERROR DRT-1231] Pin g_slice\[3\].u_result_fifo.valid_q\[0\]$_SDFF_PP0_/SI does not have access point
+
+The access step (flow/scripts/eco_access.tcl) moved that flop to another site, took the wires off its nets, routed them globally and wrote the round's global route again (under a minute), and the stage went on with a new route from it, as the route now takes no checkpoint.
+The stage's state was then ``round 1 repaired`` with the moved flop in the round's global route, so the next run of the stage with the same inputs begins at that route.
+In top-16 the route from the checkpoint after the same move went 820, 785, 785, 25, 7, 7 and 0 violations.
 
 The ECO's later rounds on real databases
 ----------------------------------------
