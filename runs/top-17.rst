@@ -67,6 +67,7 @@ Top-17
 
 The top's inputs up to its detailed route are those of top-16's second build at 4945870, and every figure that was read repeats it: 5,111 hold buffers in the clock tree stage; 1,540 slew violations, 643 cells resized and 1,235 buffers added by the repair after global routing, with 25 pins left over the limit (worst _074758_/A2 at 371.5 ps) and 1,353,407 um of global route; detailed routing went 33,346, 5,631, 4,329, 186, 21, 3 and 0 violations and ended at 1,204,571 um, the figures of top-16.
 The ECO's first round then gave the same 94 new or resized cells and 136 rerouted nets as there.
+scripts/check_clock_pins.tcl on the route's database and extraction (5_3_fillcell.odb and .spef, before the ECO, run by hand at 18:10) gives top-16's figures to the 0.1 ps: PASS at SS (slices -22.1 to +0.5 ps from the top registers' mean arrival of 646.2 ps) and at FF (+4.8 to +19.4 ps from 420.7 ps), so the difference of up to 18.5 ps at FF between the clock tree's estimate and the extraction stands as in runs/top-16.rst.
 
 .. list-table:: release build, top
    :header-rows: 1
