@@ -21,10 +21,10 @@ slice_orfs = $(orfs) DESIGN_CONFIG=$(CURDIR)/flow/rtu_slice/config.mk WORK_HOME=
 slice_results = build/rtu_slice/results/asap7/rtu_slice/base
 slice_stamps = build/rtu_slice/stamps
 slice_rtl = $(addprefix rtl/, rtu_slice.v rtu_slice_queue.v rtu_queue_ram.v rtu_tester.v rtu_tester_seq.v \
-  rtu_result_buf.v rtu_fma.v rtu_fadd.v rtu_rcp_seed.v rtu_clock_gate.v)
+  rtu_result_buf.v rtu_fma.v rtu_fadd.v rtu_lzc.v rtu_rcp_seed.v rtu_clock_gate.v)
 slice_signoff_scripts = flow/scripts/eco_extract.tcl flow/rtu_slice/eco.tcl flow/rtu_slice/eco_repair.tcl flow/rtu_slice/views.tcl flow/scripts/view_timing.tcl
 slice_inputs = $(slice_rtl) $(filter-out $(slice_signoff_scripts),$(sort $(wildcard flow/rtu_slice/*))) \
-  flow/scripts/synth.tcl flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl \
+  flow/scripts/synth.tcl flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_chain.tcl \
   constraints/rtu_slice_func.sdc constraints/rtu_slice_shift.sdc
 slice_views = build/rtu_slice/views
 # the ECO stage's steps, shared by both levels (flow/scripts/eco_run.tcl)
@@ -36,7 +36,7 @@ top_stamps = build/rufiji_rtu/stamps
 top_inputs = rtl flow/rufiji_rtu/config.mk flow/scripts/synth.tcl constraints/rufiji_rtu_func.sdc
 top_floorplan_inputs = $(addprefix flow/rufiji_rtu/, die_area.tcl floorplan.tcl place_slices.tcl pins.tcl pdn.tcl) \
   flow/scripts/top_geometry.tcl flow/scripts/scan_swap.tcl
-top_place_inputs = flow/scripts/top_scan_stitch.tcl flow/rufiji_rtu/parasitics.tcl
+top_place_inputs = flow/scripts/top_scan_stitch.tcl flow/scripts/scan_chain.tcl flow/rufiji_rtu/parasitics.tcl
 
 .PHONY: all check model model-check tests test-fp test-models test-latency test-rate test-xprop test-eco \
         bench bench-slice bench-top early early-slice early-top floorplan-check scan-check \

@@ -9,6 +9,7 @@
     "rtl/rtu_result_buf.v",
     "rtl/rtu_fma.v",
     "rtl/rtu_fadd.v",
+    "rtl/rtu_lzc.v",
     "rtl/rtu_rcp_seed.v",
     "rtl/rtu_clock_gate.v"
   ],

@@ -7,6 +7,7 @@
     "rtl/rtu_completion.v",
     "rtl/rtu_crossbar.v",
     "rtl/rtu_fadd.v",
+    "rtl/rtu_lzc.v",
     "rtl/rtu_fma.v",
     "rtl/rtu_link_in.v",
     "rtl/rtu_out_regs.v",

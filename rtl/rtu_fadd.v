@@ -86,30 +86,14 @@ module rtu_fadd (
     wire [27:0] total = total_with_carry[28:1];
 
     // leading zero count over the sum padded to 32 bits
-    wire [31:0] count_input = {total, 4'd0};
-    wire [31:0] count_valid [0:5];
-    wire [159:0] count_value [0:5];
+    wire count_nonzero;
+    wire [4:0] leading_zeros;
 
-    assign count_valid[0] = count_input;
-    assign count_value[0] = 160'd0;
-
-    genvar level;
-    genvar i;
-
-    generate
-        for (level = 1; level < 6; level = level + 1) begin : count_level
-            for (i = 0; i < (32 >> level); i = i + 1) begin : node
-                wire high_valid = count_valid[level-1][2*i+1];
-                wire low_valid = count_valid[level-1][2*i];
-                wire [4:0] high_value = count_value[level-1][5*(2*i+1)+4:5*(2*i+1)];
-                wire [4:0] low_value = count_value[level-1][5*(2*i)+4:5*(2*i)];
-                assign count_valid[level][i] = high_valid | low_valid;
-                assign count_value[level][5*i+4:5*i] = ({5{high_valid}} & high_value) | ({5{~high_valid}} & (low_value | (5'd1 << (level - 1))));
-            end
-            assign count_valid[level][31:(32>>level)] = {(32 - (32 >> level)){1'b0}};
-            assign count_value[level][159:5*(32>>level)] = {(160 - 5 * (32 >> level)){1'b0}};
-        end
-    endgenerate
+    rtu_lzc #(.LEVELS(5)) u_count (
+        .in({total, 4'd0}),
+        .valid(count_nonzero),
+        .count(leading_zeros)
+    );
 
     // stage 2 register
     reg [27:0] stage2_total;
@@ -124,9 +108,9 @@ module rtu_fadd (
 
     always @(posedge clk) begin
         stage2_total <= total;
-        stage2_shift <= count_value[5][4:0];
-        stage2_exp <= {2'b00, stage1_exp} + 10'd1 - {5'd0, count_value[5][4:0]};
-        stage2_nonzero <= count_valid[5][0];
+        stage2_shift <= leading_zeros;
+        stage2_exp <= {2'b00, stage1_exp} + 10'd1 - {5'd0, leading_zeros};
+        stage2_nonzero <= count_nonzero;
         stage2_sign <= stage1_sign;
         stage2_nan <= stage1_nan;
         stage2_inf <= stage1_inf;

@@ -141,10 +141,9 @@ module rtu_fma #(
     assign level5[0] = level4[0] ^ level4[1] ^ level4[2];
     assign level5[1] = carry_row(level4[0], level4[1], level4[2]);
 
-    // trailing zeros of the addend significand
+    // trailing zeros of the addend significand, counted as the leading zeros of its reversal
     wire [31:0] trailing_input;
-    wire [31:0] trailing_valid [0:5];
-    wire [159:0] trailing_value [0:5];
+    wire [4:0] trailing_zeros;
 
     generate
         for (i = 0; i < 32; i = i + 1) begin : reverse
@@ -156,25 +155,11 @@ module rtu_fma #(
         end
     endgenerate
 
-    assign trailing_valid[0] = trailing_input;
-    assign trailing_value[0] = 160'd0;
-
-    generate
-        for (level = 1; level < 6; level = level + 1) begin : trailing_level
-            for (i = 0; i < (32 >> level); i = i + 1) begin : node
-                wire high_valid = trailing_valid[level-1][2*i+1];
-                wire low_valid = trailing_valid[level-1][2*i];
-                wire [4:0] high_value = trailing_value[level-1][5*(2*i+1)+4:5*(2*i+1)];
-                wire [4:0] low_value = trailing_value[level-1][5*(2*i)+4:5*(2*i)];
-                assign trailing_valid[level][i] = high_valid | low_valid;
-                assign trailing_value[level][5*i+4:5*i] = ({5{high_valid}} & high_value) | ({5{~high_valid}} & (low_value | (5'd1 << (level - 1))));
-            end
-            assign trailing_valid[level][31:(32>>level)] = {(32 - (32 >> level)){1'b0}};
-            assign trailing_value[level][159:5*(32>>level)] = {(160 - 5 * (32 >> level)){1'b0}};
-        end
-    endgenerate
-
-    wire [4:0] trailing_zeros = trailing_value[5][4:0];
+    rtu_lzc #(.LEVELS(5)) u_trailing (
+        .in(trailing_input),
+        .valid(),
+        .count(trailing_zeros)
+    );
 
     // addend alignment, the raw shift drives the shifter and the out-of-range
     // cases are patched after it to keep the range checks off the select path
@@ -329,30 +314,14 @@ module rtu_fma #(
     end
 
     // leading zero count over the magnitude padded to 128 bits
-    wire [127:0] count_input = {stage2_magnitude, 52'd0};
-    wire [127:0] count_valid [0:7];
-    wire [895:0] count_value [0:7];
+    wire nonzero;
+    wire [6:0] leading_zeros;
 
-    assign count_valid[0] = count_input;
-    assign count_value[0] = 896'd0;
-
-    generate
-        for (level = 1; level < 8; level = level + 1) begin : count_level
-            for (i = 0; i < (128 >> level); i = i + 1) begin : node
-                wire high_valid = count_valid[level-1][2*i+1];
-                wire low_valid = count_valid[level-1][2*i];
-                wire [6:0] high_value = count_value[level-1][7*(2*i+1)+6:7*(2*i+1)];
-                wire [6:0] low_value = count_value[level-1][7*(2*i)+6:7*(2*i)];
-                assign count_valid[level][i] = high_valid | low_valid;
-                assign count_value[level][7*i+6:7*i] = ({7{high_valid}} & high_value) | ({7{~high_valid}} & (low_value | (7'd1 << (level - 1))));
-            end
-            assign count_valid[level][127:(128>>level)] = {(128 - (128 >> level)){1'b0}};
-            assign count_value[level][895:7*(128>>level)] = {(896 - 7 * (128 >> level)){1'b0}};
-        end
-    endgenerate
-
-    wire nonzero = count_valid[7][0];
-    wire [6:0] leading_zeros = count_value[7][6:0];
+    rtu_lzc #(.LEVELS(7)) u_count (
+        .in({stage2_magnitude, 52'd0}),
+        .valid(nonzero),
+        .count(leading_zeros)
+    );
 
     // normalize
     wire [75:0] normalized = stage2_magnitude << leading_zeros;

@@ -15,6 +15,7 @@ export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/, \
   rtu_result_buf.v \
   rtu_fma.v \
   rtu_fadd.v \
+  rtu_lzc.v \
   rtu_rcp_seed.v \
   rtu_clock_gate.v)
 export SDC_FILE = $(PROJECT_DIR)/constraints/rtu_slice_func.sdc

@@ -43,6 +43,7 @@ export VERILOG_FILES += $(addprefix $(PROJECT_DIR)/rtl/, \
   rtu_result_buf.v \
   rtu_fma.v \
   rtu_fadd.v \
+  rtu_lzc.v \
   rtu_rcp_seed.v)
 export SYNTH_BLACKBOXES = rtu_slice
 

@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+source $::env(PROJECT_DIR)/flow/scripts/scan_chain.tcl
 
 proc scan_order {flops} {
   # up the west half of a strip and down the east half, so a chain starts and ends at the south edge
@@ -7,15 +8,6 @@ proc scan_order {flops} {
   set west [lsort -integer -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
   set east [lsort -integer -decreasing -index 2 [lrange $by_x $half end]]
   return [concat $west $east]
-}
-
-proc net_of {block iterm name} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
-    $iterm connect $net
-  }
-  return $net
 }
 
 # scan flops with their placed centres
@@ -43,40 +35,10 @@ for {set j 0} {$j < $chains} {incr j} {
     set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
   }
 
-  set port [$block findBTerm "scan_in\[$j\]"]
-  set previous [$port getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block scan_in_$j]
-    $port connect $previous
-  }
-  set link 0
+  set insts {}
   foreach flop $order {
-    set inst [lindex $flop 0]
-    [$inst findITerm SI] connect $previous
-    set previous [net_of $block [$inst findITerm QN] scan_chain_${j}_[incr link]]
+    lappend insts [lindex $flop 0]
   }
-
-  # scan_out was tied low in the RTL
-  set port [$block findBTerm "scan_out\[$j\]"]
-  set tied [$port getNet]
-  $port disconnect
-  $port connect $previous
-  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
-    set loads 0
-    set tie_cells {}
-    foreach iterm [$tied getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend tie_cells [$iterm getInst]
-      } else {
-        incr loads
-      }
-    }
-    if {$loads == 0} {
-      foreach cell $tie_cells {
-        odb::dbInst_destroy $cell
-      }
-      odb::dbNet_destroy $tied
-    }
-  }
+  link_chain $block $j $insts
   puts "scan: chain $j has [llength $order] flops"
 }

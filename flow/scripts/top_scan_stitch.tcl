@@ -1,13 +1,5 @@
 set block [ord::get_db_block]
-
-proc net_of {block iterm name} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
-    $iterm connect $net
-  }
-  return $net
-}
+source $::env(PROJECT_DIR)/flow/scripts/scan_chain.tcl
 
 proc is_scan_flop {inst} {
   return [expr {![[$inst getMaster] isBlock] && [$inst findITerm SI] ne "NULL"}]
@@ -135,36 +127,7 @@ proc stitch {block chain order} {
   }
   set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
-  set port [$block findBTerm "scan_in\[$chain\]"]
-  set previous [net_of $block $port scan_in_$chain]
-  set link 0
-  foreach inst $order {
-    [$inst findITerm SI] connect $previous
-    set previous [net_of $block [$inst findITerm QN] scan_chain_${chain}_[incr link]]
-  }
-
-  # scan_out was tied low in the RTL
-  set port [$block findBTerm "scan_out\[$chain\]"]
-  set tied [$port getNet]
-  $port disconnect
-  $port connect $previous
-  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
-    set loads 0
-    set tie_cells {}
-    foreach iterm [$tied getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend tie_cells [$iterm getInst]
-      } else {
-        incr loads
-      }
-    }
-    if {$loads == 0} {
-      foreach cell $tie_cells {
-        odb::dbInst_destroy $cell
-      }
-      odb::dbNet_destroy $tied
-    }
-  }
+  link_chain $block $chain $order
   return $order
 }
 
