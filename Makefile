@@ -21,7 +21,7 @@ slice_orfs = $(orfs) DESIGN_CONFIG=$(CURDIR)/flow/rtu_slice/config.mk WORK_HOME=
 slice_results = build/rtu_slice/results/asap7/rtu_slice/base
 slice_stamps = build/rtu_slice/stamps
 slice_rtl = $(addprefix rtl/, rtu_slice.v rtu_slice_queue.v rtu_queue_ram.v rtu_tester.v rtu_tester_seq.v \
-  rtu_result_buf.v rtu_fma.v rtu_fadd.v rtu_lzc.v rtu_rcp_seed.v rtu_clock_gate.v)
+  rtu_result_buf.v rtu_fma.v rtu_fadd.v rtu_lzc.v rtu_fp_result.v rtu_rcp_seed.v rtu_clock_gate.v)
 slice_signoff_scripts = flow/scripts/eco_extract.tcl flow/rtu_slice/eco.tcl flow/rtu_slice/eco_repair.tcl flow/rtu_slice/views.tcl flow/scripts/view_timing.tcl
 slice_inputs = $(slice_rtl) $(filter-out $(slice_signoff_scripts),$(sort $(wildcard flow/rtu_slice/*))) \
   flow/scripts/synth.tcl flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_chain.tcl \

@@ -10,6 +10,7 @@
     "rtl/rtu_fma.v",
     "rtl/rtu_fadd.v",
     "rtl/rtu_lzc.v",
+    "rtl/rtu_fp_result.v",
     "rtl/rtu_rcp_seed.v",
     "rtl/rtu_clock_gate.v"
   ],

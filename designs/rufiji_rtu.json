@@ -8,6 +8,7 @@
     "rtl/rtu_crossbar.v",
     "rtl/rtu_fadd.v",
     "rtl/rtu_lzc.v",
+    "rtl/rtu_fp_result.v",
     "rtl/rtu_fma.v",
     "rtl/rtu_link_in.v",
     "rtl/rtu_out_regs.v",

@@ -128,20 +128,24 @@ module rtu_fadd (
     wire overflow = ~rounded_exp[9] & (rounded_exp >= 10'd255);
 
     // result select
+    wire [31:0] result;
+
+    rtu_fp_result u_result (
+        .nan(stage2_nan),
+        .inf(stage2_inf),
+        .inf_sign(stage2_inf_sign),
+        .nonzero(stage2_nonzero),
+        .zero_sign(stage2_zero_sign),
+        .underflow(underflow),
+        .overflow(overflow),
+        .sign(stage2_sign),
+        .exp(rounded_exp[7:0]),
+        .fraction(rounded[22:0]),
+        .y(result)
+    );
+
     always @(posedge clk) begin
-        if (stage2_nan) begin
-            y <= 32'h7fc00000;
-        end else if (stage2_inf) begin
-            y <= {stage2_inf_sign, 31'h7f800000};
-        end else if (~stage2_nonzero) begin
-            y <= {stage2_zero_sign, 31'd0};
-        end else if (underflow) begin
-            y <= {stage2_sign, 31'd0};
-        end else if (overflow) begin
-            y <= {stage2_sign, 31'h7f800000};
-        end else begin
-            y <= {stage2_sign, rounded_exp[7:0], rounded[22:0]};
-        end
+        y <= result;
     end
 
 endmodule

@@ -367,20 +367,24 @@ module rtu_fma #(
     wire overflow = carry_out ? stage3_next_high : stage3_exp_high;
 
     // result select
+    wire [31:0] result;
+
+    rtu_fp_result u_result (
+        .nan(stage3_nan),
+        .inf(stage3_inf),
+        .inf_sign(stage3_inf_sign),
+        .nonzero(stage3_nonzero),
+        .zero_sign(stage3_zero_sign),
+        .underflow(underflow),
+        .overflow(overflow),
+        .sign(stage3_sign),
+        .exp(rounded_exp),
+        .fraction(rounded[22:0]),
+        .y(result)
+    );
+
     always @(posedge clk) begin
-        if (stage3_nan) begin
-            y <= 32'h7fc00000;
-        end else if (stage3_inf) begin
-            y <= {stage3_inf_sign, 31'h7f800000};
-        end else if (~stage3_nonzero) begin
-            y <= {stage3_zero_sign, 31'd0};
-        end else if (underflow) begin
-            y <= {stage3_sign, 31'd0};
-        end else if (overflow) begin
-            y <= {stage3_sign, 31'h7f800000};
-        end else begin
-            y <= {stage3_sign, rounded_exp, rounded[22:0]};
-        end
+        y <= result;
     end
 
 endmodule

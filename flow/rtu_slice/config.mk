@@ -16,6 +16,7 @@ export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/, \
   rtu_fma.v \
   rtu_fadd.v \
   rtu_lzc.v \
+  rtu_fp_result.v \
   rtu_rcp_seed.v \
   rtu_clock_gate.v)
 export SDC_FILE = $(PROJECT_DIR)/constraints/rtu_slice_func.sdc

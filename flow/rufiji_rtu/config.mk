@@ -44,6 +44,7 @@ export VERILOG_FILES += $(addprefix $(PROJECT_DIR)/rtl/, \
   rtu_fma.v \
   rtu_fadd.v \
   rtu_lzc.v \
+  rtu_fp_result.v \
   rtu_rcp_seed.v)
 export SYNTH_BLACKBOXES = rtu_slice
 

@@ -49,10 +49,10 @@ run_bench() {
 }
 
 status=0
-run_bench fma3 fma_tb "$work/fma.txt" -GLATENCY=3 tests/fp/fma_tb.v rtl/rtu_fma.v rtl/rtu_lzc.v || status=1
-run_bench fma4 fma_tb "$work/fma.txt" -GLATENCY=4 tests/fp/fma_tb.v rtl/rtu_fma.v rtl/rtu_lzc.v || status=1
-run_bench fma5 fma_tb "$work/fma.txt" -GLATENCY=5 tests/fp/fma_tb.v rtl/rtu_fma.v rtl/rtu_lzc.v || status=1
-run_bench fadd fadd_tb "$work/fadd.txt" tests/fp/fadd_tb.v rtl/rtu_fadd.v rtl/rtu_lzc.v || status=1
+run_bench fma3 fma_tb "$work/fma.txt" -GLATENCY=3 tests/fp/fma_tb.v rtl/rtu_fma.v rtl/rtu_lzc.v rtl/rtu_fp_result.v || status=1
+run_bench fma4 fma_tb "$work/fma.txt" -GLATENCY=4 tests/fp/fma_tb.v rtl/rtu_fma.v rtl/rtu_lzc.v rtl/rtu_fp_result.v || status=1
+run_bench fma5 fma_tb "$work/fma.txt" -GLATENCY=5 tests/fp/fma_tb.v rtl/rtu_fma.v rtl/rtu_lzc.v rtl/rtu_fp_result.v || status=1
+run_bench fadd fadd_tb "$work/fadd.txt" tests/fp/fadd_tb.v rtl/rtu_fadd.v rtl/rtu_lzc.v rtl/rtu_fp_result.v || status=1
 run_bench seed seed_tb "$work/seed.txt" tests/fp/seed_tb.v rtl/rtu_rcp_seed.v || status=1
 
 fma_count="$(wc -l < "$work/fma.txt")"
