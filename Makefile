@@ -4,8 +4,9 @@ export FLOW_HOME ?= /opt/orfs/flow
 # Thread counts are pinned, since a stage's result depends on its thread count and the count is
 # part of each stage's command: a stage run with another count is redone. `make signoff`,
 # `make flat` and `make targets` therefore find every stage that a stage target built.
-# The slice's stages take 8 threads.
-override NUM_CORES := 8
+# The slice's stages take the machine's cores but one, as the top's do in their routes: nothing
+# else runs beside them in a build.
+override NUM_CORES := 14
 # The top's detailed routing and its ECO are most of its run (91 minutes on 14 threads in run
 # top-12), so they take the machine's cores but one.
 override TOP_ROUTE_CORES := 14
