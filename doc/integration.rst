@@ -6,7 +6,8 @@ Rufiji-RTU is delivered as two hardened levels.
 The slice ``rtu_slice`` is placed eight times inside the top ``rufiji_rtu``, and the top is placed once in each of the twelve shader cores, around the core's L1 and texture block.
 The ports, formats, transfer rules and reset behaviour are specified in Rufiji-RTU interface, and the floorplan in Rufiji-RTU specification, section Floorplan.
 
-The figures in these notes come from run slice-10, the slice signed off with the rebudgeted port set, and from run top-15 after its three ECO rounds, which was built against the views of slice-10, except where a passage names the release build (runs slice-11 and top-16, runs/top-16.rst).
+The figures in these notes come from run slice-10, the slice signed off with the rebudgeted port set, and from run top-15 after its three ECO rounds, which was built against the views of slice-10, except where a passage names the release build (runs slice-11 and top-16, runs/top-16.rst; runs slice-13 and top-18, runs/top-18.rst).
+The slice's power, IR drop and insertion delay are those of slice-13, the release build's slice since commit 576132e, whose netlist changed with the shared floating-point code; its outline, pins and straps are those of every slice since RTL freeze.
 The queue SRAM ``fakeram_256x128`` has a typical view only, and its power is taken at 3 mW per macro as the specification states.
 The power and IR-drop figures below are therefore estimates.
 
@@ -242,27 +243,29 @@ The static IR-drop limit of 3% per rail is shared between the levels, because a 
 The slice takes 1%, from its M6 supply pins to its rails, and the top takes 2%, from the bumps to the slice M6 pins.
 Because the slice's share was analysed with all M6 pin shapes held at the ideal supply, a grid that feeds the straps more sparsely than the top's must carry the difference within its share.
 
-.. list-table:: Slice power and IR drop, run slice-10 (estimates)
+.. list-table:: Slice power and IR drop, sign-off of run slice-13 (estimates)
    :header-rows: 1
    :widths: 40 60
 
    * - Figure
      - Value
    * - IR drop, VDD
-     - 0.37% (2.59 mV)
+     - 0.31% (2.18 mV)
    * - IR drop, VSS
-     - 0.34% (2.41 mV)
+     - 0.38% (2.63 mV)
    * - Power, mode func, TT
-     - 30.05 mW, with the activity of the slice testbench's stream run and without glitch power
+     - 29.83 mW, with the activity of the slice testbench's stream run and without glitch power
+
+Slice-10 read 0.37% and 0.34% and 30.05 mW.
 
 Clock pin
 ---------
 
 ``clk`` enters the slice at x = 55.308 um on the port edge and drives the slice's clock tree.
 The slice's Liberty views give the insertion delay from that pin to the slice's clock sinks as the min and max clock tree path of pin ``clk``.
-The rise values of the views of slice-10 are listed below.
+The rise values of the views of slice-13 are listed below.
 
-.. list-table:: Slice insertion delay, views of slice-10
+.. list-table:: Slice insertion delay, views of slice-13
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -271,17 +274,18 @@ The rise values of the views of slice-10 are listed below.
      - Max clock tree path
      - Midpoint
    * - SS (``rtu_slice_slow``)
-     - 190.6 ps
-     - 339.2 ps
-     - 264.9 ps
+     - 190.4 ps
+     - 269.2 ps
+     - 229.8 ps
    * - FF (``rtu_slice_fast``)
-     - 128.5 ps
-     - 239.1 ps
-     - 183.8 ps
+     - 127.6 ps
+     - 192.5 ps
+     - 160.0 ps
 
 The project's clock-pin check takes the midpoint as the slice's insertion delay.
 It requires that the slice's flops, at the pin's arrival plus that midpoint, lie within 5% of the period (58.8 ps) of the mean clock arrival at the top's registers.
-The sign-off of slice-10 reads a mean clock latency of 242.3 ps at SS and 155.2 ps at FF over the slice's registers.
+The sign-off of slice-13 reads a mean clock latency of 242.5 ps at SS and 155.2 ps at FF over the slice's 5,743 clock sinks (mode func; slice-10 read 242.3 and 155.2 ps).
+The views of slice-10 gave maxima of 339.2 ps at SS and 239.1 ps at FF, and midpoints of 264.9 and 183.8 ps.
 
 Port budgets
 ------------

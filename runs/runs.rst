@@ -321,5 +321,25 @@ slice-1, slice-2 and top-2 ran on the RTL of the commit named with flow scripts 
      - 0 (router)
      - not read
      - top-17.rst
+   * - slice-13
+     - 576132e
+     - release build from synthesis with the shared leading zero count, result select and chain linking (new netlist, 34,994 cells), stages on 14 threads in 1 h 55 min; full sign-off SIGNOFF PASS (with --record, which renewed runs/signoff.csv) with the die-area goal
+     - +34.4 (sign-off)
+     - 0
+     - +6.7 (FF, sign-off)
+     - 0
+     - 0 (router and deck)
+     - 5,732
+     - top-18.rst
+   * - top-18
+     - 576132e
+     - release build from synthesis against slice-13's views; under way at the time of writing (runs/top-18.rst gives the stages reached)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - top-18.rst
 
 The bench and mutant runs that decided something are in bench-batch16.rst and mutants-slice.rst, and the synthesis at each FMA_UNITS in sizing.rst.
