@@ -87,6 +87,11 @@ These are the flow's figures with its own derates and uncertainty, not the sign-
             setup_slack_ns=0.034436 hold_slack_ns=0.006736 timed_endpoints=23964 exceptions=2 excepted_endpoints=0
    SIGNOFF PASS rtu_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
 
+A plain ``signoff run signoff/rtu_slice.toml -j 3`` at 1c26867, with those figures committed (21:27 to 22:11, beside the top's global and detailed routing), then compared them::
+
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS rtu_slice: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
 The worst paths in the sign-off's reports:
 
 .. list-table:: slice-13, sign-off (ns)
@@ -144,7 +149,10 @@ The top's synthesis does not read the changed units (they stand in the slice onl
      - 21 min (to 21:02, beside the slice's sign-off)
    * - clock tree (4,832 hold buffers, against 5,111 in top-17)
      - 12
-     - 18 min (the flow's step; beside the slice's second sign-off run)
+     - 19 min (to 21:21, the flow's step 18 min; beside the slice's sign-off run with --record)
+   * - global routing with its repair
+     - 12
+     - 31 min (to 21:52; global route 5 min 37 s)
 
 The scripted distribution of the slice clock pins, on the clock tree stage's estimate (flow/rufiji_rtu/slice_clock_tap.tcl)::
 
@@ -156,3 +164,7 @@ The scripted distribution of the slice clock pins, on the clock tree stage's est
    slice clock: u_slice5 offset -12.9 ps slow, 16.5 ps fast
    slice clock: u_slice6 offset -10.9 ps slow, 18.3 ps fast
    slice clock: u_slice7 offset -11.5 ps slow, 17.7 ps fast
+
+Global routing ended without overflow (18.4% of the resources used, 1,356,129 um).
+The electrical repair after it found 1,414 slew violations, resized 627 cells and added 1,065 buffers on 841 nets, and 32 pins stayed over the limit on the global route's parasitics (top-17: 1,540, 643, 1,235 and 25).
+The worst are the A2 inputs of eight OAI22 cells at 461 to 466 ps (_081792_/A2 at 465.9 ps, against 371.5 ps in top-17), then place20661/A at 375.5 ps and OAI22 B1 inputs at up to 367.8 ps: the load clusters of the electrical row in signoff/pending, which the ECO's later rounds split.
