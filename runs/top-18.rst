@@ -127,6 +127,30 @@ Power at TT from the slice testbench's stream activity: 29.83 mW (an estimate, s
 Setup margin fell from +54.0 ps (slice-12) to +34.4 ps, now on a path inside an FMA unit; hold rose from +3.0 to +6.7 ps.
 The lock check reads N/A, since the clean checkout does not stand where the specification's lock folder is beside it.
 
+The views check (scripts/check_views.tcl), run by hand on slice-13's three views against its final netlist and extraction (outside ``make views-check``, which needs the top's database), gives the pattern of slice-11's views:
+
+.. list-table:: slice-13's views against the netlist, largest difference and figures over 5 ps (of 1,884 port paths a corner)
+   :header-rows: 1
+
+   * - View
+     - setup, hold
+     - output, late side
+     - output, early side
+   * - SS
+     - 0.00 ps, none
+     - 0.00 ps, none
+     - 24.7 ps (qw_credit), 284
+   * - TT
+     - 0.00 ps, none
+     - 20.4 ps, 284
+     - 0.00 ps, none
+   * - FF
+     - 0.00 ps, none
+     - 16.3 ps, 284
+     - 0.00 ps, none
+
+Each run ends in ``VIEWS FAIL rtu_slice CORNER: 284 faults among 1884 port paths``, on the side that a view with one arc per output does not serve (signoff/pending, row views_check).
+
 Top-18
 ------
 
