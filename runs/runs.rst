@@ -333,11 +333,11 @@ slice-1, slice-2 and top-2 ran on the RTL of the commit named with flow scripts 
      - top-18.rst
    * - top-18
      - 576132e
-     - release build from synthesis against slice-13's views; under way at the time of writing (runs/top-18.rst gives the stages reached)
+     - release build from synthesis against slice-13's views: clock tree (4,832 hold buffers, slice pins -12.9 to -8.9 ps SS and +16.5 to +19.9 ps FF on the estimate), global route without overflow (32 slew pins left on its parasitics); detailed route cut off by the end of the session in its second iteration (33,437 violations after the first)
      - not read
      - not read
      - not read
-     - not read
+     - 0 (global route)
      - not read
      - not read
      - top-18.rst

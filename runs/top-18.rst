@@ -177,6 +177,9 @@ The top's synthesis does not read the changed units (they stand in the slice onl
    * - global routing with its repair
      - 12
      - 31 min (to 21:52; global route 5 min 37 s)
+   * - detailed routing
+     - 14
+     - from 21:52: pin access 4 min; iteration 0 52 min (9.3 h of processor time, 28.5 GB at the peak) to 33,437 violations (top-17: 33,346); iteration 1 at 60% with 18,345 violations after 38 min (23:27); cut off by the end of the session
 
 The scripted distribution of the slice clock pins, on the clock tree stage's estimate (flow/rufiji_rtu/slice_clock_tap.tcl)::
 
@@ -192,3 +195,6 @@ The scripted distribution of the slice clock pins, on the clock tree stage's est
 Global routing ended without overflow (18.4% of the resources used, 1,356,129 um).
 The electrical repair after it found 1,414 slew violations, resized 627 cells and added 1,065 buffers on 841 nets, and 32 pins stayed over the limit on the global route's parasitics (top-17: 1,540, 643, 1,235 and 25).
 The worst are the A2 inputs of eight OAI22 cells at 461 to 466 ps (_081792_/A2 at 465.9 ps, against 371.5 ps in top-17), then place20661/A at 375.5 ps and OAI22 B1 inputs at up to 367.8 ps: the load clusters of the electrical row in signoff/pending, which the ECO's later rounds split.
+
+The detailed route ran beside the slice's second sign-off run, the views check and a CI run on a clean clone, each at a lower priority, so its iterations took longer than top-17's: there the whole route took 1 h 58 min.
+It had not finished when the session's time for landing came, and the session's runs end with it, so the top's detailed route, its ECO and its sign-off are still to run at this commit; a later ``make top-route`` in a build folder that keeps this one's stages begins at the detailed route.

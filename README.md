@@ -14,7 +14,7 @@ The release build, `make` from a clean checkout into an empty build folder, is u
 Its build folder did not survive two changes of machine (runs top-16 and top-17), and commits ea1b8dd and 53f489c changed the slice's netlist: rtu_fadd and rtu_fma now share one leading zero count (rtl/rtu_lzc.v) and one result select (rtl/rtu_fp_result.v), which Yosys proved equal to the code they replace, and the two scan stitch scripts share their chain linking (flow/scripts/scan_chain.tcl).
 The release build therefore began again from synthesis at commit 576132e (runs slice-13 and top-18, runs/top-18.rst).
 Its slice (run slice-13) gives SIGNOFF PASS with 29 checks passed (N/A: lock, frozen, antenna, rebuilt, levels) at 1c26867, whose only change to 576132e's inputs is the record of its own figures, with setup +34.4 ps at SS and hold +6.7 ps at FF.
-Its top (run top-18) takes the slice clock distribution of Rufiji-RTU specification, section Power and clock; its stages were under way when this was written, and no sign-off of it exists yet.
+Its top (run top-18) takes the slice clock distribution of Rufiji-RTU specification, section Power and clock; it reached its global route without overflow (32 pins over the slew limit on the global route's parasitics), and its detailed route was in its second iteration when the session's time ran out, so no routed top and no sign-off of it exist yet at this commit.
 The latest top through the whole sign-off is run top-15 after its three ECO rounds (commit a1d809b, runs/top-15.rst), with the earlier clock tree: 27 checks pass, among them slack (setup +2.2 ps at SS, hold +0.8 ps at FF) and drc, while electrical (36 slew misses at SS) stays open, and faults cannot judge its clock-pin fault, because the project's clock-pin check fails on that layout at FF (slices 5 and 7 at +66.1 and +80.1 ps against 58.8 ps), so that run ends in SIGNOFF FAIL.
 Its cell count (54,876) now passes the specification's corrected ceiling of 110,000 cells.
 The misses are listed in `signoff/pending`, with the project's own checks of the targets that the command does not measure.
