@@ -18,7 +18,7 @@ Its top (run top-18) takes the slice clock distribution of Rufiji-RTU specificat
 The latest top through the whole sign-off is run top-15 after its three ECO rounds (commit a1d809b, runs/top-15.rst), with the earlier clock tree: 27 checks pass, among them slack (setup +2.2 ps at SS, hold +0.8 ps at FF) and drc, while electrical (36 slew misses at SS) stays open, and faults cannot judge its clock-pin fault, because the project's clock-pin check fails on that layout at FF (slices 5 and 7 at +66.1 and +80.1 ps against 58.8 ps), so that run ends in SIGNOFF FAIL.
 Its cell count (54,876) now passes the specification's corrected ceiling of 110,000 cells.
 The misses are listed in `signoff/pending`, with the project's own checks of the targets that the command does not measure.
-RTL freeze is declared at commit 53638f1, with the slice and die outlines in the specification (doc/plan.rst, section RTL freeze); one change after it, the scan gates of the slice chains, is listed there with its reason.
+RTL freeze is declared at commit 53638f1, with the slice and die outlines in the specification (doc/plan.rst, section RTL freeze); the changes after it, the scan gates of the slice chains and the shared floating-point modules, are listed there with their reasons.
 
 ## Targets and measured results
 
