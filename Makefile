@@ -151,7 +151,7 @@ top-cts: top-place
 # The scan links' hold misses (about 15,000 endpoints at the top) made the repair after global
 # routing run for an hour, so it is skipped and hold is left to a scripted ECO on the routed top.
 top-grt: top-cts
-	$(stage) $(top_stamps)/grt $(top_results)/5_1_grt.odb "$(top_stamps)/cts flow/rufiji_rtu/grt_post.tcl" -- \
+	$(stage) $(top_stamps)/grt $(top_results)/5_1_grt.odb "$(top_stamps)/cts flow/rufiji_rtu/grt_post.tcl flow/rufiji_rtu/eco_slew_split.tcl" -- \
 	  $(top_orfs) SKIP_INCREMENTAL_REPAIR=1 do-5_1_grt
 
 top-route: top-grt

@@ -1,5 +1,7 @@
-# Used by the later rounds of the top's ECO stage (flow/rufiji_rtu/eco_repair.tcl), last in each
-# round; tests/eco/slew_split.sh runs it against stand-ins for the timer and the database.
+# Used by the repair after the top's global route (flow/rufiji_rtu/grt_post.tcl), after
+# repair_design, and by the later rounds of the top's ECO stage (flow/rufiji_rtu/eco_repair.tcl),
+# last in each round; tests/eco/slew_split.sh runs it against stand-ins for the timer and the
+# database.
 #
 # Repeaters on the nets that still break the slew limit after repair_design. repair_design
 # buffers a net from the wire estimate (flow/rufiji_rtu/parasitics.tcl, 32 ohm/um), which the
