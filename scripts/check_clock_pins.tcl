@@ -15,10 +15,11 @@ proc ps {seconds} {
 }
 
 set root [file normalize [file dirname [info script]]/..]
-set usage {usage: ODB=DATABASE CORNER=slow|fast [SPEF=FILE] [SDC=FILE] [LIBS="FILES"] [SLICE_LIB=FILE]
-       openroad -no_init -exit scripts/check_clock_pins.tcl
+set usage {usage: ODB=DATABASE CORNER=slow|fast [SPEF=FILE | ESTIMATE=global_route] [SDC=FILE] [LIBS="FILES"]
+       [SLICE_LIB=FILE] openroad -no_init -exit scripts/check_clock_pins.tcl
 
-Without SPEF the parasitics are estimated from placement. LIBS defaults to the platform's
+Without SPEF the parasitics are estimated from placement, or with ESTIMATE=global_route from the
+global route that DATABASE holds (5_1_grt.odb or later). LIBS defaults to the platform's
 WC_NLDM_LIB_FILES (slow) or BC_NLDM_LIB_FILES (fast), else to its LVT and SLVT NLDM files,
 and SLICE_LIB to build/rtu_slice/views/rtu_slice_CORNER.lib.
 
@@ -52,6 +53,13 @@ if {$libraries eq ""} {
 set slice_library [env_or SLICE_LIB $root/build/rtu_slice/views/rtu_slice_$corner.lib]
 set sdc [env_or SDC $root/constraints/rufiji_rtu_func.sdc]
 set spef [env_or SPEF ""]
+set estimate [env_or ESTIMATE placement]
+if {$estimate ni {placement global_route}} {
+  fail "ESTIMATE is placement or global_route, not $estimate"
+}
+if {$spef ne "" && $estimate ne "placement"} {
+  fail "SPEF and ESTIMATE=$estimate exclude each other"
+}
 set inputs [concat $libraries [list $slice_library $database $sdc]]
 if {$spef ne ""} {
   lappend inputs $spef
@@ -118,8 +126,15 @@ if {$spef ne ""} {
   set ::env(PLATFORM_DIR) [env_or PLATFORM_DIR [env_or FLOW_HOME /opt/orfs/flow]/platforms/asap7]
   source $::env(PLATFORM_DIR)/setRC.tcl
   source $root/flow/rufiji_rtu/parasitics.tcl
-  estimate_parasitics -placement
-  set parasitics "estimated from placement (no SPEF given), so every figure below is an estimate"
+  if {$estimate eq "global_route"} {
+    if {[catch {estimate_parasitics -global_routing} message]} {
+      fail "estimate_parasitics -global_routing on $database: $message"
+    }
+    set parasitics "estimated from the global route (no SPEF given), so every figure below is an estimate"
+  } else {
+    estimate_parasitics -placement
+    set parasitics "estimated from placement (no SPEF given), so every figure below is an estimate"
+  }
 }
 puts "database $database"
 puts "corner $corner, parasitics $parasitics"
