@@ -14,13 +14,18 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 40 -cap_margin 20 -verbose
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
-# What repair_design leaves over the limit on these parasitics are nets whose loads sit in one
-# cluster far from a driver that is already the largest buffer (top-18: 32 pins, worst
-# _081792_/A2 at 465.9 ps, eight OAI22 inputs a net; runs/slew-split.rst). Each such net gets
-# repeaters on the line from its driver to its loads (flow/rufiji_rtu/eco_slew_split.tcl, as in
-# the ECO's later rounds), here before the detailed route, so that the route carries them and
-# the ECO need not reroute those nets. Placed inside the incremental global route, the new cells
-# are legalized and their nets routed with the others.
+detailed_placement
+global_route -end_incremental
+# What repair_design leaves over the limit are nets whose loads sit in one cluster far from a
+# driver that is already the largest buffer (top-18: 32 pins, worst _081792_/A2 at 465.9 ps,
+# eight OAI22 inputs a net; runs/slew-split.rst). They show only once the repair's nets are
+# routed: read right after repair_design, inside the incremental route, no pin was over the
+# limit (top-19). Each such net gets repeaters on the line from its driver to its loads
+# (flow/rufiji_rtu/eco_slew_split.tcl, as in the ECO's later rounds), here before the detailed
+# route, so that the route carries them; a second incremental route legalizes them and routes
+# their nets.
+estimate_parasitics -global_routing
+global_route -start_incremental
 source $::env(PROJECT_DIR)/flow/rufiji_rtu/eco_slew_split.tcl
 slew_split::run [ord::get_db_block]
 detailed_placement
