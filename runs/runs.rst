@@ -341,5 +341,25 @@ slice-1, slice-2 and top-2 ran on the RTL of the commit named with flow scripts 
      - not read
      - not read
      - top-18.rst
+   * - slice-14
+     - 504d3b8 (slice inputs of 576132e)
+     - release build again from an empty folder on another machine: stages on 14 threads in 1 h 4 min, every figure that of slice-13; full sign-off SIGNOFF PASS, plain and with --release
+     - +34.4 (sign-off)
+     - 0
+     - +6.7 (FF, sign-off)
+     - 0
+     - 0 (router and deck)
+     - 5,732
+     - top-19.rst
+   * - top-19
+     - 4249612
+     - release build against slice-14's views: clock tree as top-18's; global route without overflow, and no pin over the slew limit on its parasitics after the repair's slew split (five nets, top-18: 32 pins); detailed route under way
+     - not read
+     - not read
+     - not read
+     - 0 (global route)
+     - not read
+     - not read
+     - top-19.rst
 
 The bench and mutant runs that decided something are in bench-batch16.rst and mutants-slice.rst, and the synthesis at each FMA_UNITS in sizing.rst.

@@ -71,6 +71,13 @@ port, and a net whose loads stand nearer than 30 um are left as they are and nam
 A line of the report that is neither a heading nor a pin, or a pin that the block does not have,
 stops the stage.
 
+Since commit 4249612 the repair after the top's global route (flow/rufiji_rtu/grt_post.tcl)
+runs the same script too, after repair_design's incremental route, on the global route's
+parasitics, in a second incremental route, so that the detailed route carries the repeaters. Run
+right after repair_design, inside its incremental route (commit 2352ee4), it read no pin over the
+limit, and the 32 pins of top-18 stood over it again once the repair's nets were routed
+(runs/top-19.rst).
+
 Checks run
 ----------
 
@@ -93,6 +100,12 @@ Checks run
   (``get_pins``, exactly one pin of that name). In the same development session, a report that
   named ``u_packer.credit_pulse_q[0]$_SDFF_PP0_/D`` and ``u_slice5/qw_data[241]`` was resolved:
   the first net was left (its loads 0.9 um from the driver), the second split.
+
+- In the repair after top-19's global route at 4249612, the script split five nets (four of
+  eight OAI22 inputs 118 to 145 um from their drivers, one buffer input 109 um away), and the
+  stage's report after the second incremental route lists no pin over the slew limit on the
+  global route's parasitics (top-18: 32 pins). A probe on the earlier route's database gave the
+  worst pin after the split as _081696_/A2 at 299.0 ps (runs/top-19.rst).
 
 Not yet known
 -------------

@@ -11,10 +11,10 @@ The picture is the final top level of run top-15 after its three ECO rounds, dra
 
 **The design is not signed off.**
 The release build, `make` from a clean checkout into an empty build folder, is under way.
-Its build folder did not survive two changes of machine (runs top-16 and top-17), and commits ea1b8dd and 53f489c changed the slice's netlist: rtu_fadd and rtu_fma now share one leading zero count (rtl/rtu_lzc.v) and one result select (rtl/rtu_fp_result.v), which Yosys proved equal to the code they replace, and the two scan stitch scripts share their chain linking (flow/scripts/scan_chain.tcl).
-The release build therefore began again from synthesis at commit 576132e (runs slice-13 and top-18, runs/top-18.rst).
-Its slice (run slice-13) gives SIGNOFF PASS with 29 checks passed (N/A: lock, frozen, antenna, rebuilt, levels) at 1c26867, whose only change to 576132e's inputs is the record of its own figures, with setup +34.4 ps at SS and hold +6.7 ps at FF.
-Its top (run top-18) takes the slice clock distribution of Rufiji-RTU specification, section Power and clock; it reached its global route without overflow (32 pins over the slew limit on the global route's parasitics), and its detailed route was in its second iteration when the session's time ran out, so no routed top and no sign-off of it exist yet at this commit.
+Its build folder has not survived the last three changes of machine (runs top-16, top-17 and top-18), so it began again from synthesis on 26 December 2026 (runs slice-14 and top-19, runs/top-19.rst); the slice's inputs are those of commit 576132e, at which rtu_fadd and rtu_fma share one leading zero count (rtl/rtu_lzc.v) and one result select (rtl/rtu_fp_result.v), which Yosys proved equal to the code they replace (runs/top-18.rst).
+Its slice (run slice-14) gives SIGNOFF PASS with 29 checks passed (N/A: lock, frozen, antenna, rebuilt, levels) in a plain run and with `--release`, with setup +34.4 ps at SS and hold +6.7 ps at FF, every figure that of slice-13 on the machine before.
+Its top (run top-19) takes the slice clock distribution of Rufiji-RTU specification, section Power and clock; since commit 4249612 the repair after its global route puts repeaters on the nets that it leaves over the slew limit, and its global route ends without overflow and with no pin over the slew limit on its parasitics (top-18: 32 pins).
+No routed top and no sign-off of the top exist yet at this commit (runs/top-19.rst, section Detailed routing).
 The latest top through the whole sign-off is run top-15 after its three ECO rounds (commit a1d809b, runs/top-15.rst), with the earlier clock tree: 27 checks pass, among them slack (setup +2.2 ps at SS, hold +0.8 ps at FF) and drc, while electrical (36 slew misses at SS) stays open, and faults cannot judge its clock-pin fault, because the project's clock-pin check fails on that layout at FF (slices 5 and 7 at +66.1 and +80.1 ps against 58.8 ps), so that run ends in SIGNOFF FAIL.
 Its cell count (54,876) now passes the specification's corrected ceiling of 110,000 cells.
 The misses are listed in `signoff/pending`, with the project's own checks of the targets that the command does not measure.
@@ -27,8 +27,8 @@ Timing through the SRAMs rests on their typical-only view with a 10% derate, so 
 
 | Target | Specification | Measured | Run | Commit | Status |
 |---|---|---|---|---|---|
-| Setup, slice, modes func and shift, SS, TT and FF | not negative at 1.176 ns | +34.4 ps at SS, u_tester.fma[0].u_fma.stage1_subtract to stage2_magnitude[57] (sign-off, SIGNOFF PASS, rebudgeted port set) | slice-13 | 576132e | closed |
-| Hold, slice | not negative | +6.7 ps at FF, write_data_q[278] to ram[2] (sign-off; an estimate, since it ends at an SRAM) | slice-13 | 576132e | closed |
+| Setup, slice, modes func and shift, SS, TT and FF | not negative at 1.176 ns | +34.4 ps at SS, u_tester.fma[0].u_fma.stage1_subtract to stage2_magnitude[57] (sign-off, SIGNOFF PASS, rebudgeted port set) | slice-13, slice-14 | 576132e | closed |
+| Hold, slice | not negative | +6.7 ps at FF, write_data_q[278] to ram[2] (sign-off; an estimate, since it ends at an SRAM) | slice-13, slice-14 | 576132e | closed |
 | Setup at SS, top | not negative at 1.176 ns | +2.2 ps, mode func, crossbar data to a closest-hit clock gate's enable; TT +165.8 ps, FF +239.3 ps; mode shift +327.6 ps at SS (sign-off after the three ECO rounds; before the ECO -106.3 ps extracted, after two rounds -19.6 ps) | top-15 | a1d809b | open (no sign-off of the release build) |
 | Hold, top | not negative | +8.7 ps SS, +11.0 ps TT, +0.8 ps FF, both modes, the worst a scan link in u_link_in (sign-off after the three ECO rounds; before the ECO -54.7 ps extracted) | top-15 | a1d809b | open (no sign-off of the release build) |
 | DRC, top | none | 0 violations on 570 of 2,847 windows, all items pass (sign-off; 197,834 markers in the 18 rules that stock blocks break too, not judged) | top-15 | a1d809b | open (no sign-off of the release build) |
@@ -38,29 +38,30 @@ Timing through the SRAMs rests on their typical-only view with a 10% derate, so 
 | Slice utilization at RTL freeze | 53% | 53.0% placed (scripts/check_floorplan.tcl), 57.2% routed (sign-off), frozen outline 112.644 x 163.620 um | slice-8 | 454cda1 | closed |
 | Plain channels between slices | at most 12 um | 10.04 um (scripts/check_floorplan.tcl, final database) | top-15 | a1d809b | closed |
 | SLVT share | at most 25% of cells | slice 5.2%, top 4.0% (3,010 of 75,882 standard cells, final database, scripts/check_vt.tcl) | slice-3, top-15 | a1d809b | closed |
-| Static IR drop, slice | 1% (3% in all with the top) | VDD 0.31%, VSS 0.38% (sign-off) | slice-13 | 576132e | closed |
+| Static IR drop, slice | 1% (3% in all with the top) | VDD 0.31%, VSS 0.38% (sign-off) | slice-13, slice-14 | 576132e | closed |
 | Static IR drop, top | 2% (3% with the slice, scripts/check_ir_sum.py) | VDD 1.97%, VSS 1.94% (sign-off, bumps as sources, PASS); with the slice's 0.37% and 0.34%: 2.34% and 2.29% (scripts/check_ir_sum.py, PASS) | top-15 | a1d809b | open (no sign-off of the release build) |
 | Slice port budgets against flat timing | one set for all eight slices | runs/budget-top13: setup margin -0.160 ns at u_slice7 res_valid and -0.091 ns at u_slice7 qw_data, hold margin -0.006 ns at u_slice4 res_valid (final netlists and extraction); rebudgeted set in doc/plan.rst | top-13 with ECO | 884484c | superseded by the rebudgeted set |
 | Slice port budgets, rebudgeted set | one set for all eight slices | runs/budget-top13-slice9: every group within budget in every instance, setup margin +0.034 ns at u_slice7 qw_data and res_valid, hold margin +0.015 ns at u_slice4 res_data (flat timing, top-13's final netlists with slice-9's after its second ECO) | top-13 with ECO, slice-9 | 7a3982a | superseded by the row below |
 | Slice port budgets, rebudgeted set, with slice-10 | one set for all eight slices | runs/budget-top15r3-slice10: setup margin -0.018 ns at u_slice7 qw_credit (the only group under budget), hold margin +0.015 ns at u_slice1 qw_credit; flat timing func SS setup +0.002 ns, func FF hold -0.008 ns at a result FIFO register fed by u_slice1 res_data, shift SS hold -0.001 ns at a scan input (final netlists and extraction) | top-15, slice-10 | a1d809b | open |
 | Slice clock pins against the top registers | within 5% of the period (58.8 ps) | SS: slices -34.3 to +35.0 ps, PASS; FF: u_slice5 +66.1 ps and u_slice7 +80.1 ps, FAIL, the others -5.4 to +45.7 ps (scripts/check_clock_pins.tcl, final database and extraction) | top-15 | a1d809b | open |
 | Slice clock pins with the scripted distribution | within 5% of the period (58.8 ps) | on the route's extraction before the ECO: SS -22.1 to +0.5 ps, FF +4.8 to +19.4 ps, PASS at both (scripts/check_clock_pins.tcl); on the clock tree stage's estimate SS -2.0 to +1.3 ps, FF +17.5 to +20.8 ps, so the two differ by up to 18.5 ps at a pin (runs/top-16.rst) | top-16, detailed route | 4945870 | open (the final extraction after the ECO is not yet read) |
-| Power, mode func, TT | no limit; from the sustained workload's activity | slice 29.83 mW (slice testbench's stream activity); unit 263.5 mW in top-15 (top's workload activity, the eight slices at the 30.05 mW of slice-11, 23.1 mW in the top's cells); estimates, since each SRAM counts at 3 mW (sign-off) | slice-13; top-15 | 576132e; a1d809b | stated; no figure of the release build's top yet |
-| Cells per slice | about 27,000 (estimate) | 34,994 at synthesis (sign-off) | slice-13 | 576132e | estimate |
+| Power, mode func, TT | no limit; from the sustained workload's activity | slice 29.83 mW (slice testbench's stream activity); unit 263.5 mW in top-15 (top's workload activity, the eight slices at the 30.05 mW of slice-11, 23.1 mW in the top's cells); estimates, since each SRAM counts at 3 mW (sign-off) | slice-13, slice-14; top-15 | 576132e; a1d809b | stated; no figure of the release build's top yet |
+| Cells per slice | about 27,000 (estimate) | 34,994 at synthesis (sign-off) | slice-13, slice-14 | 576132e | estimate |
 | Cells at the top | about 55,000 planned (corrected from 18,000), at most 110,000 | 60,509 at synthesis (54,876 without buffers and ties, judged by top-15's sign-off against the ceiling of 54,000 then in force); 75,882 standard cells placed in the final database | top-15 | a1d809b | estimate; within the corrected ceiling, not yet judged by a sign-off |
 | Scan | full scan, 36 chains | 4 chains per slice, chains 32 to 35 at the top; shift simulation through the routed netlists of both levels passes (36 chains of 86 to 3,929 flops, 8,131 shift cycles) | top-15 | a1d809b | closed |
-| Die area, slice | at most 18,431 um2 (goal) | 18,431 um2, 112.644 x 163.620 um (sign-off goal, PASS) | slice-13 | 576132e | closed |
+| Die area, slice | at most 18,431 um2 (goal) | 18,431 um2, 112.644 x 163.620 um (sign-off goal, PASS) | slice-13, slice-14 | 576132e | closed |
 | Die area, top | at most 283,564 um2 (goal) | 283,563 um2, 727.812 x 389.610 um (final database; the goal not yet judged by a sign-off) | top-15 | a1d809b | open (no sign-off with the goal) |
 
 FMA_UNITS is 2.
 
 Known weaknesses, besides the open items of `signoff/pending`:
-`make signoff` has not yet run through in one call: the release build runs `make top-route`, `make signoff-slice` beside it and then `make top-eco` in a clean checkout, which took each new commit before the stages that read it, and its top had not finished when this was written (runs/top-18.rst); a full build takes more than one session, mostly in the top's detailed route and the three routes of its ECO, and the build folder, kept outside the checkout, has not survived the last two changes of machine: in run top-18 the build reached the top's detailed route 3 h 11 min after it began from an empty folder (the slice's stages 1 h 55 min of it), and the top's detailed route alone took 1 h 58 min in top-17; the slice's stages took longer on 14 threads with the new netlist (1 h 55 min) than on 8 threads with the old one (1 h 19 min), and which of the two changes caused it was not measured;
+`make signoff` has not yet run through in one call: the release build runs `make top-route`, `make signoff-slice` beside it and then `make top-eco` in a clean checkout, which took each new commit before the stages that read it, and its top had not finished when this was written (runs/top-19.rst); a full build takes more than one session, mostly in the top's detailed route and the three routes of its ECO, and the build folder, kept outside the checkout, has not survived the last three changes of machine: in run top-19 the build reached the top's detailed route 2 h 36 min after it began from an empty folder (the slice's stages 1 h 4 min of it; the top's global route ran twice, and the build stood still for 15 min between the two), and the top's detailed route alone took 1 h 58 min in top-17; the slice's stages took 1 h 55 min in slice-13 and 1 h 4 min in slice-14, with the same inputs and 14 threads on another machine, so that difference is the machine's;
 the top's ECO stage has not yet run its three rounds in one stage from a clean build; in round 1 of top-16 at 4945870 the route met a stop on a pin (DRT-1231) past its checkpoint and the stage went on unattended, but on a checkpoint the router begins again at its first iteration's settings, so about 1 h 50 min of that round's 3 h 8 min route made no progress (runs/top-16.rst); the top's ECO routes take no checkpoint since commit e63fc64 and go on from the round's global route after a stop, which takes as many iterations; its resume from a saved state after a run is cut off (tests/eco/run.sh) has run only with a stand-in; the DRT-1231 stops on record (runs slice-8, slice-9 and top-13 to top-17) named eight different pins, seven of them the SI or SE pin of a scan flop (SDFHx*) and one a flop's D pin; SI is one M2 bar 0.123 um long and SE runs in M2 along the cell's lower edge beside the ground rail, so that a few vias nearby can leave them no access point, while pin_access alone found an access point on every signal pin of top-15's database (runs/top-15.rst), so a check before the route does not foresee a stop; nothing in the flow yet keeps new cells or wires off those pins;
 the slice clock offsets differ by about 20 ps between SS and FF on the clock tree's estimate (-2.0 to +1.3 ps at SS, +17.5 to +20.8 ps at FF on top-16 at 4945870, scripts/check_clock_pins.tcl), because the slice path holds about 307 um of wire and the top's tree is mostly cells;
 the top's hold repairs take the slice arcs 6% earlier, which the SS view's early side needs and which is about 14 ps more than the corrected FF view needs, so the clock tree stage of top-16 at 4945870 took 5,111 hold buffers (1,471 at b04a35e), 2,534 of them on the slice outputs' paths to the result FIFOs;
-the 40% slew margin after global routing rests on top-15's worst ratio of routed to estimated slew, and 25 pins stay over the limit on top-16's global route at 4945870 (worst 371.5 ps, OAI22 inputs in one cluster on a net); since commit 45bfad6 the ECO's later rounds put repeaters on such nets (runs/slew-split.rst); in top-16's round 2 at 4945870 repair_design took those nets and the split one more, and four pins stayed over the limit on clock nets to result FIFO clock gates that round 1's gate balance had moved to an upper tree net, which no ECO round repairs (runs/top-16.rst); the ECO's later rounds now begin by buffering such pins (flow/rufiji_rtu/clock_slew.tcl) and repair setup, hold and slew after them, which has not yet run on a routed top;
+the 40% slew margin after global routing rests on top-15's worst ratio of routed to estimated slew; repair_design reads no pin over the limit on its own new nets, but once they are routed 32 pins were over it on top-18's global route (worst 465.9 ps, OAI22 inputs in one cluster on a net), which the repair's slew split has taken since commit 4249612 (top-19: five nets split, no pin over the limit on the global route's parasitics, worst 299.0 ps in a probe on the same repair), and whether the routed wires keep them within it is not yet read; since commit 45bfad6 the ECO's later rounds put repeaters on such nets (runs/slew-split.rst); in top-16's round 2 at 4945870 repair_design took those nets and the split one more, and four pins stayed over the limit on clock nets to result FIFO clock gates that round 1's gate balance had moved to an upper tree net, which no ECO round repairs (runs/top-16.rst); the ECO's later rounds now begin by buffering such pins (flow/rufiji_rtu/clock_slew.tcl) and repair setup, hold and slew after them, which has not yet run on a routed top;
 the ECO's clock moves of the gated branches are chosen from the arrivals before it, once, and the top's gated branches spread about their registers' mean;
+the packer registers qw_data[382:320] and drives each of those 63 bits over one net to all eight slices, though the slice reads only qw_data[383] and qw_data[319:0] and the specification leaves those bits unused: on top-19's first global route the 63 nets held 3.7% of the guide length and about 2 ns of slew at the far slices, untimed and without a limit, since the slice's views give those pins no capacitance (runs/top-19.rst); tying them at the top is an RTL change after RTL freeze and has not been made;
 five mutants of the top's default draw survive the bench (26 of 30 caught, the bar): the result FIFO's registered ready and second-entry clock gate, the slice output_free and the tester sequencer's slot_free, which no stimulus at the top's ports seems to reach (a result waits at most seven cycles in its FIFO's first entry, and the slice's next one comes 12 cycles later; by reasoning and by probes in every bench run, not proved), and bit 19 of the leaves-completed counter, which needs 524,288 leaves;
 duplicates reports the port queries that flow/scripts/view_timing.tcl shares with scripts/check_views.tcl: the view writer takes its figures the way the check measures the netlist, so the check's 0.00 ps shows that the views carry those figures, not that the figures are right, which rests on flat timing (with the corrected FF view the top read res_data[64] within 0.4 ps of flat timing, runs/views-check.rst);
 `make views-check` fails on the views of slice-10 and top-15 at every corner (runs/views-check.rst); the corrected views of the release build agree with the slice's netlist on every figure that each view serves, but one arc per output cannot serve both sides, so the early side at SS (up to 27.7 ps late) and the late side at TT and FF (up to 23.6 ps early) stay off, and hold and setup across the slice boundary rest on flat timing.
