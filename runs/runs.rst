@@ -353,12 +353,12 @@ slice-1, slice-2 and top-2 ran on the RTL of the commit named with flow scripts 
      - top-19.rst
    * - top-19
      - 4249612
-     - release build against slice-14's views: clock tree as top-18's; global route without overflow, and no pin over the slew limit on its parasitics after the repair's slew split (five nets, top-18: 32 pins); detailed route under way
-     - not read
-     - not read
-     - not read
+     - release build against slice-14's views: clock tree as top-18's; global route without overflow, and no pin over the slew limit on its parasitics after the repair's slew split (five nets, top-18: 32 pins); detailed route to 0 violations in 1 h 56 min (1,214,423 um); slice clock pins pass on its extraction (SS -33.7 to +7.6 ps, FF -5.4 to +23.9 ps); ECO under way
+     - -53.7 (routed, extracted, the ECO's first report)
+     - -5,019.8
+     - -57.2 (FF, routed)
      - 0 (global route)
-     - not read
+     - 0 (router)
      - not read
      - top-19.rst
 

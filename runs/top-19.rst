@@ -195,4 +195,101 @@ The design is unchanged: tying those slice inputs at the top is an RTL change af
 Detailed routing
 ~~~~~~~~~~~~~~~~
 
-Under way from 02:46 on 14 threads.
+The detailed route ran on 14 threads from 02:46 to 04:42 (1 h 56 min; the router's own count 1 h 51 min 44 s, 19.6 h of processor time, 31.1 GB at the peak), partly beside a CI run on a clean clone at the start of its second iteration.
+It went 33,682, 5,829, 4,614, 204, 34 and 0 violations (top-17: 33,346, 5,631, 4,329, 186, 21, 3 and 0) and ended at 1,214,423 um of wire.
+After the first iteration most violations lay on M2 (7,230 end-of-line keep-out, 4,006 recheck, 3,335 shorts), and M7 held 8,348 um of wire, under 1% of it.
+
+The extraction ahead of the ECO (5_3_fillcell.spef) took 1 min.
+The ECO's first report on it::
+
+   eco before slow: setup WNS -53.7 ps TNS -5019.8 ps, hold WNS -29.6 ps TNS -1840.3 ps
+   eco before fast: setup WNS 175.8 ps TNS 0.0 ps, hold WNS -57.2 ps TNS -35952.4 ps
+
+These are the flow's figures with its own derates and uncertainty, not the sign-off's.
+
+Slice clock pins on the route's extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+scripts/check_clock_pins.tcl on the route's database and extraction (5_3_fillcell.odb and .spef, before the ECO), one thread beside the ECO::
+
+   SS: top registers 618.5 ps mean arrival, skew 168.3 ps; slices -33.7 to +7.6 ps    PASS
+   FF: top registers 404.9 ps mean arrival, skew 138.2 ps; slices -5.4 to +23.9 ps    PASS
+
+.. list-table:: slice clock pin arrival, top-19: clock tree stage's estimate, global route's estimate and the route's extraction, ps
+   :header-rows: 1
+
+   * - Slice
+     - SS estimate
+     - SS global route
+     - SS extracted
+     - FF estimate
+     - FF global route
+     - FF extracted
+   * - u_slice0
+     - 375.8
+     - 423.6
+     - 369.9
+     - 239.2
+     - 282.0
+     - 247.5
+   * - u_slice1
+     - 375.1
+     - 422.8
+     - 374.5
+     - 238.7
+     - 281.3
+     - 250.8
+   * - u_slice2
+     - 372.6
+     - 432.5
+     - 396.3
+     - 236.0
+     - 290.2
+     - 268.7
+   * - u_slice3
+     - 375.8
+     - 423.8
+     - 369.8
+     - 239.2
+     - 282.3
+     - 247.4
+   * - u_slice4
+     - 375.3
+     - 423.1
+     - 375.2
+     - 238.8
+     - 281.6
+     - 251.3
+   * - u_slice5
+     - 372.0
+     - 429.3
+     - 366.1
+     - 235.6
+     - 286.9
+     - 246.6
+   * - u_slice6
+     - 373.8
+     - 430.8
+     - 355.8
+     - 237.6
+     - 288.7
+     - 239.7
+   * - u_slice7
+     - 373.2
+     - 430.2
+     - 355.0
+     - 237.1
+     - 288.3
+     - 239.4
+
+The extraction follows the placement estimate, not the global route's: against the placement estimate the pins differ by -18.2 to +23.7 ps at SS and +2.1 to +32.7 ps at FF, against the global route's by -75.2 to -36.2 ps and -49.0 to -21.5 ps.
+So the global route's estimate of these clock nets is no better ground for balancing them than the placement estimate.
+The largest difference is u_slice2's (+23.7 ps at SS, +32.7 ps at FF), the pin nearest the junction on the upper row's west side; slices 6 and 7, the middle and outer columns east of the junction, come out about 18 ps early at SS, as in top-16.
+Why u_slice2's branch came out late was not traced.
+The estimate and the extraction therefore do not yet agree within a few ps at every slice pin, which class 1 of the closure asks; the offsets pass at both corners on this extraction, and the final check is on the finish stage's extraction after the ECO.
+
+ECO
+~~~
+
+``make top-finish`` began the ECO at 04:43.
+Its first round (flow/rufiji_rtu/eco.tcl) put buffers on 22 ports and 44 repeaters on the scan gates' port wires, changed 82 cells and 121 nets in 2 minutes, and its route began at 04:46.

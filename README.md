@@ -14,7 +14,7 @@ The release build, `make` from a clean checkout into an empty build folder, is u
 Its build folder has not survived the last three changes of machine (runs top-16, top-17 and top-18), so it began again from synthesis on 26 December 2026 (runs slice-14 and top-19, runs/top-19.rst); the slice's inputs are those of commit 576132e, at which rtu_fadd and rtu_fma share one leading zero count (rtl/rtu_lzc.v) and one result select (rtl/rtu_fp_result.v), which Yosys proved equal to the code they replace (runs/top-18.rst).
 Its slice (run slice-14) gives SIGNOFF PASS with 29 checks passed (N/A: lock, frozen, antenna, rebuilt, levels) in a plain run and with `--release`, with setup +34.4 ps at SS and hold +6.7 ps at FF, every figure that of slice-13 on the machine before.
 Its top (run top-19) takes the slice clock distribution of Rufiji-RTU specification, section Power and clock; since commit 4249612 the repair after its global route puts repeaters on the nets that it leaves over the slew limit, and its global route ends without overflow and with no pin over the slew limit on its parasitics (top-18: 32 pins).
-No routed top and no sign-off of the top exist yet at this commit (runs/top-19.rst, section Detailed routing).
+Its detailed route ended with no violation (1 h 56 min on 14 threads), and its ECO was under way when this was written, so no sign-off of the top exists yet at this commit (runs/top-19.rst).
 The latest top through the whole sign-off is run top-15 after its three ECO rounds (commit a1d809b, runs/top-15.rst), with the earlier clock tree: 27 checks pass, among them slack (setup +2.2 ps at SS, hold +0.8 ps at FF) and drc, while electrical (36 slew misses at SS) stays open, and faults cannot judge its clock-pin fault, because the project's clock-pin check fails on that layout at FF (slices 5 and 7 at +66.1 and +80.1 ps against 58.8 ps), so that run ends in SIGNOFF FAIL.
 Its cell count (54,876) now passes the specification's corrected ceiling of 110,000 cells.
 The misses are listed in `signoff/pending`, with the project's own checks of the targets that the command does not measure.
@@ -44,7 +44,7 @@ Timing through the SRAMs rests on their typical-only view with a 10% derate, so 
 | Slice port budgets, rebudgeted set | one set for all eight slices | runs/budget-top13-slice9: every group within budget in every instance, setup margin +0.034 ns at u_slice7 qw_data and res_valid, hold margin +0.015 ns at u_slice4 res_data (flat timing, top-13's final netlists with slice-9's after its second ECO) | top-13 with ECO, slice-9 | 7a3982a | superseded by the row below |
 | Slice port budgets, rebudgeted set, with slice-10 | one set for all eight slices | runs/budget-top15r3-slice10: setup margin -0.018 ns at u_slice7 qw_credit (the only group under budget), hold margin +0.015 ns at u_slice1 qw_credit; flat timing func SS setup +0.002 ns, func FF hold -0.008 ns at a result FIFO register fed by u_slice1 res_data, shift SS hold -0.001 ns at a scan input (final netlists and extraction) | top-15, slice-10 | a1d809b | open |
 | Slice clock pins against the top registers | within 5% of the period (58.8 ps) | SS: slices -34.3 to +35.0 ps, PASS; FF: u_slice5 +66.1 ps and u_slice7 +80.1 ps, FAIL, the others -5.4 to +45.7 ps (scripts/check_clock_pins.tcl, final database and extraction) | top-15 | a1d809b | open |
-| Slice clock pins with the scripted distribution | within 5% of the period (58.8 ps) | on the route's extraction before the ECO: SS -22.1 to +0.5 ps, FF +4.8 to +19.4 ps, PASS at both (scripts/check_clock_pins.tcl); on the clock tree stage's estimate SS -2.0 to +1.3 ps, FF +17.5 to +20.8 ps, so the two differ by up to 18.5 ps at a pin (runs/top-16.rst) | top-16, detailed route | 4945870 | open (the final extraction after the ECO is not yet read) |
+| Slice clock pins with the scripted distribution | within 5% of the period (58.8 ps) | on the route's extraction before the ECO: SS -33.7 to +7.6 ps, FF -5.4 to +23.9 ps, PASS at both (scripts/check_clock_pins.tcl); against the clock tree stage's estimate the pins differ by -18.2 to +23.7 ps at SS and +2.1 to +32.7 ps at FF (u_slice2 the most), and the global route's estimate is 21 to 75 ps later than the extraction (runs/top-19.rst) | top-19, detailed route | 4249612 | open (the final extraction after the ECO is not yet read) |
 | Power, mode func, TT | no limit; from the sustained workload's activity | slice 29.83 mW (slice testbench's stream activity); unit 263.5 mW in top-15 (top's workload activity, the eight slices at the 30.05 mW of slice-11, 23.1 mW in the top's cells); estimates, since each SRAM counts at 3 mW (sign-off) | slice-13, slice-14; top-15 | 576132e; a1d809b | stated; no figure of the release build's top yet |
 | Cells per slice | about 27,000 (estimate) | 34,994 at synthesis (sign-off) | slice-13, slice-14 | 576132e | estimate |
 | Cells at the top | about 55,000 planned (corrected from 18,000), at most 110,000 | 60,509 at synthesis (54,876 without buffers and ties, judged by top-15's sign-off against the ceiling of 54,000 then in force); 75,882 standard cells placed in the final database | top-15 | a1d809b | estimate; within the corrected ceiling, not yet judged by a sign-off |
