@@ -293,3 +293,9 @@ ECO
 
 ``make top-finish`` began the ECO at 04:43.
 Its first round (flow/rufiji_rtu/eco.tcl) put buffers on 22 ports and 44 repeaters on the scan gates' port wires, changed 82 cells and 121 nets in 2 minutes, and its route began at 04:46.
+
+The round's route (flow/scripts/eco_route.tcl, 14 threads) read 803,284 guides, and its track assignment reported the same 352,370 vertical and 262,772 horizontal wires as the full route's, so it assigns tracks to every net of the design, not to the 121 rerouted ones.
+Its first iteration took 27 min 29 s (the full route's 28 min 52 s) to 1,486 violations, with 19 to 29 GB in use.
+Whatever the size of its change, each ECO route of the top thus costs about as much per iteration as the full route; in top-17 the same round needed 1,523 and 785 violations in its first two iterations.
+The count after the first iteration (1,486, against the full route's 33,682) suggests that the router keeps the existing wires and routes the unwired nets anew, while it still works through every region of the die in each iteration; this is read from its log, not traced in the router's code.
+It is why each of the top's three ECO rounds takes about an hour or more, against minutes for the change itself.

@@ -56,7 +56,7 @@ FMA_UNITS is 2.
 
 Known weaknesses, besides the open items of `signoff/pending`:
 `make signoff` has not yet run through in one call: the release build runs `make top-route`, `make signoff-slice` beside it and then `make top-eco` in a clean checkout, which took each new commit before the stages that read it, and its top had not finished when this was written (runs/top-19.rst); a full build takes more than one session, mostly in the top's detailed route and the three routes of its ECO, and the build folder, kept outside the checkout, has not survived the last three changes of machine: in run top-19 the build reached the top's detailed route 2 h 36 min after it began from an empty folder (the slice's stages 1 h 4 min of it; the top's global route ran twice, and the build stood still for 15 min between the two), and the top's detailed route alone took 1 h 58 min in top-17; the slice's stages took 1 h 55 min in slice-13 and 1 h 4 min in slice-14, with the same inputs and 14 threads on another machine, so that difference is the machine's;
-the top's ECO stage has not yet run its three rounds in one stage from a clean build; in round 1 of top-16 at 4945870 the route met a stop on a pin (DRT-1231) past its checkpoint and the stage went on unattended, but on a checkpoint the router begins again at its first iteration's settings, so about 1 h 50 min of that round's 3 h 8 min route made no progress (runs/top-16.rst); the top's ECO routes take no checkpoint since commit e63fc64 and go on from the round's global route after a stop, which takes as many iterations; its resume from a saved state after a run is cut off (tests/eco/run.sh) has run only with a stand-in; the DRT-1231 stops on record (runs slice-8, slice-9 and top-13 to top-17) named eight different pins, seven of them the SI or SE pin of a scan flop (SDFHx*) and one a flop's D pin; SI is one M2 bar 0.123 um long and SE runs in M2 along the cell's lower edge beside the ground rail, so that a few vias nearby can leave them no access point, while pin_access alone found an access point on every signal pin of top-15's database (runs/top-15.rst), so a check before the route does not foresee a stop; nothing in the flow yet keeps new cells or wires off those pins;
+the top's ECO stage has not yet run its three rounds in one stage from a clean build, and each of its routes assigns tracks to every net of the top and took 27 min for its first iteration in top-19, as long as the full route's, for a round that changed 121 nets (runs/top-19.rst); in round 1 of top-16 at 4945870 the route met a stop on a pin (DRT-1231) past its checkpoint and the stage went on unattended, but on a checkpoint the router begins again at its first iteration's settings, so about 1 h 50 min of that round's 3 h 8 min route made no progress (runs/top-16.rst); the top's ECO routes take no checkpoint since commit e63fc64 and go on from the round's global route after a stop, which takes as many iterations; its resume from a saved state after a run is cut off (tests/eco/run.sh) has run only with a stand-in; the DRT-1231 stops on record (runs slice-8, slice-9 and top-13 to top-17) named eight different pins, seven of them the SI or SE pin of a scan flop (SDFHx*) and one a flop's D pin; SI is one M2 bar 0.123 um long and SE runs in M2 along the cell's lower edge beside the ground rail, so that a few vias nearby can leave them no access point, while pin_access alone found an access point on every signal pin of top-15's database (runs/top-15.rst), so a check before the route does not foresee a stop; nothing in the flow yet keeps new cells or wires off those pins;
 the slice clock offsets differ by about 20 ps between SS and FF on the clock tree's estimate (-2.0 to +1.3 ps at SS, +17.5 to +20.8 ps at FF on top-16 at 4945870, scripts/check_clock_pins.tcl), because the slice path holds about 307 um of wire and the top's tree is mostly cells;
 the top's hold repairs take the slice arcs 6% earlier, which the SS view's early side needs and which is about 14 ps more than the corrected FF view needs, so the clock tree stage of top-16 at 4945870 took 5,111 hold buffers (1,471 at b04a35e), 2,534 of them on the slice outputs' paths to the result FIFOs;
 the 40% slew margin after global routing rests on top-15's worst ratio of routed to estimated slew; repair_design reads no pin over the limit on its own new nets, but once they are routed 32 pins were over it on top-18's global route (worst 465.9 ps, OAI22 inputs in one cluster on a net), which the repair's slew split has taken since commit 4249612 (top-19: five nets split, no pin over the limit on the global route's parasitics, worst 299.0 ps in a probe on the same repair), and whether the routed wires keep them within it is not yet read; since commit 45bfad6 the ECO's later rounds put repeaters on such nets (runs/slew-split.rst); in top-16's round 2 at 4945870 repair_design took those nets and the split one more, and four pins stayed over the limit on clock nets to result FIFO clock gates that round 1's gate balance had moved to an upper tree net, which no ECO round repairs (runs/top-16.rst); the ECO's later rounds now begin by buffering such pins (flow/rufiji_rtu/clock_slew.tcl) and repair setup, hold and slew after them, which has not yet run on a routed top;
