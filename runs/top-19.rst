@@ -299,3 +299,4 @@ Its first iteration took 27 min 29 s (the full route's 28 min 52 s) to 1,486 vio
 Whatever the size of its change, each ECO route of the top thus costs about as much per iteration as the full route; in top-17 the same round needed 1,523 and 785 violations in its first two iterations.
 The count after the first iteration (1,486, against the full route's 33,682) suggests that the router keeps the existing wires and routes the unwired nets anew, while it still works through every region of the die in each iteration; this is read from its log, not traced in the router's code.
 It is why each of the top's three ECO rounds takes about an hour or more, against minutes for the change itself.
+The second iteration ended at 735 violations at about 05:43 (top-17: 785), and the route was in its third iteration when this record was written; the stage goes on until the session's end, and its saved state (5_4_eco_state.txt, round 1 repaired) lets a later run with the same inputs begin at this round's route if the build folder survives.
