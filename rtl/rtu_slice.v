@@ -34,7 +34,7 @@ module rtu_slice #(
     // boundary registers
     reg reset_n_q;
     reg write_valid_q;
-    reg [320:0] write_data_q;
+    reg [319:0] write_data_q;
     wire [383:0] write_entry;
     wire reset;
 
@@ -50,17 +50,18 @@ module rtu_slice #(
             write_valid_q <= qw_valid;
     end
 
-    // bits 382 to 320 are zero in every queue entry, so they are not registered and the sram gets zeros
+    // the slice reads no field above bit 319 (entries are framed by counting, and bits 382 to 320
+    // are unused), so those bits are not registered and the sram gets zeros
     always @(posedge clk) begin
         if (qw_valid)
-            write_data_q <= {qw_data[383], qw_data[319:0]};
+            write_data_q <= qw_data[319:0];
     end
 
-    assign write_entry = {write_data_q[320], 63'd0, write_data_q[319:0]};
+    assign write_entry = {64'd0, write_data_q};
 
     // batch queue
     wire head_valid;
-    wire [320:0] head_data;
+    wire [319:0] head_data;
     wire head_pop;
 
     rtu_slice_queue u_queue (

@@ -6,7 +6,7 @@ module rtu_slice_queue (
     input [383:0] write_data,
     output reg credit,
     output head_valid,
-    output [320:0] head_data,
+    output [319:0] head_data,
     input head_pop
 );
 
@@ -55,12 +55,12 @@ module rtu_slice_queue (
     reg [1:0] fill_index;
     reg [1:0] head_index;
     wire [2:0] entry_clock;
-    wire [3*321-1:0] entries;
+    wire [3*320-1:0] entries;
     genvar entry;
 
     generate
         for (entry = 0; entry < 3; entry = entry + 1) begin : prefetch
-            reg [320:0] data_q;
+            reg [319:0] data_q;
 
             rtu_clock_gate u_gate (
                 .clk(clk),
@@ -70,9 +70,9 @@ module rtu_slice_queue (
             );
 
             always @(posedge entry_clock[entry])
-                data_q <= {read_data[383], read_data[319:0]};
+                data_q <= read_data[319:0];
 
-            assign entries[entry*321 +: 321] = data_q;
+            assign entries[entry*320 +: 320] = data_q;
         end
     endgenerate
 
@@ -94,6 +94,6 @@ module rtu_slice_queue (
     end
 
     assign head_valid = (prefetched != 2'd0);
-    assign head_data = (head_index == 2'd0) ? entries[320:0] : (head_index == 2'd1) ? entries[641:321] : entries[962:642];
+    assign head_data = (head_index == 2'd0) ? entries[319:0] : (head_index == 2'd1) ? entries[639:320] : entries[959:640];
 
 endmodule

@@ -7,7 +7,7 @@ module rtu_tester_seq #(
     input reset,
     input scan_en,
     input head_valid,
-    input [320:0] head_data,
+    input [319:0] head_data,
     output head_pop,
     input slot_release,
     output reg [4:0] phase,
@@ -41,8 +41,10 @@ module rtu_tester_seq #(
             phase <= phase + 5'd1;
     end
 
-    // batch context, loaded from each header copy
+    // batch context, loaded from each header copy. Entries are framed by counting: the head entry
+    // is a header copy when no triangle of the current batch is left, whatever its bit 383.
     wire is_header;
+    reg [4:0] triangles_left;
     wire load_context;
     wire context_clock;
     reg [95:0] origin_q;
@@ -51,7 +53,7 @@ module rtu_tester_seq #(
     reg [2:0] lane_q;
     reg [3:0] tag_q;
 
-    assign is_header = head_data[320];
+    assign is_header = (triangles_left == 5'd0);
     assign load_context = head_valid && is_header;
 
     rtu_clock_gate u_context_gate (
@@ -70,6 +72,16 @@ module rtu_tester_seq #(
         axes_q <= head_data[229:224];
         lane_q <= head_data[232:230];
         tag_q <= head_data[242:239];
+    end
+
+    // the packer writes counts of 1 to BATCH_MAX; after a count of 0 the next entry is a header copy
+    always @(posedge clk) begin
+        if (reset)
+            triangles_left <= 5'd0;
+        else if (load_context)
+            triangles_left <= head_data[238:234];
+        else if (start)
+            triangles_left <= triangles_left - 5'd1;
     end
 
     // result slots reserved from start until the result leaves

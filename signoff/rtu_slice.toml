@@ -33,8 +33,8 @@ load_ff = 4
 
 [[allow]]
 what = "unread_input"
-names = ["qw_data[320]", "qw_data[321]", "qw_data[322]", "qw_data[323]", "qw_data[324]", "qw_data[325]", "qw_data[326]", "qw_data[327]", "qw_data[328]", "qw_data[329]", "qw_data[330]", "qw_data[331]", "qw_data[332]", "qw_data[333]", "qw_data[334]", "qw_data[335]", "qw_data[336]", "qw_data[337]", "qw_data[338]", "qw_data[339]", "qw_data[340]", "qw_data[341]", "qw_data[342]", "qw_data[343]", "qw_data[344]", "qw_data[345]", "qw_data[346]", "qw_data[347]", "qw_data[348]", "qw_data[349]", "qw_data[350]", "qw_data[351]", "qw_data[352]", "qw_data[353]", "qw_data[354]", "qw_data[355]", "qw_data[356]", "qw_data[357]", "qw_data[358]", "qw_data[359]", "qw_data[360]", "qw_data[361]", "qw_data[362]", "qw_data[363]", "qw_data[364]", "qw_data[365]", "qw_data[366]", "qw_data[367]", "qw_data[368]", "qw_data[369]", "qw_data[370]", "qw_data[371]", "qw_data[372]", "qw_data[373]", "qw_data[374]", "qw_data[375]", "qw_data[376]", "qw_data[377]", "qw_data[378]", "qw_data[379]", "qw_data[380]", "qw_data[381]", "qw_data[382]"]
-reason = "bits 382:320 are zero in both queue entry formats (header copy and triangle), so the slice neither registers nor stores them"
+names = ["qw_data[320]", "qw_data[321]", "qw_data[322]", "qw_data[323]", "qw_data[324]", "qw_data[325]", "qw_data[326]", "qw_data[327]", "qw_data[328]", "qw_data[329]", "qw_data[330]", "qw_data[331]", "qw_data[332]", "qw_data[333]", "qw_data[334]", "qw_data[335]", "qw_data[336]", "qw_data[337]", "qw_data[338]", "qw_data[339]", "qw_data[340]", "qw_data[341]", "qw_data[342]", "qw_data[343]", "qw_data[344]", "qw_data[345]", "qw_data[346]", "qw_data[347]", "qw_data[348]", "qw_data[349]", "qw_data[350]", "qw_data[351]", "qw_data[352]", "qw_data[353]", "qw_data[354]", "qw_data[355]", "qw_data[356]", "qw_data[357]", "qw_data[358]", "qw_data[359]", "qw_data[360]", "qw_data[361]", "qw_data[362]", "qw_data[363]", "qw_data[364]", "qw_data[365]", "qw_data[366]", "qw_data[367]", "qw_data[368]", "qw_data[369]", "qw_data[370]", "qw_data[371]", "qw_data[372]", "qw_data[373]", "qw_data[374]", "qw_data[375]", "qw_data[376]", "qw_data[377]", "qw_data[378]", "qw_data[379]", "qw_data[380]", "qw_data[381]", "qw_data[382]", "qw_data[383]"]
+reason = "bits 382:320 are unused in both queue entry formats (header copy and triangle), and bit 383, the header marker, is not read since entries are framed by counting; the slice neither registers nor stores them"
 
 [[macro]]
 name = "fakeram_256x128"
