@@ -30,7 +30,7 @@ Testbench runs marked as passing pass in the sign-off command's bench check.
        Each ray-start header waited at the packer until the lane's previous ray had drained, and the in-order link stopped with it, so all slices idled once per wave (about 0.54 tests per cycle).
      - high
      - Four closest-hit registers per lane, chosen by a 2-bit ray index in each leaf slot.
-       A ray start waits only while the ray three before it still has leaves in flight.
+       A ray start waits only while the ray four before it still has leaves in flight.
      - Top testbench, test=workload, with rays started in waves and the tests per 1,000 cycles measured.
        Passes.
    * - R2

@@ -509,6 +509,7 @@ Clocks
      - 10 ns
      - register port, asynchronous to ``clk``
 
+In mode func ``clk`` must run at least five times as fast as ``reg_clk``, because the register port relies on it after a register-port reset (Rufiji-RTU interface, section Register-port reset).
 The traversal link budgets assume that traversal sits at the elbow on the same core clock tree as the unit.
 If the chip derives ``reg_clk`` by division, the unit must receive the divided clock itself, or a phase of it, at the pin, and not a core clock with an enable.
 The insertion delay of ``clk`` is given in section Clock distribution.

@@ -257,7 +257,9 @@ Hit record and closest distance
 The hit record holds the closest-hit register of the leaf's ray at the leaf's completion.
 A ray start sets that register to no hit, t = tmax of the ray-start header, u = v = 0 and primitive ID 0, so a ray without a hit returns that content.
 Merged hits then change it by the closest-hit rule of Rufiji-RTU specification, section Closest-hit update.
-A leaf takes the lowest tag of its lane that was free in the cycle before its header is accepted, and the tag is free again when the leaf's hit record is loaded into the output register.
+A leaf takes the lowest tag of its lane that was free two edges before the edge at which the packer takes its header from the link input.
+A tag is free from the edge that loads its leaf's hit record into the output register.
+With the link idle the packer takes a header one edge after its transfer, so a header transferred one edge or more after that load can take the freed tag, and one transferred at the same edge or earlier takes another.
 
 Ordering and latency
 ====================
@@ -287,7 +289,8 @@ The register port uses a four-phase handshake on ``reg_clk``:
 #. The unit lowers ``reg_ack``.
    The host raises the next request only while ``reg_ack`` is low.
 
-The acknowledge follows a request after a few ``reg_clk`` cycles, and a core reset can delay it for the length of the reset.
+Apart from the effects of a reset, ``reg_ack`` rises at the fourth ``reg_clk`` edge after the edge that first samples ``reg_req`` high, which is at most five and a half ``reg_clk`` cycles after ``reg_req`` rises.
+A core reset can delay it for the length of the reset.
 ``reg_rdata`` holds the data of the most recent read until the next read is performed, and it is unknown before the first read.
 
 The registers are in the ``clk`` domain and 32 bits wide.
@@ -353,7 +356,7 @@ A value below 3 stores 3 and a value above 16 stores 16, so 0x00000020 stores 16
 A read returns the stored value.
 The packer samples BATCH_MAX when it accepts a header, so a write takes effect at the next header.
 
-A lane's leaves in flight are its leaf slots in use, from the header's acceptance to the loading of the leaf's hit record, 0 to 16.
+A lane's leaves in flight are its leaf slots in use, from the packer taking the header from the link input to the loading of the leaf's hit record, 0 to 16.
 The four counters wrap at 2^32.
 A counter shows an event at most two cycles after it, and LEAVES_DONE equals the number of hit records sent once the unit is idle.
 Addresses not in the table read as zero, ignore writes and are acknowledged, and so are writes to read-only registers.
@@ -406,7 +409,7 @@ Its budgets are given in Rufiji-RTU specification, section Port budgets.
    * - ``qw_valid``, ``qw_data``
      - in
      - 1, 384
-     - queue write, registered at the pins, no ready
+     - queue write, registered at the pins (``qw_data`` bits 319:0 only), no ready
    * - ``qw_credit``
      - out
      - 1
@@ -447,6 +450,8 @@ A header copy holds the header beat as received, except for these fields:
      - tag of the leaf slot
 
 Bit 383, the header marker, stays set.
+The slice reads no bit above 319.
+It takes the first entry after reset, and the entry after the last triangle of each batch, as a header copy.
 The top writes an entry only while it holds a credit for it, and it starts with 256 credits after reset.
 ``qw_credit`` is high for one cycle for each entry that the slice reads from its queue, header copies included.
 
@@ -508,7 +513,7 @@ Requests that meet
      - The register takes the hit, because a register without a hit takes any hit.
    * - A ray-start header while the lane still has leaves in flight
      - Leaves of the older rays keep merging into their own registers.
-       The ray start takes the next of the lane's four registers and is accepted unless the ray three before it still has a leaf in flight.
+       The ray start takes the next of the lane's four registers, and the packer takes it unless the ray four before it still has a leaf in flight.
        In that case it waits at the packer, and the link stops.
    * - A header for a lane with all 16 tags in use
      - The header waits at the packer until a tag is free, and the link stops.
@@ -564,6 +569,7 @@ Let E be the first edge that samples ``rst_n`` low and H the first later edge th
 The slice logic is in reset at the edges from E + 1 to H, which is a single edge for a one-cycle reset.
 
 * ``qw_credit`` and ``res_valid`` are 0 after edge E + 1.
+  A result that ``res_valid`` still shows at edge E + 1 is not transferred, and the top must not take it.
   ``res_valid`` stays 0 until a result is loaded after the reset, and ``qw_credit`` until the slice reads an entry.
 * A queue write at any edge from E to H is lost.
   The slice takes queue writes from the second edge that samples ``rst_n`` high, edge H + 1.
@@ -572,7 +578,8 @@ The slice logic is in reset at the edges from E + 1 to H, which is a single edge
 * The reset discards the queue contents, the prefetched entries, every triangle in flight and the buffered results.
   Afterwards the queue is empty and every credit is with the writer.
 
-In the unit the slices take the top's registered reset, and the top writes no entry before it leaves its own reset (section Core reset), so no write is lost.
+In the unit the slices take the top's registered reset.
+The top's result FIFOs are then already in reset and hold ``res_ready`` low at edge E + 1, and the top writes no entry before it leaves its own reset (section Core reset), so no write is lost.
 
 Register-port reset
 -------------------
@@ -581,6 +588,7 @@ A register-port reset is ``reg_rst_n`` sampled low at a rising edge of ``reg_clk
 It lowers ``reg_ack`` and the port's request level, and it changes nothing in the ``clk`` domain.
 An access whose request was pending at the reset is performed once or not at all, and no acknowledge is given for it, so the host must read back to learn its outcome.
 After the reset the port starts no new request until the core's acknowledge of the old one has fallen.
+This needs ``clk`` to run at least five times as fast as ``reg_clk`` in mode func, so that the core has raised the acknowledge of a cut access before the port can start a new request.
 A request that the host still holds after the reset is taken as a new request, so that access can be performed a second time.
 
 First cycle after a reset

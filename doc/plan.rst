@@ -95,7 +95,7 @@ Slice
 Batch queue
 -----------
 
-The batch queue is a circular buffer of 256 entries of 384 bits, held in three ``fakeram_256x128`` macros behind the wrapper ``rtu_queue_ram``.
+The batch queue is a circular buffer of 256 entries, held in three ``fakeram_256x128`` macros behind the wrapper ``rtu_queue_ram``.
 The macro has one port, which takes one read or one write in a cycle, with read data one cycle after the read.
 The packer writes one entry in each cycle in which it asserts ``qw_valid``, and there is no ready signal.
 Writes always take the port, so no write is ever lost, and reads use the free cycles.
@@ -104,9 +104,9 @@ Flow control is by credit.
 The slice pulses ``qw_credit`` high for one cycle for each entry that it reads from the macros, header copies included.
 After reset the queue is empty and the top holds 256 credits for it.
 
-A header copy sets the batch context, which is the header fields, the leaf tag and the batch count.
-The next count entries are the triangles of that batch.
-Entries are consumed by counting, so the slice does not look at the header marker.
+A header copy sets the batch context, which is the header fields and the leaf tag, and loads its count field into a count of the triangles still to start.
+Each start decrements that count, and while it is zero the sequencer takes the head entry as a header copy.
+The slice therefore reads no bit above 319, the header marker included, and registers, stores and prefetches only bits 319:0 of ``qw_data``, with zeros written to the macros above them.
 
 Tester
 ------
@@ -273,7 +273,7 @@ The output register loads it at the end of cycle L at the earliest, so ``res_val
 
    * - ``FMA_UNITS``
      - L
-     - Result buffer and header store
+     - Result buffer and header store, without the output register
    * - 1
      - 57 cycles
      - 4 entries
@@ -510,6 +510,8 @@ The result buffer and the store of per-triangle header fields have ceil((L + 2) 
 The depths for each N are listed in section Schedule.
 Reservations then do not limit the start rate, and a result can still wait a few cycles at the allocator.
 The output register loads the oldest finished result when ``res_valid`` is low or ``res_ready`` is high, and holds it while ``res_ready`` is low.
+The entries do not include the output register, which frees an entry when it loads its result.
+Behind a held ``res_ready`` at ``FMA_UNITS`` = 1, four results therefore wait in the buffer and one in the output register.
 
 Top level
 =========
@@ -538,9 +540,9 @@ A header takes the lowest free tag of its lane and loads the count and the lane'
 
 A header with the ray-start flag moves the lane to its next register (ray index plus one, modulo four) and sets that register to no hit, t = tmax of the header, u = v = 0 and primitive ID 0.
 The first header of a lane after a core reset always counts as a ray start.
-The register that a new ray takes was last used by the ray three before it.
+The register that a new ray takes was last used by the ray four before it.
 The packer therefore holds a ray-start header while the lane still has a leaf of that ray in flight, and holds any header while its lane has no free slot.
-A leaf of one ray never merges into another ray's register, and a ray start stops the link only when the lane already has three older rays with leaves in flight.
+A leaf of one ray never merges into another ray's register, and a ray start stops the link only when the lane already has four older rays with leaves in flight.
 
 Allocator and crossbar
 ----------------------
@@ -983,6 +985,7 @@ Throughput
 
 Eight slices at one triangle per 12 cycles give 8 / 12 = 0.667 tests per cycle at ``FMA_UNITS`` = 2.
 A leaf of n triangles in k batches takes n + k cycles of the write bus, one for each triangle and one for each header copy, and the link follows it.
+A leaf without triangles writes nothing but takes two cycles of the link, because the packer takes at most one header every other cycle.
 A leaf of 8 triangles at BATCH_MAX 4 gives 8 / 10 = 0.8 triangles per cycle, above the rate of the slices.
 
 BATCH_MAX is held to 3 to 16.
@@ -991,7 +994,7 @@ At b = 2 the rate would equal that of the slices with no margin, and any short b
 No leaf from traversal has more than 16 triangles, so a larger batch would not be used, and 16 is the longest burst that the queue prefetch covers.
 
 These rates hold only while ray starts do not stop the link.
-A ray-start header waits at the packer while the ray three before it on its lane still has a leaf in flight (section Rays and leaf slots), and the link stops behind it.
+A ray-start header waits at the packer while the ray four before it on its lane still has a leaf in flight (section Rays and leaf slots), and the link stops behind it.
 With leaves of 12 to 16 triangles at BATCH_MAX 16 the queues hold about 2,000 entries, and the last leaf of an older ray can sit near the back of them.
 With two registers per lane a ray start waited for the ray before the previous one, and the slices drained and idled during the wait.
 Four registers per lane give an older ray three ray starts of time to drain.
