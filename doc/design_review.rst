@@ -9,7 +9,7 @@ Rows A to E are faults found later in rules that the design added, each with its
 Row F is a fault that the top testbench found after the RTL was written, and its fix changed the architecture.
 Row G is a timing fault that the first top clock tree showed, and its fix took the last spare cycle of the result path.
 The changed result path was reviewed again in the same way, and no fault was found in it.
-Rows H1 to H8 come from a review of the slice clock distribution (Rufiji-RTU plan, section Power and clock), given only the requirements and the plan.
+Rows H1 to H8 come from a review of the slice clock distribution (Rufiji-RTU specification, section Power and clock), given only the requirements and the plan.
 Their coverage names the check that judges each on a routed top; where no routed top with the distribution exists yet, the row says so.
 Rows I1 to I4 are faults that the runs of the distribution showed in the flow's own rules.
 All fixes are part of Rufiji-RTU specification or Rufiji-RTU interface.
@@ -80,7 +80,7 @@ Testbench runs marked as passing pass in the sign-off command's bench check.
    * - R8
      - A 30 um spine would carry the buses west of the junction on about four fifths of its usable horizontal tracks before repeaters take their share.
      - medium
-     - The spine is 40 um, as derived in Rufiji-RTU specification, section Spine width.
+     - The spine is 60 um, as derived in Rufiji-RTU specification, section Spine width.
      - Global route of the top, with the congestion map at the junction and in the spine.
        Top run top-2, a global route of the placed top with a placeholder slice view before the clock tree: no overflow, and 56% of the usable horizontal tracks west of the junction and 61% at it.
        Covered in part, because the top is not yet routed with its clock tree and the slice's own views.

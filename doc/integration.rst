@@ -361,7 +361,8 @@ A group whose outside part fell below zero at hold took that amount plus 15 ps a
      - first set
 
 In mode shift all slice ports have 4 ns outside and a minimum delay of 0 against the 10 ns clock.
-Each slice port is registered at its pin, so the inside part holds little more than the wire between pin and register.
+Every slice port except ``res_ready`` is registered at its pin, so the inside part holds little more than the wire between pin and register.
+``res_ready`` enables the slice's output register and result buffer directly.
 
 Top level
 =========

@@ -421,7 +421,7 @@ Its budgets are given in Rufiji-RTU specification, section Port budgets.
    * - ``res_ready``
      - in
      - 1
-     - registered at the pins
+     - enables the output register, not registered
    * - ``scan_en``, ``scan_in``
      - in
      - 1, 4

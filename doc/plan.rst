@@ -622,7 +622,7 @@ Die
 
 The die is an L made of two rows of slices with a spine between them (section Die outline).
 The lower row holds, from west to east, slices 3 and 4, the top column, which has the outline of a slice, and slices 5, 6 and 7.
-The spine is 40 um tall and runs the full width above the lower row.
+The spine is 60 um tall and runs the full width above the lower row.
 The upper row holds slices 0, 1 and 2 above the west half, with slice 2 directly above the top column.
 The notch in the northeast corner, three columns wide and one slice tall, is the L1 and texture block.
 It carries placement and routing blockages on all layers.
@@ -831,7 +831,8 @@ Port budgets
 All eight slice instances share one set of port budgets.
 Of the 1,176 ps period, 55% (647 ps) is outside the slice and 45% (529 ps) inside.
 The outside part must cover the worst of the eight placements, which is slice 7 for the write bus and the result bus.
-Each slice port is registered at its pin, so the inside part holds little more than the wire between pin and register.
+Every slice port except ``res_ready`` is registered at its pin, so the inside part holds little more than the wire between pin and register.
+``res_ready`` enables the slice's output register and result buffer directly.
 The set is rebudgeted once from flat timing with extracted parasitics, and timing closes with the rebudgeted set unchanged.
 
 .. list-table::
