@@ -208,19 +208,25 @@ signoff-top: top-finish
 # The slice's port budgets as constraints/rtu_slice_func.sdc sets them (the rebudgeted set); the
 # budget table puts them beside those of the first set, from the final netlists of run top-13.
 slice_budgets = qw_data:0.770:0 res_valid:0.840:-0.021 res_data:0.647:-0.019
+# Every mode and corner runs, and the budget table after them, even when one of them fails, so
+# that all the figures can be read. The target fails at the end if any of them did.
 flat: top-finish
+	failed=""; \
 	for mode in func shift; do for corner in slow fast; do \
 	  env TOP_NETLIST=$(top_results)/6_final.v SLICE_NETLIST=$(slice_results)/6_final.v \
 	    TOP_SPEF=$(top_results)/6_final.spef SLICE_SPEF=$(slice_results)/6_final.spef GROUP_BUDGETS="$(slice_budgets)" \
-	    MODE=$$mode CORNER=$$corner OUT=build/flat/$$mode-$$corner sta -no_init -exit scripts/flat_timing.tcl; \
-	done; done
+	    MODE=$$mode CORNER=$$corner OUT=build/flat/$$mode-$$corner sta -no_init -exit scripts/flat_timing.tcl \
+	    || failed="$$failed $$mode-$$corner"; \
+	done; done; \
 	python3 scripts/budget_table.py --setup build/flat/func-slow/ports.csv --hold build/flat/func-fast/ports.csv \
-	  --before runs/budget-top13.csv --title "Slice port budgets against flat timing" --output build/flat/budget
+	  --before runs/budget-top13.csv --title "Slice port budgets against flat timing" --output build/flat/budget \
+	  || failed="$$failed budget"; \
+	if [ -n "$$failed" ]; then echo "flat: FAIL in$$failed"; exit 1; fi
 
 targets: top-finish
 	LEVEL=rtu_slice RTL_FREEZE=1 ODB=$(slice_results)/3_place.odb openroad -exit -no_init scripts/check_floorplan.tcl
 	LEVEL=rufiji_rtu ODB=$(top_results)/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl
-	ODB=$(top_results)/6_final.odb openroad -exit -no_init scripts/check_vt.tcl
+	ODB=$(top_results)/6_final.odb SLICE_ODB=$(slice_results)/6_final.odb openroad -exit -no_init scripts/check_vt.tcl
 	for corner in slow fast; do \
 	  CORNER=$$corner ODB=$(top_results)/6_final.odb SPEF=$(top_results)/6_final.spef \
 	    openroad -exit -no_init scripts/check_clock_pins.tcl; \

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import math
 import sys
+from pathlib import Path
 
 GROUPS = ["qw_valid", "qw_data", "res_ready", "rst_n", "qw_credit", "res_valid", "res_data"]
 INSTANCES = [f"u_slice{index}" for index in range(8)]
@@ -57,6 +59,7 @@ def main():
             row.extend(earlier[column] for column in columns)
         header = header + [f"Before: {column[0].lower()}{column[1:]}" for column in columns]
 
+    Path(options.output).parent.mkdir(parents=True, exist_ok=True)
     with open(options.output + ".csv", "w", newline="") as handle:
         writer = csv.writer(handle)
         writer.writerow(header)
@@ -69,10 +72,26 @@ def main():
     with open(options.output + ".rst", "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
+    under = []
+    for row in rows:
+        for check, column in (("setup", 5), ("hold", 9)):
+            try:
+                margin = float(row[column])
+            except ValueError:
+                margin = math.nan
+            if not math.isfinite(margin):
+                sys.exit(f"budget_table: {check} margin '{row[column]}' of {row[2]} {row[0]} is not a figure")
+            if margin < 0:
+                under.append(f"FAIL budget: {row[2]} {row[0]} {check} margin {row[column]} ns")
+
     worst_setup = min(rows, key=lambda row: float(row[5]))
     worst_hold = min(rows, key=lambda row: float(row[9]))
     print(f"worst setup margin {worst_setup[5]} ns at {worst_setup[2]} {worst_setup[0]}, "
           f"worst hold margin {worst_hold[9]} ns at {worst_hold[2]} {worst_hold[0]}")
+    for line in under:
+        print(line)
+    if under:
+        sys.exit(1)
 
 
 if __name__ == "__main__":

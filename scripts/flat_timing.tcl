@@ -131,8 +131,10 @@ puts $summary "clocks $clocks"
 # A slack beyond a thousand periods is no figure: an infinite arrival (a net that the reader took
 # for a port, top-13 in mode shift before its port nets were renamed) printed -3.7e35 ns.
 set bound [expr {1000 * [[sta::find_clock clk] period] * 1e9}]
+set negative {}
 foreach {check side} {setup max hold min} {
-  set worst [ns [sta::worst_slack_cmd $side]]
+  set worst_s [sta::worst_slack_cmd $side]
+  set worst [ns $worst_s]
   set total [ns [sta::total_negative_slack_cmd $side]]
   if {![string is double -strict $worst] || abs($worst) > $bound} {
     fail "$mode $corner $check: WNS $worst ns is not a finite figure (bound $bound ns)"
@@ -143,6 +145,9 @@ foreach {check side} {setup max hold min} {
   puts $summary "${check}_wns_ns $worst"
   puts $summary "${check}_tns_ns $total"
   puts "$mode $corner $check: WNS $worst ns, TNS $total ns"
+  if {$worst_s < 0} {
+    lappend negative "$mode $corner $check: WNS $worst ns, TNS $total ns"
+  }
 }
 close $summary
 report_checks -path_delay max -group_path_count 5 -fields {slew cap} > $out/setup_paths.txt
@@ -229,4 +234,12 @@ foreach instance $instances {
   }
 }
 close $table
+
+# verdict, once the figures are written
+foreach line $negative {
+  puts "FLAT FAIL $line"
+}
+if {[llength $negative]} {
+  exit 1
+}
 puts "FLAT DONE $out"

@@ -73,6 +73,21 @@ command = "env CORNER=fast ODB=build/rufiji_rtu/results/asap7/rufiji_rtu/base/6_
 says = "FAIL clock_pins: fast"
 needs = ["build/rufiji_rtu/results/asap7/rufiji_rtu/base/6_final.odb", "build/rufiji_rtu/results/asap7/rufiji_rtu/base/6_final.spef", "build/rtu_slice/views/rtu_slice_fast.lib"]
 
+[[fault]]
+name = "budget_margin_under"
+# the first budget set's figures on top-13 (runs/budget-top13), four groups over it at SS
+build = "cp tests/cases/budget/under/slow.csv tests/cases/budget/within/slow.csv"
+command = "python3 scripts/budget_table.py --setup tests/cases/budget/within/slow.csv --hold tests/cases/budget/within/fast.csv --title within --output build/tests/budget/within"
+says = "FAIL budget: u_slice7 res_valid setup margin -0.160 ns"
+needs = ["tests/cases/budget/under/slow.csv", "tests/cases/budget/within/slow.csv", "tests/cases/budget/within/fast.csv"]
+
+[[fault]]
+name = "unit_slvt_heavy"
+build = "env ODB=build/rtu_slice/results/asap7/rtu_slice/base/6_final.odb openroad -exit -no_init tests/faults/slvt_heavy.tcl"
+command = "env ODB=build/rufiji_rtu/results/asap7/rufiji_rtu/base/6_final.odb SLICE_ODB=build/rtu_slice/results/asap7/rtu_slice/base/6_final.odb openroad -exit -no_init scripts/check_vt.tcl"
+says = "FAIL slvt: unit, rufiji_rtu with 8 rtu_slice"
+needs = ["build/rufiji_rtu/results/asap7/rufiji_rtu/base/6_final.odb", "build/rtu_slice/results/asap7/rtu_slice/base/6_final.odb"]
+
 [power]
 # supply bumps of the chip's array over the block (45 um pitch, VDD and VSS alternating, 16 um pads),
 # as feed points on the M9 straps under each pad; printed by scripts/bump_sources.tcl from the floorplan

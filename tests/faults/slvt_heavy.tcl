@@ -1,6 +1,6 @@
-# deliberate test bug: every LVT cell of the placed slice becomes its SLVT twin, in place, so this
-# is run only in a copy of the project
-set database build/rtu_slice/results/asap7/rtu_slice/base/3_place.odb
+# deliberate test bug: every LVT cell of the slice's database (ODB, the placed one by default)
+# becomes its SLVT twin, in place, so this is run only in a copy of the project
+set database [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/rtu_slice/results/asap7/rtu_slice/base/3_place.odb"}]
 read_db $database
 set db [ord::get_db]
 set swapped 0
