@@ -37,7 +37,9 @@
       "tests/cases/slice_slice_in.hex",
       "tests/cases/slice_slice_out.hex",
       "tests/cases/batch16_slice_in.hex",
-      "tests/cases/batch16_slice_out.hex"
+      "tests/cases/batch16_slice_out.hex",
+      "tests/cases/marked_slice_in.hex",
+      "tests/cases/marked_slice_out.hex"
     ],
     "timescale": "1ns/1ps",
     "seconds": 1,
@@ -45,7 +47,8 @@
       "+test=stream +seed=1",
       "+test=stream +seed=2",
       "+test=reset +seed=3",
-      "+test=rate +seed=4"
+      "+test=rate +seed=4",
+      "+test=marked"
     ]
   },
   "spec": "doc/plan.rst",

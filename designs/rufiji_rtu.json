@@ -75,7 +75,9 @@
       "tests/cases/reset0_in.hex",
       "tests/cases/reset0_rays.hex",
       "tests/cases/reset1_in.hex",
-      "tests/cases/reset1_rays.hex"
+      "tests/cases/reset1_rays.hex",
+      "tests/cases/marked_in.hex",
+      "tests/cases/marked_rays.hex"
     ],
     "timescale": "1ns/1ps",
     "seconds": 5,
@@ -90,7 +92,8 @@
       "+test=registers",
       "+test=burst",
       "+test=batch16",
-      "+test=workload"
+      "+test=workload",
+      "+test=marked"
     ]
   },
   "spec": "doc/plan.rst",

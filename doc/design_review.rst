@@ -12,6 +12,7 @@ The changed result path was reviewed again in the same way, and no fault was fou
 Rows H1 to H8 come from a review of the slice clock distribution (Rufiji-RTU specification, section Power and clock), given only the requirements and the plan.
 Their coverage names the check that judges each on a routed top; where no routed top with the distribution exists yet, the row says so.
 Rows I1 to I4 are faults that the runs of the distribution showed in the flow's own rules.
+Row J is a fault of the slice RTL that a case at the slice's ports showed after RTL freeze.
 All fixes are part of Rufiji-RTU specification or Rufiji-RTU interface.
 Coverage marked open has not been run yet.
 Testbench runs marked as passing pass in the sign-off command's bench check.
@@ -214,3 +215,10 @@ Testbench runs marked as passing pass in the sign-off command's bench check.
      - The ECO's second and third rounds begin by giving each group of clock pins over the limit a buffer at 60% of the way from the net's driver (flow/rufiji_rtu/clock_slew.tcl), and repair setup, hold and slew after it (flow/rufiji_rtu/eco_repair.tcl).
      - tests/eco/clock_slew.sh on stand-ins, and the sign-off's electrical check on the release build.
        Open until the release build's ECO has run.
+   * - J
+     - A triangle beat with bit 383 set reaches the slice, which the interface has the unit take as a triangle.
+       The slice's sequencer took every entry with the marker as a header copy, so that triangle gave no result, the rest of its batch took its bits 232:230 and 242:239 as lane and tag, and at the top its leaf never completed.
+     - high
+     - The sequencer counts the batch's triangles from the header copy's count field and expects a header copy when none is left, and the slice reads no bit above 319.
+     - Slice testbench, test=marked, and top testbench, test=marked, a leaf with two marked triangle beats.
+       Both pass, and both failed on the RTL before the fix.

@@ -509,6 +509,37 @@ def reset_pair():
     return [first, second]
 
 
+def marked():
+    s = Stream("marked")
+
+    # v2.y of a marked triangle is 0x12345678, whose bits 232:230 and 242:239 would read as lane 1 and tag 8
+    # in a header. The apex lies just above the ray, which passes at y = -0.5.
+    apex = 0x12345678
+
+    def wedge(z, prim, mark=False):
+        return dict(tri(vec(-1, -1, z), vec(1, -1, z), (f(0), apex, f(z)), prim), marked=mark)
+
+    def aside(z, prim):
+        return flat([(2, -1), (4, -1), (3, 1)], z, prim)
+
+    # lane 3 leaf with its second and fourth triangles marked
+    header = axis_ray(3, 100.0, origin=(0.0, -0.5, 0.0))
+    results = s.leaf(header, [wedge(6.0, 0x300), wedge(4.0, 0x301, True), aside(2.0, 0x302), wedge(3.0, 0x303, True)],
+                     ray_start=True)
+    expect_hits(s, results, 3, "lane 3")
+    if s.unit.rays[-1].prim != 0x303:
+        raise AssertionError("marked: the closest hit of lane 3 is not on a marked triangle")
+    header = axis_ray(4, 50.0, origin=(0.0, -0.5, 0.0))
+    expect_hits(s, s.leaf(header, [wedge(5.0, 0x400), wedge(2.0, 0x401)], ray_start=True), 2, "lane 4")
+
+    # two batches for one slice queue, a marked triangle inside the first
+    first = dict(axis_ray(2, 100.0, origin=(0.0, -0.5, 0.0)), ray_start=1)
+    second = dict(axis_ray(3, 20.0, origin=(0.0, -0.5, 0.0)), ray_start=1)
+    s.slice_batches = [(first, 5, [wedge(5.0, 0x100), wedge(3.0, 0x101, True), aside(2.0, 0x102)]),
+                       (second, 7, [wedge(8.0, 0x200), aside(1.0, 0x201)])]
+    return s
+
+
 # arithmetic corners for the slice case
 
 def fp(sign, exponent, fraction=0):
@@ -1000,4 +1031,5 @@ def all_cases():
              burst(), workload(), random_case("batch16", 16, 6000, 12, 16, batch_max=16), shear_cancellations()]
     cases += reset_pair()
     cases.append(slice_case())
+    cases.append(marked())
     return cases

@@ -42,7 +42,12 @@ def pack_triangle(triangle):
     for index, vertex in enumerate((triangle["v0"], triangle["v1"], triangle["v2"])):
         for axis in range(3):
             beat |= vertex[axis] << (96 * index + 32 * axis)
-    return beat | (triangle["prim"] << 288)
+    beat |= triangle["prim"] << 288
+
+    # a marked triangle is still a triangle wherever one is due
+    if triangle.get("marked"):
+        beat |= MARKER
+    return beat
 
 
 def unpack_triangle(beat):

@@ -76,6 +76,7 @@ module rtu_slice_tb;
   int entry_count = 0;
   int result_count = 0;
   int case_triangles = 0;
+  int case_marked = 0;
 
   function automatic int lines_of(input string path);
     int handle;
@@ -136,6 +137,7 @@ module rtu_slice_tb;
 
     // every header copy is followed by its count of triangles
     case_triangles = 0;
+    case_marked = 0;
     remaining = 0;
     for (int index = 1; index <= entry_count; index++) begin
       if (remaining == 0) begin
@@ -146,12 +148,13 @@ module rtu_slice_tb;
       end else begin
         remaining = remaining - 1;
         case_triangles = case_triangles + 1;
+        case_marked = case_marked + int'(entry_mem[index][383]);
       end
     end
     if (case_triangles != result_count) begin
       fail($sformatf("%0d triangles in the queue entries, %0d expected results", case_triangles, result_count));
     end
-    $display("slice case %0s: %0d entries, %0d results", name, entry_count, result_count);
+    $display("slice case %0s: %0d entries, %0d results, %0d triangles marked", name, entry_count, result_count, case_marked);
   endtask
 
   // controls, written by the script between clk edges
@@ -416,6 +419,18 @@ module rtu_slice_tb;
     wait_drained("rate");
   endtask
 
+  // a triangle entry with bit 383 set, between two plain ones, must still give its own result and leave the batch's
+  // lane and tag to the triangles after it
+  task automatic test_marked();
+    load_case("marked");
+    if (case_marked == 0) begin
+      fail("the marked case holds no triangle with bit 383 set");
+    end
+    ready_mode = 2;
+    start_stream(0);
+    wait_drained("marked");
+  endtask
+
   initial begin
     #5ms;
     fail("watchdog: time limit reached");
@@ -437,6 +452,7 @@ module rtu_slice_tb;
       "stream": test_stream();
       "reset": test_reset();
       "rate": test_rate();
+      "marked": test_marked();
       default: fail($sformatf("unknown test %0s", test_name));
     endcase
     finish_test();

@@ -139,9 +139,11 @@ module rufiji_rtu_tb;
   int lane_list [0:LANES-1][0:MAX_RAYS-1];
   int lane_rays [0:LANES-1];
   int leaf_end [0:MAX_BEATS];
+  bit header_beat [0:MAX_BEATS];
   int case_leaves = 0;
   int case_triangles = 0;
   int case_hit_rays = 0;
+  int case_marked = 0;
 
   function automatic int lines_of(input string path);
     int handle;
@@ -212,9 +214,11 @@ module rufiji_rtu_tb;
     case_leaves = 0;
     case_triangles = 0;
     case_hit_rays = 0;
+    case_marked = 0;
     ray = 0;
     expect_triangles = 0;
     for (int index = 1; index <= beat_count; index++) begin
+      header_beat[index] = expect_triangles == 0 && beat_mem[index][383];
       if (expect_triangles == 0) begin
         if (beat_mem[index][383]) begin
           lane = int'(beat_mem[index][232:230]);
@@ -241,9 +245,7 @@ module rufiji_rtu_tb;
           case_triangles = case_triangles + expect_triangles;
         end
       end else begin
-        if (beat_mem[index][383]) begin
-          fail($sformatf("%0s beat %0d is a header inside a record", name, index));
-        end
+        case_marked = case_marked + int'(beat_mem[index][383]);
         expect_triangles = expect_triangles - 1;
       end
       leaf_end[index] = expect_triangles == 0 ? index + 1 : 0;
@@ -271,7 +273,8 @@ module rufiji_rtu_tb;
         fail($sformatf("%0s ray %0d: a record without a hit holds more than tmax", rays_path, index));
       end
     end
-    $display("case %0s: %0d beats, %0d leaves, %0d triangles, %0d rays", name, beat_count, case_leaves, case_triangles, ray_count);
+    $display("case %0s: %0d beats, %0d leaves, %0d triangles, %0d rays, %0d triangles marked", name, beat_count, case_leaves,
+             case_triangles, ray_count, case_marked);
   endtask
 
   // link, output and checking controls (the script writes them between clk edges)
@@ -553,7 +556,7 @@ module rufiji_rtu_tb;
     holding = trv_valid && !trv_hs;
     if (!holding) begin
       trv_valid <= 1'b0;
-      if (link_on && src_ptr < src_end && !(link_pause && beat_mem[src_ptr][383])
+      if (link_on && src_ptr < src_end && !(link_pause && header_beat[src_ptr])
           && (gap_pct == 0 || $urandom_range(99) >= gap_pct)) begin
         trv_valid <= 1'b1;
         trv_data <= beat_mem[src_ptr];
@@ -750,7 +753,7 @@ module rufiji_rtu_tb;
 
   task automatic wait_link_idle();
     @(negedge clk);
-    while (trv_valid || (src_ptr < src_end && !(link_pause && beat_mem[src_ptr][383]))) begin
+    while (trv_valid || (src_ptr < src_end && !(link_pause && header_beat[src_ptr]))) begin
       @(negedge clk);
     end
   endtask
@@ -914,7 +917,7 @@ module rufiji_rtu_tb;
   // first triangle of the first leaf at or after beat `from` with at least `least` triangles
   function automatic int triangle_after(input int from, input int least);
     for (int index = from; index <= beat_count; index++) begin
-      if (beat_mem[index][383] && int'(beat_mem[index][238:234]) >= least && index + 1 <= beat_count) begin
+      if (header_beat[index] && int'(beat_mem[index][238:234]) >= least && index + 1 <= beat_count) begin
         return index + 1;
       end
     end
@@ -943,7 +946,7 @@ module rufiji_rtu_tb;
     src_end = leaf_end[target];
     rst_n = 1'b0;
     @(negedge clk);
-    if (!trv_valid || trv_data[383]) begin
+    if (!trv_valid || header_beat[src_ptr - 1]) begin
       fail($sformatf("%0s: the link does not hold a triangle beat as the reset starts", label));
     end
     repeat (length - 1) @(negedge clk);
@@ -1232,7 +1235,7 @@ module rufiji_rtu_tb;
       rays[index] = 0;
     end
     for (int index = 1; index <= beat_count; index++) begin
-      if (beat_mem[index][383]) begin
+      if (header_beat[index]) begin
         lane = int'(beat_mem[index][232:230]);
         if (leaves[lane] + 1 > 15 || rays[lane] + int'(beat_mem[index][233]) > 2) begin
           return index;
@@ -1389,7 +1392,7 @@ module rufiji_rtu_tb;
       lane_leaves[lane] = 0;
     end
     for (int index = 1; index <= beat_count; index++) begin
-      if (beat_mem[index][383]) begin
+      if (header_beat[index]) begin
         lane_leaves[beat_mem[index][232:230]] = lane_leaves[beat_mem[index][232:230]] + 1;
       end
     end
@@ -1408,7 +1411,7 @@ module rufiji_rtu_tb;
     bus_cycles = 0;
     last_beat = beat_count;
     for (int index = 1; index <= beat_count && counted < 16; index++) begin
-      if (beat_mem[index][383]) begin
+      if (header_beat[index]) begin
         count = int'(beat_mem[index][238:234]);
         bus_cycles = bus_cycles + count + (count == 0 ? 1 : (count + int'(CTRL_RESET) - 1) / int'(CTRL_RESET));
         if (int'(beat_mem[index][232:230]) == busiest) begin
@@ -1462,6 +1465,18 @@ module rufiji_rtu_tb;
     check_statistics("workload", 0, 0, 1'b0, 0);
   endtask
 
+  // triangle beats that carry bit 383 inside a leaf are still triangles to the unit
+  task automatic test_marked();
+    load_case("marked");
+    if (case_marked == 0) begin
+      fail("the marked case holds no triangle beat with bit 383 set");
+    end
+    ready_outputs();
+    send_case(0);
+    wait_drained("marked");
+    check_statistics("marked", 0, 0, 1'b0, 0);
+  endtask
+
   // time limit
   initial begin
     #5ms;
@@ -1512,6 +1527,7 @@ module rufiji_rtu_tb;
       "burst": test_burst();
       "batch16": test_batch16();
       "workload": test_workload();
+      "marked": test_marked();
       default: fail($sformatf("unknown test %0s", test_name));
     endcase
     finish_test();

@@ -22,6 +22,7 @@ module rtu_slice #(
     reg [31:0] now;
     reg [2:0] lane;
     reg [3:0] tag;
+    reg [4:0] triangles_left;
     reg [8:0] credit_owed;
 
     reg pending [0:SLOTS-1];
@@ -46,6 +47,7 @@ module rtu_slice #(
             qw_credit <= 1'b0;
             res_valid <= 1'b0;
             credit_owed <= 0;
+            triangles_left <= 0;
             for (index = 0; index < SLOTS; index = index + 1) begin
                 pending[index] = 1'b0;
             end
@@ -56,11 +58,14 @@ module rtu_slice #(
             // a triangle entry carries its own result: v0.x is the delay from
             // its write to res_valid, v0.y is t and bit 64 is the hit flag
             if (qw_valid) begin
-                if (qw_data[383]) begin
+                // entries are framed by counting, so bit 383 is not read
+                if (triangles_left == 0) begin
                     lane <= qw_data[232:230];
                     tag <= qw_data[242:239];
+                    triangles_left <= qw_data[238:234];
                     returned = returned + 1;
                 end else begin
+                    triangles_left <= triangles_left - 1;
                     free_slot = -1;
                     for (index = SLOTS - 1; index >= 0; index = index - 1) begin
                         if (!pending[index]) begin
