@@ -1123,6 +1123,8 @@ Changes after the freeze:
      - The sign-off run on the layout of run top-12 failed equivalence: with ``scan_en`` held at 0, the 32 slice ``scan_in`` pins were 0 in the layout and the ``scan_in`` ports in the synthesized netlist. With the gates in the RTL both netlists hold them. The function is unchanged in mode func, and the chains are unchanged in mode shift.
    * - rtu_fadd and rtu_fma take their leading zero counts from one module, ``rtu_lzc`` (commit ea1b8dd), and their result word from one module, ``rtu_fp_result`` (commit 53f489c).
      - The code-repetition report named the copied count tree and result select as known weaknesses. Yosys proved each unit equal to its earlier version (a SAT miter on the count at 32 and 128 bits, and equiv_make, equiv_simple and equiv_induct on both units), so the function is unchanged; the synthesized slice changed (34,994 cells against 35,979), and the slice was built and signed off again (run slice-13).
+   * - The slice's sequencer frames queue entries by counting the batch's triangles, and the slice no longer registers or stores bit 383 (commit 5a0d5da).
+     - A triangle beat with bit 383 set, which the unit must take as a triangle, was taken as a header copy, lost its result and relabelled the rest of its batch (design review row J, slice and top testbenches, test=marked). The slice and the top are laid out again (runs slice-15 and top-20).
 
 The slice outline follows from the placed slice with its scan flip-flops, taps and SRAMs, 9,441 um² in run slice-7, at 53% of the core and the aspect of the first estimate (flow/scripts/slice_outline.tcl on the placed database).
 

@@ -1,17 +1,17 @@
 name,figure,value
 rtu_slice,bench_slice_results_per_kcycle,83.3
-rtu_slice,cell_area_um2,5731.79
+rtu_slice,cell_area_um2,5827.44
 rtu_slice,core_area_um2,17838.7
 rtu_slice,die_area_um2,18430.8
 rtu_slice,excepted_endpoints,0
 rtu_slice,exceptions,2
-rtu_slice,hold_slack_ns,0.006736
+rtu_slice,hold_slack_ns,0.00928
 rtu_slice,period_ns,1.176
-rtu_slice,power_mw,29.8303
-rtu_slice,setup_slack_ns,0.034436
-rtu_slice,synth_cells,34994
-rtu_slice,timed_endpoints,23964
-rtu_slice,wire_length_um,242390
+rtu_slice,power_mw,30.0728
+rtu_slice,setup_slack_ns,0.025514
+rtu_slice,synth_cells,35693
+rtu_slice,timed_endpoints,23966
+rtu_slice,wire_length_um,248450
 rufiji_rtu,bench_batch16_tests_per_kcycle,667.3
 rufiji_rtu,bench_burst_link_cycles,85
 rufiji_rtu,bench_cycles,18348

@@ -10,15 +10,12 @@ It is implemented in ASAP7 at 850 MHz with OpenROAD-flow-scripts and the project
 The picture is the final top level of run top-15 after its three ECO rounds, drawn by scripts/layout_boxes.tcl and scripts/layout_picture.py from its database (slices grey, the L1 and texture notch hatched, flip-flops orange, other cells blue, filler cells included). The top's logic sits at the junction and along the spine west of it, with a cluster of flip-flops lower in the top column.
 
 **The design is not signed off.**
-The release build, `make` from a clean checkout into an empty build folder, is under way.
-Its build folder has not survived the last three changes of machine (runs top-16, top-17 and top-18), so it began again from synthesis on 26 December 2026 (runs slice-14 and top-19, runs/top-19.rst); the slice's inputs are those of commit 576132e, at which rtu_fadd and rtu_fma share one leading zero count (rtl/rtu_lzc.v) and one result select (rtl/rtu_fp_result.v), which Yosys proved equal to the code they replace (runs/top-18.rst).
-Its slice (run slice-14) gives SIGNOFF PASS with 29 checks passed (N/A: lock, frozen, antenna, rebuilt, levels) in a plain run and with `--release`, with setup +34.4 ps at SS and hold +6.7 ps at FF, every figure that of slice-13 on the machine before.
-Its top (run top-19) takes the slice clock distribution of Rufiji-RTU specification, section Power and clock; since commit 4249612 the repair after its global route puts repeaters on the nets that it leaves over the slew limit, and its global route ends without overflow and with no pin over the slew limit on its parasitics (top-18: 32 pins).
-Its detailed route ended with no violation (1 h 56 min on 14 threads), and its ECO was under way when this was written, so no sign-off of the top exists yet at this commit (runs/top-19.rst).
-The latest top through the whole sign-off is run top-15 after its three ECO rounds (commit a1d809b, runs/top-15.rst), with the earlier clock tree: 27 checks pass, among them slack (setup +2.2 ps at SS, hold +0.8 ps at FF) and drc, while electrical (36 slew misses at SS) stays open, and faults cannot judge its clock-pin fault, because the project's clock-pin check fails on that layout at FF (slices 5 and 7 at +66.1 and +80.1 ps against 58.8 ps), so that run ends in SIGNOFF FAIL.
-Its cell count (54,876) now passes the specification's corrected ceiling of 110,000 cells.
+At commit 5a0d5da the slice frames its queue entries by counting instead of by the header marker (Rufiji-RTU design review, row J), so the release build, `make` from a clean checkout into an empty build folder, began again on 26 December 2026 at 14:36 (runs slice-15 and top-20).
+Its slice (run slice-15, runs/slice-15.rst) passes every check of the layout in `signoff run`, with setup +25.5 ps at SS and hold +9.3 ps at FF; the record check failed on the first run because the new netlist moved the wire length 2.5% from the recorded figures, and runs/signoff.csv holds the new figures since the run with `--record`.
+Its top (run top-20) was in its detailed route when this was written, so no sign-off of the top exists at this commit.
+The latest top through the whole sign-off is run top-15 (commit a1d809b, runs/top-15.rst), on the RTL before the change and with the earlier clock tree: 27 checks pass, among them slack (setup +2.2 ps at SS, hold +0.8 ps at FF) and drc, while electrical (36 slew misses at SS) stays open, and faults cannot judge its clock-pin fault, because the project's clock-pin check fails on that layout at FF (slices 5 and 7 at +66.1 and +80.1 ps against 58.8 ps), so that run ends in SIGNOFF FAIL.
 The misses are listed in `signoff/pending`, with the project's own checks of the targets that the command does not measure.
-RTL freeze is declared at commit 53638f1, with the slice and die outlines in the specification (doc/plan.rst, section RTL freeze); the changes after it, the scan gates of the slice chains and the shared floating-point modules, are listed there with their reasons.
+RTL freeze is declared at commit 53638f1, with the slice and die outlines in the specification (doc/plan.rst, section RTL freeze); the changes after it, the scan gates of the slice chains, the shared floating-point modules and the slice's count framing, are listed there with their reasons.
 
 ## Targets and measured results
 
@@ -61,7 +58,7 @@ the slice clock offsets differ by about 20 ps between SS and FF on the clock tre
 the top's hold repairs take the slice arcs 6% earlier, which the SS view's early side needs and which is about 14 ps more than the corrected FF view needs, so the clock tree stage of top-16 at 4945870 took 5,111 hold buffers (1,471 at b04a35e), 2,534 of them on the slice outputs' paths to the result FIFOs;
 the 40% slew margin after global routing rests on top-15's worst ratio of routed to estimated slew; repair_design reads no pin over the limit on its own new nets, but once they are routed 32 pins were over it on top-18's global route (worst 465.9 ps, OAI22 inputs in one cluster on a net), which the repair's slew split has taken since commit 4249612 (top-19: five nets split, no pin over the limit on the global route's parasitics, worst 299.0 ps in a probe on the same repair), and whether the routed wires keep them within it is not yet read; since commit 45bfad6 the ECO's later rounds put repeaters on such nets (runs/slew-split.rst); in top-16's round 2 at 4945870 repair_design took those nets and the split one more, and four pins stayed over the limit on clock nets to result FIFO clock gates that round 1's gate balance had moved to an upper tree net, which no ECO round repairs (runs/top-16.rst); the ECO's later rounds now begin by buffering such pins (flow/rufiji_rtu/clock_slew.tcl) and repair setup, hold and slew after them, which has not yet run on a routed top;
 the ECO's clock moves of the gated branches are chosen from the arrivals before it, once, and the top's gated branches spread about their registers' mean;
-the packer registers qw_data[382:320] and drives each of those 63 bits over one net to all eight slices, though the slice reads only qw_data[383] and qw_data[319:0] and the specification leaves those bits unused: on top-19's first global route the 63 nets held 3.7% of the guide length and about 2 ns of slew at the far slices, untimed and without a limit, since the slice's views give those pins no capacitance (runs/top-19.rst); tying them at the top is an RTL change after RTL freeze and has not been made;
+the packer registers qw_data[383:320] and drives each of those 64 bits over one net to all eight slices, though the slice reads only qw_data[319:0] (bits 382:320 are unused, and entries are framed by counting): on top-19's first global route the 63 nets of bits 382:320 held 3.7% of the guide length and about 2 ns of slew at the far slices, untimed and without a limit, since the slice's views give those pins no capacitance (runs/top-19.rst); tying them at the top is an RTL change after RTL freeze and has not been made;
 five mutants of the top's default draw survive the bench (26 of 30 caught, the bar): the result FIFO's registered ready and second-entry clock gate, the slice output_free and the tester sequencer's slot_free, which no stimulus at the top's ports seems to reach (a result waits at most seven cycles in its FIFO's first entry, and the slice's next one comes 12 cycles later; by reasoning and by probes in every bench run, not proved), and bit 19 of the leaves-completed counter, which needs 524,288 leaves;
 duplicates reports the port queries that flow/scripts/view_timing.tcl shares with scripts/check_views.tcl: the view writer takes its figures the way the check measures the netlist, so the check's 0.00 ps shows that the views carry those figures, not that the figures are right, which rests on flat timing (with the corrected FF view the top read res_data[64] within 0.4 ps of flat timing, runs/views-check.rst);
 `make views-check` fails on the views of slice-10 and top-15 at every corner (runs/views-check.rst); the corrected views of the release build agree with the slice's netlist on every figure that each view serves, but one arc per output cannot serve both sides, so the early side at SS (up to 27.7 ps late) and the late side at TT and FF (up to 23.6 ps early) stay off, and hold and setup across the slice boundary rest on flat timing.
