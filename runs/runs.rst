@@ -361,5 +361,25 @@ slice-1, slice-2 and top-2 ran on the RTL of the commit named with flow scripts 
      - 0 (router)
      - not read
      - top-19.rst
+   * - slice-15
+     - 5a0d5da
+     - the slice with count framing from an empty folder: stages on 14 threads in 2 h 1 min, ECO in two rounds (372 cells in round 2); full sign-off passes every layout check, fails only record on its first run (wire length +2.5%), SIGNOFF PASS with --record
+     - +25.5 (sign-off)
+     - 0
+     - +9.3 (FF, sign-off)
+     - 0
+     - 0 (router and deck)
+     - 5,827
+     - slice-15.rst
+   * - top-20
+     - 5a0d5da
+     - against slice-15's views: 176 hold buffers at the clock tree; global route without overflow (1,363,755 um), one net split for slew after the repair; detailed route under way
+     - not read
+     - not read
+     - not read
+     - 0 (global route)
+     - not run
+     - not read
+     - top-20.rst
 
 The bench and mutant runs that decided something are in bench-batch16.rst and mutants-slice.rst, and the synthesis at each FMA_UNITS in sizing.rst.
