@@ -363,7 +363,7 @@ slice-1, slice-2 and top-2 ran on the RTL of the commit named with flow scripts 
      - top-19.rst
    * - slice-15
      - 5a0d5da
-     - the slice with count framing from an empty folder: stages on 14 threads in 2 h 1 min, ECO in two rounds (372 cells in round 2); full sign-off passes every layout check, fails only record on its first run (wire length +2.5%), SIGNOFF PASS with --record
+     - the slice with count framing from an empty folder: stages on 14 threads in 2 h 1 min, ECO in two rounds (372 cells in round 2); full sign-off passes every layout check, fails only record on its first run (wire length +2.5%); SIGNOFF PASS with --record, and with --release at 15c79f0
      - +25.5 (sign-off)
      - 0
      - +9.3 (FF, sign-off)

@@ -71,6 +71,12 @@ Every check of the layout passes; the record check fails because the new netlist
 
 Its figures equal the first run's.
 
+``signoff run signoff/rtu_slice.toml -j 3 --release`` in the clean checkout at 15c79f0, with the new figures recorded (18:04 to 18:51, beside the top's detailed route)::
+
+   PASS  faults       5 of 5 items passed, 722 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS rtu_slice: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
 .. list-table:: sign-off figures
    :header-rows: 1
 
