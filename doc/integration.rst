@@ -7,7 +7,7 @@ The slice ``rtu_slice`` is placed eight times inside the top ``rufiji_rtu``, and
 The ports, formats, transfer rules and reset behaviour are specified in Rufiji-RTU interface, and the floorplan in Rufiji-RTU specification, section Floorplan.
 
 The figures in these notes come from run slice-10, the slice signed off with the rebudgeted port set, and from run top-15 after its three ECO rounds, which was built against the views of slice-10, except where a passage names the release build (runs slice-11 and top-16, runs/top-16.rst; runs slice-13 and top-18, runs/top-18.rst).
-The slice's power, IR drop and insertion delay are those of slice-13, the release build's slice since commit 576132e, whose netlist changed with the shared floating-point code; its outline, pins and straps are those of every slice since RTL freeze.
+The slice's power, IR drop and insertion delay are those of slice-15, the release build's slice since commit 5a0d5da, whose sequencer frames queue entries by counting; its outline, pins and straps are those of every slice since RTL freeze.
 The queue SRAM ``fakeram_256x128`` has a typical view only, and its power is taken at 3 mW per macro as the specification states.
 The power and IR-drop figures below are therefore estimates.
 
@@ -243,18 +243,18 @@ The static IR-drop limit of 3% per rail is shared between the levels, because a 
 The slice takes 1%, from its M6 supply pins to its rails, and the top takes 2%, from the bumps to the slice M6 pins.
 Because the slice's share was analysed with all M6 pin shapes held at the ideal supply, a grid that feeds the straps more sparsely than the top's must carry the difference within its share.
 
-.. list-table:: Slice power and IR drop, sign-off of run slice-13 (estimates)
+.. list-table:: Slice power and IR drop, sign-off of run slice-15 (estimates)
    :header-rows: 1
    :widths: 40 60
 
    * - Figure
      - Value
    * - IR drop, VDD
-     - 0.31% (2.18 mV)
+     - 0.30% (2.1 mV)
    * - IR drop, VSS
-     - 0.38% (2.63 mV)
+     - 0.33% (2.31 mV)
    * - Power, mode func, TT
-     - 29.83 mW, with the activity of the slice testbench's stream run and without glitch power
+     - 30.07 mW, with the activity of the slice testbench's stream run and without glitch power
 
 Slice-10 read 0.37% and 0.34% and 30.05 mW.
 
@@ -263,9 +263,9 @@ Clock pin
 
 ``clk`` enters the slice at x = 55.308 um on the port edge and drives the slice's clock tree.
 The slice's Liberty views give the insertion delay from that pin to the slice's clock sinks as the min and max clock tree path of pin ``clk``.
-The rise values of the views of slice-13 are listed below.
+The rise values of the views of slice-15 are listed below.
 
-.. list-table:: Slice insertion delay, views of slice-13
+.. list-table:: Slice insertion delay, views of slice-15
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -274,17 +274,17 @@ The rise values of the views of slice-13 are listed below.
      - Max clock tree path
      - Midpoint
    * - SS (``rtu_slice_slow``)
-     - 190.4 ps
-     - 269.2 ps
-     - 229.8 ps
+     - 191.9 ps
+     - 266.0 ps
+     - 228.9 ps
    * - FF (``rtu_slice_fast``)
-     - 127.6 ps
-     - 192.5 ps
-     - 160.0 ps
+     - 125.8 ps
+     - 184.8 ps
+     - 155.3 ps
 
 The project's clock-pin check takes the midpoint as the slice's insertion delay.
 It requires that the slice's flops, at the pin's arrival plus that midpoint, lie within 5% of the period (58.8 ps) of the mean clock arrival at the top's registers.
-The sign-off of slice-13 reads a mean clock latency of 242.5 ps at SS and 155.2 ps at FF over the slice's 5,743 clock sinks (mode func; slice-10 read 242.3 and 155.2 ps).
+The sign-off of slice-15 reads a mean clock latency of 241.4 ps at SS and 154.6 ps at FF at the slice's 5,747 clock pins (mode func; slice-10 read 242.3 and 155.2 ps).
 The views of slice-10 gave maxima of 339.2 ps at SS and 239.1 ps at FF, and midpoints of 264.9 and 183.8 ps.
 
 Port budgets
@@ -1297,9 +1297,9 @@ Status and what was not measured
 
 The design is not signed off.
 The slice of run slice-10 gives SIGNOFF PASS with the rebudgeted port set, and so did its layout in the release build (runs slice-11 and slice-12).
-Since commit 576132e the release build's slice is run slice-13, whose netlist changed with the floating-point units' shared code; it gives SIGNOFF PASS with the same port set (runs/top-18.rst), and run slice-14, the same inputs built again from an empty folder on another machine, repeats every figure and gives SIGNOFF PASS in a plain run and with ``--release`` (runs/top-19.rst).
+Since commit 5a0d5da the release build's slice is run slice-15, whose sequencer frames queue entries by counting; it gives SIGNOFF PASS with the same port set, with ``--release`` (runs/slice-15.rst).
 The views of slice-10 fail the views check (runs/views-check.rst); the release build's slice views, written by flow/scripts/view_timing.tcl since commit 4945870, agree with the netlist on every figure that each view serves (scripts/check_views.tcl, run by hand on the views of slice-13 as on those of slice-11: 0.00 ps on every setup, hold and served output figure at SS, TT and FF; the side that each view does not serve is off by up to 24.7 ps at SS, 20.4 ps at TT and 16.3 ps at FF), and they are the views for the other shader cores once the release build is signed off.
-The release build's top (run top-19) has not yet been signed off (runs/top-19.rst).
+The release build's top (run top-20, against the views of slice-15) has not yet been signed off (runs/top-20.rst).
 The sign-off of run top-15 after three ECO rounds passes 27 checks, setup and hold among them, and ends in SIGNOFF FAIL.
 Its open items are these:
 
