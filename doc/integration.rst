@@ -1298,7 +1298,7 @@ Status and what was not measured
 The design is not signed off.
 The slice of run slice-10 gives SIGNOFF PASS with the rebudgeted port set, and so did its layout in the release build (runs slice-11 and slice-12).
 Since commit 5a0d5da the release build's slice is run slice-15, whose sequencer frames queue entries by counting; it gives SIGNOFF PASS with the same port set, with ``--release`` (runs/slice-15.rst).
-The views of slice-10 fail the views check (runs/views-check.rst); the release build's slice views, written by flow/scripts/view_timing.tcl since commit 4945870, agree with the netlist on every figure that each view serves (scripts/check_views.tcl, run by hand on the views of slice-13 as on those of slice-11: 0.00 ps on every setup, hold and served output figure at SS, TT and FF; the side that each view does not serve is off by up to 24.7 ps at SS, 20.4 ps at TT and 16.3 ps at FF), and they are the views for the other shader cores once the release build is signed off.
+The views of slice-10 fail the views check (runs/views-check.rst); the release build's slice views, written by flow/scripts/view_timing.tcl since commit 4945870, agree with the netlist on every figure that each view serves (scripts/check_views.tcl, run by hand on the views of slice-15: 0.00 ps on every setup, hold and served output figure at SS, TT and FF; the side that each view does not serve is off by up to 26.7 ps at SS, 21.7 ps at TT and 17.1 ps at FF, 284 faults a corner), and they are the views for the other shader cores once the release build is signed off.
 The release build's top (run top-20, against the views of slice-15) has not yet been signed off (runs/top-20.rst).
 The sign-off of run top-15 after three ECO rounds passes 27 checks, setup and hold among them, and ends in SIGNOFF FAIL.
 Its open items are these:

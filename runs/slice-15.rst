@@ -113,3 +113,6 @@ Its figures equal the first run's.
 
 scripts/check_vt.tcl on the final database gives 1,695 of 42,563 standard cells SLVT (4.0%), and 4.5% on the placed one.
 The lock check reads N/A, since the clean checkout does not stand where the specification's lock folder is beside it.
+
+scripts/check_views.tcl, run by hand on slice-15's three views against its final netlist and extraction (``make views-check`` needs the top's hand-off), gives ``VIEWS FAIL rtu_slice`` at each corner with 284 faults among 1,880 port paths.
+Every setup, hold and served output figure agrees to 0.00 ps (1,596 a corner); the faults are all on the side that each view does not serve, up to 26.7 ps at SS (qw_credit, early side), 21.7 ps at TT and 17.1 ps at FF (qw_credit, late side), as with the views of slice-13.
