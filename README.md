@@ -78,6 +78,8 @@ The project needs these installed tools:
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make slice-route`, `make top-place` and the other stage targets | run one flow stage of one level and the stages before it, each only when its inputs have changed |
 | `make signoff` | builds every level to GDS and runs the full sign-off |
+| `make flat` | flat timing of both levels' final netlists and extractions in modes func and shift at SS and FF, and the slice port budget table; fails on a negative setup or hold WNS or a negative budget margin |
+| `make targets` | the checks of the targets that the sign-off command does not measure: floorplan, SLVT share of the slice, the top and the unit, slice clock pins, summed IR drop, result latency and the scan shift |
 | `make handoff` | collects the hand-off views of both levels into build/handoff/ with a manifest (mk/handoff.mk) |
 | `make views-check` | times each Liberty view against its own level's netlist and extraction (scripts/check_views.tcl) |
 
