@@ -373,7 +373,7 @@ slice-1, slice-2 and top-2 ran on the RTL of the commit named with flow scripts 
      - slice-15.rst
    * - top-20
      - 5a0d5da
-     - against slice-15's views: 176 hold buffers at the clock tree; global route without overflow (1,363,755 um), one net split for slew after the repair; detailed route under way
+     - against slice-15's views: 176 hold buffers at the clock tree; global route without overflow (1,363,755 um), one net split for slew after the repair; detailed route at 32,580, 5,382 and then about 4,100 violations in its first three iterations (top-19: 33,682, 5,829, 4,614), under way
      - not read
      - not read
      - not read

@@ -29,4 +29,7 @@ Its slew split then took one net::
    eco: 1 nets split for slew
 
 The global route holds 1,363,755 um without overflow (top-19: 1,356,129 um).
-The detailed route began at 17:54 on 14 threads and was in its first iteration when this was written.
+The detailed route began at 17:54 on 14 threads, beside the slice's sign-off runs until 18:51.
+Its first iterations left 32,580 and 5,382 violations (top-19: 33,682 and 5,829), and at 20:03 the third was at 80% with 4,105 (top-19: 4,614 after it).
+The first iteration took about 50 minutes (top-19: 29), the second about 45.
+The route, the three-round ECO, finish and the top's sign-off were still to run when this was written, so no figure of the routed top is read here.
