@@ -41,8 +41,8 @@ module rtu_tester_seq #(
             phase <= phase + 5'd1;
     end
 
-    // batch context, loaded from each header copy. Entries are framed by counting: the head entry
-    // is a header copy when no triangle of the current batch is left, whatever its bit 383.
+    // batch context from each header copy
+    // entries are framed by counting, so a header copy is due once no triangle is left
     wire is_header;
     reg [4:0] triangles_left;
     wire load_context;
