@@ -381,5 +381,25 @@ slice-1, slice-2 and top-2 ran on the RTL of the commit named with flow scripts 
      - not run
      - not read
      - top-20.rst
+   * - slice-16
+     - 371f7ce
+     - the release build again from an empty folder: stages on 14 threads in 1 h 18 min, ECO in two rounds (372 cells in round 2), every figure as slice-15's; SIGNOFF PASS with 29 checks
+     - +25.5 (sign-off)
+     - 0
+     - +9.3 (FF, sign-off)
+     - 0
+     - 0 (router and deck)
+     - 5,827
+     - top-21.rst
+   * - top-21
+     - 371f7ce
+     - against slice-16's views, through global routing as top-20; detailed route to 0 violations in 2 h 8 min (1,216,458 um); before the ECO no pin over the slew or capacitance limit on the extraction, slice clock pins pass (SS -30.9 to +9.5 ps, FF -7.4 to +21.3 ps), SLVT 4.2% at the top and 4.0% in the unit, flat timing fails (func SS setup -0.081 ns, hold -0.053 ns); ECO under way
+     - -60.1 (routed, extracted, the ECO's first report)
+     - -206.3
+     - -62.5 (FF, routed)
+     - 0 (global route)
+     - 0 (router)
+     - not read
+     - top-21.rst
 
 The bench and mutant runs that decided something are in bench-batch16.rst and mutants-slice.rst, and the synthesis at each FMA_UNITS in sizing.rst.

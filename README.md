@@ -10,9 +10,12 @@ It is implemented in ASAP7 at 850 MHz with OpenROAD-flow-scripts and the project
 The picture is the final top level of run top-15 after its three ECO rounds, drawn by scripts/layout_boxes.tcl and scripts/layout_picture.py from its database (slices grey, the L1 and texture notch hatched, flip-flops orange, other cells blue, filler cells included). The top's logic sits at the junction and along the spine west of it, with a cluster of flip-flops lower in the top column.
 
 **The design is not signed off.**
-At commit 5a0d5da the slice frames its queue entries by counting instead of by the header marker (Rufiji-RTU design review, row J), so the release build, `make` from a clean checkout into an empty build folder, began again on 26 December 2026 at 14:36 (runs slice-15 and top-20).
+At commit 5a0d5da the slice frames its queue entries by counting instead of by the header marker (Rufiji-RTU design review, row J), so the release build, `make` from a clean checkout into an empty build folder, is laid out again.
 Its slice (run slice-15, runs/slice-15.rst) gives SIGNOFF PASS rtu_slice with 29 checks passed (N/A: lock, frozen, antenna, rebuilt, levels) in `signoff run --release` at commit 15c79f0, with setup +25.5 ps at SS and hold +9.3 ps at FF; runs/signoff.csv holds its figures.
-Its top (run top-20) was in its detailed route when this was written, so no sign-off of the top exists at this commit.
+The build folder did not survive the next change of machine, and the release build began again from an empty folder on 26 December 2026 at 20:36, at commit 371f7ce (runs slice-16 and top-21, runs/top-21.rst).
+Slice-16 repeats every figure of slice-15 and gives SIGNOFF PASS rtu_slice with 29 checks.
+Top-21 was routed without violations (1,216,458 um), and on that route before its ECO the unit's SLVT share is 4.0% and the slice clock pins are within the limit at SS and FF, while flat timing fails (func SS setup -0.081 ns, hold -0.053 ns), as the ECO has not yet repaired it.
+Its ECO was in its first round when this was written, so no sign-off of the top exists at this commit.
 The latest top through the whole sign-off is run top-15 (commit a1d809b, runs/top-15.rst), on the RTL before the change and with the earlier clock tree: 27 checks pass, among them slack (setup +2.2 ps at SS, hold +0.8 ps at FF) and drc, while electrical (36 slew misses at SS) stays open, and faults cannot judge its clock-pin fault, because the project's clock-pin check fails on that layout at FF (slices 5 and 7 at +66.1 and +80.1 ps against 58.8 ps), so that run ends in SIGNOFF FAIL.
 The misses are listed in `signoff/pending`, with the project's own checks of the targets that the command does not measure.
 RTL freeze is declared at commit 53638f1, with the slice and die outlines in the specification (doc/plan.rst, section RTL freeze); the changes after it, the scan gates of the slice chains, the shared floating-point modules and the slice's count framing, are listed there with their reasons.
@@ -21,7 +24,7 @@ RTL freeze is declared at commit 53638f1, with the slice and die outlines in the
 
 Figures marked sign-off come from `signoff run`, the others from the flow's own timing at SS with 5% derates.
 Timing through the SRAMs rests on their typical-only view with a 10% derate, so those figures are estimates.
-The top's rows name runs top-15 and top-19, on the RTL before commit 5a0d5da, until the release build's top (run top-20) is signed off.
+The top's rows name runs top-15 and top-19, on the RTL before commit 5a0d5da, and top-21 where its route before the ECO gives a figure, until the release build's top is signed off.
 
 | Target | Specification | Measured | Run | Commit | Status |
 |---|---|---|---|---|---|
@@ -35,14 +38,14 @@ The top's rows name runs top-15 and top-19, on the RTL before commit 5a0d5da, un
 | Slice start interval at FMA_UNITS 1, 2, 3 | 24, 12, 8 cycles | 24, 12, 8 | tests/rate | 5242252 | closed |
 | Slice utilization at RTL freeze | 53% | 53.0% placed (scripts/check_floorplan.tcl), 57.2% routed (sign-off), frozen outline 112.644 x 163.620 um | slice-8 | 454cda1 | closed |
 | Plain channels between slices | at most 12 um | 10.04 um (scripts/check_floorplan.tcl, final database) | top-15 | a1d809b | closed |
-| SLVT share | at most 25% of cells | slice 4.0% (1,695 of 42,563 standard cells, final database, scripts/check_vt.tcl); the top alone and the unit with eight slices wait for the top's final database (top-15, on the RTL before 5a0d5da: 4.0%, 3,010 of 75,882) | slice-15 | 15c79f0 | open (top and unit not yet counted) |
+| SLVT share | at most 25% of cells | slice 4.0% (1,695 of 42,563 standard cells, final database); top alone 4.2% (3,060 of 72,729) and unit with eight slices 4.0% (16,620 of 413,233) on the routed top before its ECO (scripts/check_vt.tcl, PASS at each level) | slice-15; top-21 before the ECO | 15c79f0; 371f7ce | open (the top's final database not yet counted) |
 | Static IR drop, slice | 1% (3% in all with the top) | VDD 0.30%, VSS 0.33% (sign-off) | slice-15 | 15c79f0 | closed |
 | Static IR drop, top | 2% (3% with the slice, scripts/check_ir_sum.py) | VDD 1.97%, VSS 1.94% (sign-off, bumps as sources, PASS); with the slice's 0.37% and 0.34%: 2.34% and 2.29% (scripts/check_ir_sum.py, PASS) | top-15 | a1d809b | open (no sign-off of the release build) |
 | Slice port budgets against flat timing | one set for all eight slices | runs/budget-top13: setup margin -0.160 ns at u_slice7 res_valid and -0.091 ns at u_slice7 qw_data, hold margin -0.006 ns at u_slice4 res_valid (final netlists and extraction); rebudgeted set in doc/plan.rst | top-13 with ECO | 884484c | superseded by the rebudgeted set |
 | Slice port budgets, rebudgeted set | one set for all eight slices | runs/budget-top13-slice9: every group within budget in every instance, setup margin +0.034 ns at u_slice7 qw_data and res_valid, hold margin +0.015 ns at u_slice4 res_data (flat timing, top-13's final netlists with slice-9's after its second ECO) | top-13 with ECO, slice-9 | 7a3982a | superseded by the row below |
 | Slice port budgets, rebudgeted set, with slice-10 | one set for all eight slices | runs/budget-top15r3-slice10: setup margin -0.018 ns at u_slice7 qw_credit (the only group under budget), hold margin +0.015 ns at u_slice1 qw_credit; flat timing func SS setup +0.002 ns, func FF hold -0.008 ns at a result FIFO register fed by u_slice1 res_data, shift SS hold -0.001 ns at a scan input (final netlists and extraction) | top-15, slice-10 | a1d809b | open |
 | Slice clock pins against the top registers | within 5% of the period (58.8 ps) | SS: slices -34.3 to +35.0 ps, PASS; FF: u_slice5 +66.1 ps and u_slice7 +80.1 ps, FAIL, the others -5.4 to +45.7 ps (scripts/check_clock_pins.tcl, final database and extraction) | top-15 | a1d809b | open |
-| Slice clock pins with the scripted distribution | within 5% of the period (58.8 ps) | on the route's extraction before the ECO: SS -33.7 to +7.6 ps, FF -5.4 to +23.9 ps, PASS at both (scripts/check_clock_pins.tcl); against the clock tree stage's estimate the pins differ by -18.2 to +23.7 ps at SS and +2.1 to +32.7 ps at FF (u_slice2 the most), and the global route's estimate is 21 to 75 ps later than the extraction (runs/top-19.rst) | top-19, detailed route | 4249612 | open (the final extraction after the ECO is not yet read) |
+| Slice clock pins with the scripted distribution | within 5% of the period (58.8 ps) | on the route's extraction before the ECO: SS -30.9 to +9.5 ps, FF -7.4 to +21.3 ps, PASS at both (scripts/check_clock_pins.tcl; top-19: SS -33.7 to +7.6 ps, FF -5.4 to +23.9 ps) | top-21, detailed route | 371f7ce | open (the final extraction after the ECO is not yet read) |
 | Power, mode func, TT | no limit; from the sustained workload's activity | slice 30.07 mW (slice testbench's stream activity); unit 263.5 mW in top-15 (top's workload activity, the eight slices at the 30.05 mW of slice-11, 23.1 mW in the top's cells); estimates, since each SRAM counts at 3 mW (sign-off) | slice-15; top-15 | 15c79f0; a1d809b | stated; no figure of the release build's top yet |
 | Cells per slice | about 27,000 (estimate) | 35,693 at synthesis (sign-off), 32,810 without buffers and ties | slice-15 | 15c79f0 | estimate |
 | Cells at the top | about 55,000 planned (corrected from 18,000), at most 110,000 | 60,509 at synthesis (54,876 without buffers and ties, judged by top-15's sign-off against the ceiling of 54,000 then in force); 75,882 standard cells placed in the final database | top-15 | a1d809b | estimate; within the corrected ceiling, not yet judged by a sign-off |
@@ -53,7 +56,7 @@ The top's rows name runs top-15 and top-19, on the RTL before commit 5a0d5da, un
 FMA_UNITS is 2.
 
 Known weaknesses, besides the open items of `signoff/pending`:
-`make signoff` has not yet run through in one call: the release build runs `make slice-views top-synth`, then the slice's sign-off beside `make top-finish`, in a clean checkout that takes each new commit before the stages that read it; a full build takes more than one session, mostly in the top's detailed route (1 h 56 min in top-19) and the three routes of its ECO (about an hour each), and the build folder, kept outside the checkout, has not survived the last four changes of machine; the slice's stages took 2 h 1 min in slice-15, 1 h 4 min in slice-14 and 1 h 55 min in slice-13 on three machines with 14 threads (runs/slice-15.rst);
+`make signoff` has not yet run through in one call: the release build runs `make slice-views top-synth`, then the slice's sign-off beside `make top-finish`, in a clean checkout that takes each new commit before the stages that read it; a full build takes more than one session, mostly in the top's detailed route (1 h 56 min in top-19) and the three routes of its ECO (about an hour each), and the build folder, kept outside the checkout, has not survived the last five changes of machine; the slice's stages took 1 h 18 min in slice-16, 2 h 1 min in slice-15, 1 h 4 min in slice-14 and 1 h 55 min in slice-13 on four machines with 14 threads, and the top's detailed route 2 h 8 min in top-21 (runs/top-21.rst); an ECO route that holds the unchanged nets as fixed wiring and routes only the changed ones was probed on the slice and is not in the flow, since the router could not clear the shorts between held wires and new cells' pins and stopped in its write-back (runs/top-21.rst);
 the top's ECO stage has not yet run its three rounds in one stage from a clean build, and each of its routes assigns tracks to every net of the top and took 27 min for its first iteration in top-19, as long as the full route's, for a round that changed 121 nets (runs/top-19.rst); in round 1 of top-16 at 4945870 the route met a stop on a pin (DRT-1231) past its checkpoint and the stage went on unattended, but on a checkpoint the router begins again at its first iteration's settings, so about 1 h 50 min of that round's 3 h 8 min route made no progress (runs/top-16.rst); the top's ECO routes take no checkpoint since commit e63fc64 and go on from the round's global route after a stop, which takes as many iterations; its resume from a saved state after a run is cut off (tests/eco/run.sh) has run only with a stand-in; the DRT-1231 stops on record (runs slice-8, slice-9 and top-13 to top-17) named eight different pins, seven of them the SI or SE pin of a scan flop (SDFHx*) and one a flop's D pin; SI is one M2 bar 0.123 um long and SE runs in M2 along the cell's lower edge beside the ground rail, so that a few vias nearby can leave them no access point, while pin_access alone found an access point on every signal pin of top-15's database (runs/top-15.rst), so a check before the route does not foresee a stop; nothing in the flow yet keeps new cells or wires off those pins;
 the slice clock offsets differ by about 20 ps between SS and FF on the clock tree's estimate (-2.0 to +1.3 ps at SS, +17.5 to +20.8 ps at FF on top-16 at 4945870, scripts/check_clock_pins.tcl), because the slice path holds about 307 um of wire and the top's tree is mostly cells;
 the top's hold repairs take the slice arcs 6% earlier, which the SS view's early side needs and which is about 14 ps more than the corrected FF view needs, so the clock tree stage of top-16 at 4945870 took 5,111 hold buffers (1,471 at b04a35e), 2,534 of them on the slice outputs' paths to the result FIFOs;
