@@ -151,7 +151,7 @@ top-cts: top-place
 # The scan links' hold misses (about 15,000 endpoints at the top) made the repair after global
 # routing run for an hour, so it is skipped and hold is left to a scripted ECO on the routed top.
 top-grt: top-cts
-	$(stage) $(top_stamps)/grt $(top_results)/5_1_grt.odb "$(top_stamps)/cts flow/rufiji_rtu/grt_post.tcl flow/rufiji_rtu/eco_slew_split.tcl" -- \
+	$(stage) $(top_stamps)/grt $(top_results)/5_1_grt.odb "$(top_stamps)/cts flow/rufiji_rtu/fastroute.tcl flow/rufiji_rtu/grt_post.tcl flow/rufiji_rtu/eco_slew_split.tcl" -- \
 	  $(top_orfs) SKIP_INCREMENTAL_REPAIR=1 do-5_1_grt
 
 top-route: top-grt
@@ -171,8 +171,8 @@ top_eco_rounds = flow/rufiji_rtu/eco.tcl flow/rufiji_rtu/eco_repair.tcl flow/ruf
 top-eco: top-route
 	$(stage) $(top_stamps)/eco_extract $(top_results)/5_3_fillcell.spef "$(top_stamps)/route flow/scripts/eco_extract.tcl" -- \
 	  $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(stage) $(top_stamps)/eco $(top_results)/5_4_eco.odb "$(top_stamps)/eco_extract $(sort $(top_eco_rounds)) flow/rufiji_rtu/gate_clock_balance.tcl flow/rufiji_rtu/eco_slew_split.tcl flow/rufiji_rtu/clock_slew.tcl $(eco_scripts)" -- \
-	  $(top_orfs) NUM_CORES=$(TOP_ROUTE_CORES) ECO_REPAIR="$(addprefix $(CURDIR)/,$(top_eco_rounds))" ECO_SDC=$(CURDIR)/constraints/rufiji_rtu_func.sdc ECO_SCAN_EN_FREE=0 \
+	$(stage) $(top_stamps)/eco $(top_results)/5_4_eco.odb "$(top_stamps)/eco_extract $(sort $(top_eco_rounds)) flow/rufiji_rtu/gate_clock_balance.tcl flow/rufiji_rtu/eco_slew_split.tcl flow/rufiji_rtu/clock_slew.tcl flow/rufiji_rtu/fastroute.tcl $(eco_scripts)" -- \
+	  $(top_orfs) NUM_CORES=$(TOP_ROUTE_CORES) FASTROUTE_TCL=$(CURDIR)/flow/rufiji_rtu/fastroute.tcl ECO_REPAIR="$(addprefix $(CURDIR)/,$(top_eco_rounds))" ECO_SDC=$(CURDIR)/constraints/rufiji_rtu_func.sdc ECO_SCAN_EN_FREE=0 \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_run.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 top-finish: top-eco

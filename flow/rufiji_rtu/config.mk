@@ -91,7 +91,9 @@ export TOP_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
 
-# electrical repair after global routing, on its parasitics
+# global routing layers (flow/rufiji_rtu/fastroute.tcl), then the electrical repair after global
+# routing, on its parasitics
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_post.tcl
 
 # final report: M8 and M9 carry the mesh and need a resistance for the drop analysis
