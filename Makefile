@@ -158,8 +158,10 @@ top-route: top-grt
 	$(stage) $(top_stamps)/route $(top_results)/5_route.odb "$(top_stamps)/grt" -- \
 	  $(top_orfs) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# timing and electrical repair on the routed top, against its extraction, in three rounds; the
-# later two first buffer clock pins over the slew limit (flow/rufiji_rtu/clock_slew.tcl)
+# timing and electrical repair on the routed top, against its extraction, in two rounds: the
+# first puts in the port buffers and clock moves and repairs with their wires assumed, the second
+# first buffers clock pins over the slew limit (flow/rufiji_rtu/clock_slew.tcl) and repairs on
+# the first round's routed wires
 # The stage keeps its state after each step (5_4_eco_state.txt), so that a run cut off by the end
 # of a session goes on from its last round or repair when the stage's inputs are the same
 # (tests/eco/run.sh). The top's routes take no checkpoint: on a checkpoint the router begins
@@ -167,11 +169,11 @@ top-route: top-grt
 # checkpoint made no progress for about 1 h 50 min, as many iterations as a route from the
 # round's global route takes to the same count (runs/top-16.rst), so a stop on a pin (DRT-1231)
 # or a cut-off route goes on from the round's global route.
-top_eco_rounds = flow/rufiji_rtu/eco.tcl flow/rufiji_rtu/eco_repair.tcl flow/rufiji_rtu/eco_repair.tcl
+top_eco_rounds = flow/rufiji_rtu/eco.tcl flow/rufiji_rtu/eco_repair.tcl
 top-eco: top-route
 	$(stage) $(top_stamps)/eco_extract $(top_results)/5_3_fillcell.spef "$(top_stamps)/route flow/scripts/eco_extract.tcl" -- \
 	  $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(stage) $(top_stamps)/eco $(top_results)/5_4_eco.odb "$(top_stamps)/eco_extract $(sort $(top_eco_rounds)) flow/rufiji_rtu/gate_clock_balance.tcl flow/rufiji_rtu/eco_slew_split.tcl flow/rufiji_rtu/clock_slew.tcl flow/rufiji_rtu/fastroute.tcl $(eco_scripts)" -- \
+	$(stage) $(top_stamps)/eco $(top_results)/5_4_eco.odb "$(top_stamps)/eco_extract $(sort $(top_eco_rounds)) flow/rufiji_rtu/eco_timing.tcl flow/rufiji_rtu/gate_clock_balance.tcl flow/rufiji_rtu/eco_slew_split.tcl flow/rufiji_rtu/clock_slew.tcl flow/rufiji_rtu/fastroute.tcl $(eco_scripts)" -- \
 	  $(top_orfs) NUM_CORES=$(TOP_ROUTE_CORES) FASTROUTE_TCL=$(CURDIR)/flow/rufiji_rtu/fastroute.tcl ECO_REPAIR="$(addprefix $(CURDIR)/,$(top_eco_rounds))" ECO_SDC=$(CURDIR)/constraints/rufiji_rtu_func.sdc ECO_SCAN_EN_FREE=0 \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_run.tcl RUN_LOG_NAME_STEM=5_4_eco
 

@@ -1,11 +1,13 @@
 # First round of the top's ECO stage (flow/scripts/eco_run.tcl), on the routed top and the
 # extraction of eco_extract.tcl, with each slice's view of the corner: port buffers, repeaters on
-# the scan gates' port wires and the clock moves of the gated branches, legalized and routed.
-# The later rounds (eco_repair.tcl, twice) repair timing on their extraction:
-# slew on long nets and hold on scan links, whose skew the final tree sets, which the repair
-# after global routing leaves to the routed wires.
+# the scan gates' port wires and the clock moves of the gated branches, then electrical, setup and
+# hold repair on the extraction and the edits' assumed wires (flow/rufiji_rtu/eco_timing.tcl),
+# legalized and routed. The second round (eco_repair.tcl) repairs again on its extraction, which
+# reads the clock nets that this round moved and the nets that its repair made as routed.
 set eco_odb $::env(RESULTS_DIR)/5_3_fillcell.odb
 source $::env(PROJECT_DIR)/flow/scripts/eco_load.tcl
+source $::env(PROJECT_DIR)/flow/rufiji_rtu/eco_slew_split.tcl
+source $::env(PROJECT_DIR)/flow/rufiji_rtu/eco_timing.tcl
 
 read_corners $::env(RESULTS_DIR)/5_3_fillcell.spef
 report_corners before
@@ -136,14 +138,20 @@ gate_balance::run $block
 gate_balance::fix_clock_slew $block
 gate_balance::skew_enables $block
 
-# The timing repair waits for the second round (eco_repair.tcl), which reads the clock nets that
-# the gate balance, the clock slew fix and the enable skew change, and the port buffers' wires,
-# extracted: on a placement estimate, such clock nets were wrong by up to 35 ps at the slice
-# (runs/slice-10.rst).
+# Repair on the extraction, with the wires to the moved clock pins taken as before the moves
+# (gate_balance::assume_wire). A clock net that the moves change is read as routed only in the
+# second round, which repairs again: on a placement estimate such nets were wrong by up to 35 ps
+# at the slice (runs/slice-10.rst). The ports' outer nets still have names of their own here,
+# so that the extraction, read again, gives none of them the port's old wire.
+eco_repair_timing $::env(RESULTS_DIR)/5_3_fillcell.spef gate_balance::assume_wires_again
+
+# Each port's net takes the port's name before the route. A repair buffer at an output port
+# leaves the port on a net of its own, which then takes the name.
 foreach {outer port_name} [expr {[info exists outer_nets] ? $outer_nets : {}}] {
-  $outer rename $port_name
-  if {[$outer getName] ne $port_name} {
-    error "eco: the outer net of port $port_name is named [$outer getName]"
+  set net [[$block findBTerm $port_name] getNet]
+  $net rename $port_name
+  if {[$net getName] ne $port_name} {
+    error "eco: the net of port $port_name is named [$net getName]"
   }
 }
 

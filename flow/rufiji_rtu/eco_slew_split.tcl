@@ -1,5 +1,5 @@
 # Used by the repair after the top's global route (flow/rufiji_rtu/grt_post.tcl), after
-# repair_design, and by the later rounds of the top's ECO stage (flow/rufiji_rtu/eco_repair.tcl),
+# repair_design, and by the rounds of the top's ECO stage (flow/rufiji_rtu/eco_timing.tcl),
 # last in each round; tests/eco/slew_split.sh runs it against stand-ins for the timer and the
 # database.
 #

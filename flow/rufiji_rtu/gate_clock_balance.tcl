@@ -65,9 +65,26 @@ proc gate_balance::driver_of {net} {
 # the ECO's own extraction the wire delay to the pin is taken as the gate's clock pin had it on
 # its old net; without it, timing repair would see a moved gate up to 90 ps too early.
 proc gate_balance::assume_wire {net load hop} {
+  variable assumed
+  set from [pin_of [driver_of $net]]
+  set to [pin_of $load]
+  set delay [expr {max(0.0, $hop)}]
+  lappend assumed [list $from $to $delay]
   foreach corner $::env(CORNERS) {
-    set_assigned_delay -net -scene $corner -from [pin_of [driver_of $net]] -to [pin_of $load] [expr {max(0.0, $hop)}]
+    set_assigned_delay -net -scene $corner -from $from -to $to $delay
   }
+}
+
+# the same wire delays again, once the extraction has been read anew for the round's repair
+proc gate_balance::assume_wires_again {} {
+  variable assumed
+  foreach record [expr {[info exists assumed] ? $assumed : {}}] {
+    lassign $record from to delay
+    foreach corner $::env(CORNERS) {
+      set_assigned_delay -net -scene $corner -from $from -to $to $delay
+    }
+  }
+  puts "gate balance: [expr {[info exists assumed] ? [llength $assumed] : 0}] assumed wires set again"
 }
 
 proc gate_balance::pin_of {iterm} {

@@ -21,7 +21,7 @@ global_route -end_incremental
 # eight OAI22 inputs a net; runs/slew-split.rst). They show only once the repair's nets are
 # routed: read right after repair_design, inside the incremental route, no pin was over the
 # limit (top-19). Each such net gets repeaters on the line from its driver to its loads
-# (flow/rufiji_rtu/eco_slew_split.tcl, as in the ECO's later rounds), here before the detailed
+# (flow/rufiji_rtu/eco_slew_split.tcl, as in the ECO's rounds), here before the detailed
 # route, so that the route carries them; a second incremental route legalizes them and routes
 # their nets.
 estimate_parasitics -global_routing
