@@ -401,5 +401,25 @@ slice-1, slice-2 and top-2 ran on the RTL of the commit named with flow scripts 
      - 0 (router)
      - not read
      - top-21.rst
+   * - slice-17
+     - b33f229
+     - the release build again from an empty folder: stages on 14 threads in 1 h 2 min, every figure as slice-15's and slice-16's; SIGNOFF PASS with 29 checks
+     - +25.5 (sign-off)
+     - 0
+     - +9.3 (FF, sign-off)
+     - 0
+     - 0 (router and deck)
+     - 5,827
+     - top-22.rst
+   * - top-22
+     - 2267f20
+     - against slice-17's views, global route holding back 40% of M2, 30% of M3 and 20% above (1,373,692 um); detailed route to 0 violations in 1 h 40 min (1,224,067 um); ECO in two rounds, round 1 repaired and in its route
+     - -87.2 (routed, extracted, the ECO's first report)
+     - -288.5
+     - -50.1 (FF, routed)
+     - 0 (global route)
+     - 0 (router)
+     - not read
+     - top-22.rst
 
 The bench and mutant runs that decided something are in bench-batch16.rst and mutants-slice.rst, and the synthesis at each FMA_UNITS in sizing.rst.

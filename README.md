@@ -12,10 +12,10 @@ The picture is the final top level of run top-15 after its three ECO rounds, dra
 **The design is not signed off.**
 At commit 5a0d5da the slice frames its queue entries by counting instead of by the header marker (Rufiji-RTU design review, row J), so the release build, `make` from a clean checkout into an empty build folder, is laid out again.
 Its slice (run slice-15, runs/slice-15.rst) gives SIGNOFF PASS rtu_slice with 29 checks passed (N/A: lock, frozen, antenna, rebuilt, levels) in `signoff run --release` at commit 15c79f0, with setup +25.5 ps at SS and hold +9.3 ps at FF; runs/signoff.csv holds its figures.
-The build folder did not survive the next change of machine, and the release build began again from an empty folder on 26 December 2026 at 20:36, at commit 371f7ce (runs slice-16 and top-21, runs/top-21.rst).
-Slice-16 repeats every figure of slice-15 and gives SIGNOFF PASS rtu_slice with 29 checks.
-Top-21 was routed without violations (1,216,458 um), and on that route before its ECO the unit's SLVT share is 4.0% and the slice clock pins are within the limit at SS and FF, while flat timing fails (func SS setup -0.081 ns, hold -0.053 ns), as the ECO has not yet repaired it.
-Its ECO was in its first round when this was written, so no sign-off of the top exists at this commit.
+The build folder has not survived the changes of machine, and the release build began again from an empty folder on 27 December 2026 at 02:57, at commit b33f229, taking the top's new global routing layers and two-round ECO (7a26cef, a7b2058, 2267f20) before the top's stages (runs slice-17 and top-22, runs/top-22.rst).
+Slice-17 repeats every figure of slice-15 and gives SIGNOFF PASS rtu_slice with 29 checks.
+Top-22's detailed route reached 0 violations in 1 h 40 min (top-21: 2 h 8 min), and its ECO was in its first round's route when this was written, so no sign-off of the top exists at this commit.
+Run top-21 (runs/top-21.rst) was routed the same way before these changes; on its route before the ECO the unit's SLVT share is 4.0% and the slice clock pins are within the limit at SS and FF, while flat timing fails (func SS setup -0.081 ns, hold -0.053 ns), as the ECO had not yet repaired it.
 The latest top through the whole sign-off is run top-15 (commit a1d809b, runs/top-15.rst), on the RTL before the change and with the earlier clock tree: 27 checks pass, among them slack (setup +2.2 ps at SS, hold +0.8 ps at FF) and drc, while electrical (36 slew misses at SS) stays open, and faults cannot judge its clock-pin fault, because the project's clock-pin check fails on that layout at FF (slices 5 and 7 at +66.1 and +80.1 ps against 58.8 ps), so that run ends in SIGNOFF FAIL.
 The misses are listed in `signoff/pending`, with the project's own checks of the targets that the command does not measure.
 RTL freeze is declared at commit 53638f1, with the slice and die outlines in the specification (doc/plan.rst, section RTL freeze); the changes after it, the scan gates of the slice chains, the shared floating-point modules and the slice's count framing, are listed there with their reasons.
@@ -56,11 +56,11 @@ The top's rows name runs top-15 and top-19, on the RTL before commit 5a0d5da, an
 FMA_UNITS is 2.
 
 Known weaknesses, besides the open items of `signoff/pending`:
-`make signoff` has not yet run through in one call: the release build runs `make slice-views top-synth`, then the slice's sign-off beside `make top-finish`, in a clean checkout that takes each new commit before the stages that read it; a full build takes more than one session, mostly in the top's detailed route (1 h 56 min in top-19) and the three routes of its ECO (about an hour each), and the build folder, kept outside the checkout, has not survived the last five changes of machine; the slice's stages took 1 h 18 min in slice-16, 2 h 1 min in slice-15, 1 h 4 min in slice-14 and 1 h 55 min in slice-13 on four machines with 14 threads, and the top's detailed route 2 h 8 min in top-21 (runs/top-21.rst); an ECO route that holds the unchanged nets as fixed wiring and routes only the changed ones was probed on the slice and is not in the flow, since the router could not clear the shorts between held wires and new cells' pins and stopped in its write-back (runs/top-21.rst);
-the top's ECO stage has not yet run its three rounds in one stage from a clean build, and each of its routes assigns tracks to every net of the top and took 27 min for its first iteration in top-19, as long as the full route's, for a round that changed 121 nets (runs/top-19.rst); in round 1 of top-16 at 4945870 the route met a stop on a pin (DRT-1231) past its checkpoint and the stage went on unattended, but on a checkpoint the router begins again at its first iteration's settings, so about 1 h 50 min of that round's 3 h 8 min route made no progress (runs/top-16.rst); the top's ECO routes take no checkpoint since commit e63fc64 and go on from the round's global route after a stop, which takes as many iterations; its resume from a saved state after a run is cut off (tests/eco/run.sh) has run only with a stand-in; the DRT-1231 stops on record (runs slice-8, slice-9 and top-13 to top-17) named eight different pins, seven of them the SI or SE pin of a scan flop (SDFHx*) and one a flop's D pin; SI is one M2 bar 0.123 um long and SE runs in M2 along the cell's lower edge beside the ground rail, so that a few vias nearby can leave them no access point, while pin_access alone found an access point on every signal pin of top-15's database (runs/top-15.rst), so a check before the route does not foresee a stop; nothing in the flow yet keeps new cells or wires off those pins;
+`make signoff` has not yet run through in one call: the release build runs `make slice-views top-synth`, then the slice's sign-off beside `make top-finish`, in a clean checkout that takes each new commit before the stages that read it; a full build has taken more than one session, mostly in the top's detailed route and the routes of its ECO (about an hour each), and the build folder, kept outside the checkout, has not survived the last seven changes of machine; the slice's stages took 1 h 2 min in slice-17, 1 h 18 min in slice-16, 2 h 1 min in slice-15 and 1 h 4 min in slice-14 on four machines with 14 threads, and the top's detailed route 2 h 8 min in top-21 and 1 h 40 min in top-22, whose global route holds back more of M2 and M3 (runs/top-22.rst); the ECO has two rounds since commit a7b2058 instead of three, and whether two close what three did is not yet known; an ECO route that holds the unchanged nets as fixed wiring and routes only the changed ones was probed on the slice and is not in the flow, since the router could not clear the shorts between held wires and new cells' pins and stopped in its write-back (runs/top-21.rst);
+the top's ECO stage has not yet run its rounds through in one stage from a clean build, and each of its routes assigns tracks to every net of the top and took 27 min for its first iteration in top-19, as long as the full route's, for a round that changed 121 nets (runs/top-19.rst); in round 1 of top-16 at 4945870 the route met a stop on a pin (DRT-1231) past its checkpoint and the stage went on unattended, but on a checkpoint the router begins again at its first iteration's settings, so about 1 h 50 min of that round's 3 h 8 min route made no progress (runs/top-16.rst); the top's ECO routes take no checkpoint since commit e63fc64 and go on from the round's global route after a stop, which takes as many iterations; its resume from a saved state after a run is cut off (tests/eco/run.sh) has run only with a stand-in; the DRT-1231 stops on record (runs slice-8, slice-9 and top-13 to top-17) named eight different pins, seven of them the SI or SE pin of a scan flop (SDFHx*) and one a flop's D pin; SI is one M2 bar 0.123 um long and SE runs in M2 along the cell's lower edge beside the ground rail, so that a few vias nearby can leave them no access point, while pin_access alone found an access point on every signal pin of top-15's database (runs/top-15.rst), so a check before the route does not foresee a stop; nothing in the flow yet keeps new cells or wires off those pins;
 the slice clock offsets differ by about 20 ps between SS and FF on the clock tree's estimate (-2.0 to +1.3 ps at SS, +17.5 to +20.8 ps at FF on top-16 at 4945870, scripts/check_clock_pins.tcl), because the slice path holds about 307 um of wire and the top's tree is mostly cells;
 the top's hold repairs take the slice arcs 6% earlier, which the SS view's early side needs and which is about 14 ps more than the corrected FF view needs, so the clock tree stage of top-16 at 4945870 took 5,111 hold buffers (1,471 at b04a35e), 2,534 of them on the slice outputs' paths to the result FIFOs;
-the 40% slew margin after global routing rests on top-15's worst ratio of routed to estimated slew; repair_design reads no pin over the limit on its own new nets, but once they are routed 32 pins were over it on top-18's global route (worst 465.9 ps, OAI22 inputs in one cluster on a net), which the repair's slew split has taken since commit 4249612 (top-19: five nets split, no pin over the limit on the global route's parasitics, worst 299.0 ps in a probe on the same repair), and whether the routed wires keep them within it is not yet read; since commit 45bfad6 the ECO's later rounds put repeaters on such nets (runs/slew-split.rst); in top-16's round 2 at 4945870 repair_design took those nets and the split one more, and four pins stayed over the limit on clock nets to result FIFO clock gates that round 1's gate balance had moved to an upper tree net, which no ECO round repairs (runs/top-16.rst); the ECO's later rounds now begin by buffering such pins (flow/rufiji_rtu/clock_slew.tcl) and repair setup, hold and slew after them, which has not yet run on a routed top;
+the 40% slew margin after global routing rests on top-15's worst ratio of routed to estimated slew; repair_design reads no pin over the limit on its own new nets, but once they are routed 32 pins were over it on top-18's global route (worst 465.9 ps, OAI22 inputs in one cluster on a net), which the repair's slew split has taken since commit 4249612 (top-19: five nets split, no pin over the limit on the global route's parasitics, worst 299.0 ps in a probe on the same repair), and whether the routed wires keep them within it is not yet read; since commit 45bfad6 each repair of the ECO ends by putting repeaters on such nets (runs/slew-split.rst); in top-16's round 2 at 4945870 repair_design took those nets and the split one more, and four pins stayed over the limit on clock nets to result FIFO clock gates that round 1's gate balance had moved to an upper tree net, which no ECO round repairs (runs/top-16.rst); the ECO's second round now begins by buffering such pins (flow/rufiji_rtu/clock_slew.tcl) and repairs setup, hold and slew after them, which has not yet run on a routed top;
 the ECO's clock moves of the gated branches are chosen from the arrivals before it, once, and the top's gated branches spread about their registers' mean;
 the packer registers qw_data[383:320] and drives each of those 64 bits over one net to all eight slices, though the slice reads only qw_data[319:0] (bits 382:320 are unused, and entries are framed by counting): on top-19's first global route the 63 nets of bits 382:320 held 3.7% of the guide length and about 2 ns of slew at the far slices, untimed and without a limit, since the slice's views give those pins no capacitance (runs/top-19.rst); tying them at the top is an RTL change after RTL freeze and has not been made;
 five mutants of the top's default draw survive the bench (26 of 30 caught, the bar): the result FIFO's registered ready and second-entry clock gate, the slice output_free and the tester sequencer's slot_free, which no stimulus at the top's ports seems to reach (a result waits at most seven cycles in its FIFO's first entry, and the slice's next one comes 12 cycles later; by reasoning and by probes in every bench run, not proved), and bit 19 of the leaves-completed counter, which needs 524,288 leaves;
