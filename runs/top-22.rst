@@ -131,4 +131,6 @@ Its repair then ran on that state::
 
 The clock moves make hold at closest-hit registers of lanes 2 to 4 (ray 3) worse before the repair, which the hold repair then takes with about 2,200 delay cells.
 These are figures on the placement estimate of the round's new nets; the second round reads them routed.
-The round's route began at 07:35.
+The round's route began at 07:35, with a CI run beside it from 07:48 to 08:02.
+Its first iteration took 26.6 min and left 6,127 violations (top-21's round 1, which rerouted 115 nets: 1,398), and at 08:22 it was in its second iteration.
+The chain goes on to round 2, finish, the top's sign-off, ``make flat`` and ``make targets``, which cannot end before the session does.
