@@ -145,11 +145,11 @@ top-place: top-floorplan
 	  $(top_orfs) do-place
 
 top-cts: top-place
-	$(stage) $(top_stamps)/cts $(top_results)/4_cts.odb "$(top_stamps)/place $(addprefix flow/rufiji_rtu/, slice_clock_tree.tcl cts_post.tcl slice_clock_tap.tcl) scripts/liberty_clock_tree.tcl" -- \
+	$(stage) $(top_stamps)/cts $(top_results)/4_cts.odb "$(top_stamps)/place $(addprefix flow/rufiji_rtu/, slice_clock_tree.tcl cts_post.tcl slice_clock_tap.tcl gate_clock_balance.tcl top_edits.tcl) scripts/liberty_clock_tree.tcl" -- \
 	  $(top_orfs) do-cts
 
-# The scan links' hold misses (about 15,000 endpoints at the top) made the repair after global
-# routing run for an hour, so it is skipped and hold is left to a scripted ECO on the routed top.
+# The flow's own repair after global routing is skipped: flow/rufiji_rtu/grt_post.tcl repairs
+# slew, setup and hold on the global route's parasitics in its stead.
 top-grt: top-cts
 	$(stage) $(top_stamps)/grt $(top_results)/5_1_grt.odb "$(top_stamps)/cts flow/rufiji_rtu/fastroute.tcl flow/rufiji_rtu/grt_post.tcl flow/rufiji_rtu/eco_slew_split.tcl" -- \
 	  $(top_orfs) SKIP_INCREMENTAL_REPAIR=1 do-5_1_grt
@@ -158,10 +158,10 @@ top-route: top-grt
 	$(stage) $(top_stamps)/route $(top_results)/5_route.odb "$(top_stamps)/grt" -- \
 	  $(top_orfs) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# timing and electrical repair on the routed top, against its extraction, in two rounds: the
-# first puts in the port buffers and clock moves and repairs with their wires assumed, the second
-# first buffers clock pins over the slew limit (flow/rufiji_rtu/clock_slew.tcl) and repairs on
-# the first round's routed wires
+# timing and electrical repair on the routed top, against its extraction, in one round: it
+# buffers clock pins over the slew limit (flow/rufiji_rtu/clock_slew.tcl) and repairs slew,
+# setup and hold; the port buffers and clock moves come in the clock tree stage, and a timing
+# repair on the global route's parasitics before the detailed route
 # The stage keeps its state after each step (5_4_eco_state.txt), so that a run cut off by the end
 # of a session goes on from its last round or repair when the stage's inputs are the same
 # (tests/eco/run.sh). The top's routes take no checkpoint: on a checkpoint the router begins
@@ -169,7 +169,7 @@ top-route: top-grt
 # checkpoint made no progress for about 1 h 50 min, as many iterations as a route from the
 # round's global route takes to the same count (runs/top-16.rst), so a stop on a pin (DRT-1231)
 # or a cut-off route goes on from the round's global route.
-top_eco_rounds = flow/rufiji_rtu/eco.tcl flow/rufiji_rtu/eco_repair.tcl
+top_eco_rounds = flow/rufiji_rtu/eco_repair.tcl
 top-eco: top-route
 	$(stage) $(top_stamps)/eco_extract $(top_results)/5_3_fillcell.spef "$(top_stamps)/route flow/scripts/eco_extract.tcl" -- \
 	  $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract

@@ -1,9 +1,9 @@
-# Used by the second round of the top's ECO stage (flow/rufiji_rtu/eco_repair.tcl), first in the
+# Used by the round of the top's ECO stage (flow/rufiji_rtu/eco_repair.tcl), first in the
 # round; tests/eco/clock_slew.sh runs it against stand-ins for the timer and the database. Needs
 # the procedures of flow/rufiji_rtu/eco_slew_split.tcl (the slew report and the slices' outlines).
 #
-# A buffer for the clock pins over the slew limit. The ECO's first round moves clock gates of
-# the result FIFOs to nets higher in the tree (flow/rufiji_rtu/gate_clock_balance.tcl), and the
+# A buffer for the clock pins over the slew limit. The clock tree stage's gate balance moves
+# clock gates of the result FIFOs to nets higher in the tree (gate_clock_balance.tcl), and the
 # repairs leave clock nets alone. In run top-16 that left a BUFx24 of the top's tree
 # (clkbuf_1_1_0_clk) driving two clock gates of slice 6 and two enable skew delay buffers of
 # slice 7, 124 to 152 um to its east, at 330.6 to 345.4 ps against the limit of 320 ps

@@ -13,7 +13,7 @@
 # straight line between the two, one for each span_um, the last of which drives every load.
 namespace eval slew_split {
   variable min_um 30.0
-  # as for the scan gates' port wires in the first round (flow/rufiji_rtu/eco.tcl)
+  # as for the scan gates' port wires (flow/rufiji_rtu/top_edits.tcl)
   variable span_um 70.0
   variable master BUFx6f_ASAP7_75t_L
 }

@@ -1,6 +1,7 @@
 # Timing and electrical repair of a round of the top's ECO stage, after the round's own edits
-# (flow/rufiji_rtu/eco.tcl and eco_repair.tcl). The caller has read the round's extraction for
-# each corner, started an incremental global route, and sourced eco_slew_split.tcl.
+# (flow/rufiji_rtu/eco_repair.tcl, and eco.tcl outside the flow). The caller has read the
+# round's extraction for each corner, started an incremental global route, and sourced
+# eco_slew_split.tcl.
 #
 # Every net gets a placement estimate, which the extraction, read again, replaces on each net
 # that it has. A net that the repair makes or changes is then estimated from its placement,

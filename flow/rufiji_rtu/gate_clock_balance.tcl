@@ -1,5 +1,5 @@
-# Clock ECO on the routed top: each of the top's clock gates moves its gated registers toward the
-# mean arrival of the top's registers on clk. The tree builder hangs the gates on delay chains of
+# Clock edits of the top after its clock tree: each of the top's clock gates moves its gated
+# registers toward the mean arrival of the top's registers on clk. The tree builder hangs the gates on delay chains of
 # the slices' tree and balances them only coarsely: on top-13's routed layout at SS, the packer
 # head gate's 379 registers were clocked 104 ps after the mean (the hold misses at FF from
 # p2_data to head_low), the output registers' gates 54 and 84 ps after it (registers on port
@@ -8,10 +8,11 @@
 # A gate whose registers are late takes its clock pin to an earlier net of the chain it hangs
 # on, as far back as its enable's setup slack allows; a gate whose registers are early gets
 # delay buffers in front of its clock pin. Arrivals are the latest ones of the session (the slow
-# corner's late arrival), as in the extraction read before; the moves are chosen from these
-# figures once, and the ECO's extraction afterwards reports what they gave.
+# corner's late arrival), on the parasitics that the caller has; the moves are chosen from these
+# figures once, and the later stages' repairs and reports read what they gave.
 #
-# Caller: flow/rufiji_rtu/eco.tcl, with the extraction read and the constraints of mode func.
+# Callers: flow/rufiji_rtu/cts_post.tcl, on the placement estimate, and flow/rufiji_rtu/eco.tcl
+# (not in the flow), on an extraction; both with the constraints of mode func.
 
 namespace eval gate_balance {
   # Offsets within this band are left alone: a chain step or a delay buffer is about 25 ps, and
@@ -22,6 +23,8 @@ namespace eval gate_balance {
   variable enable_margin 10.0
   variable delay_cell BUFx4_ASAP7_75t_L
   variable most_buffers 4
+  # 0 where the parasitics are estimated, which then cover the new wires (assume_wire)
+  variable assume_wires 1
 }
 
 # the clock gate (or "") that drives a register's clock pin, through buffers and inverters
@@ -61,11 +64,15 @@ proc gate_balance::driver_of {net} {
   error "gate balance: net [$net getName] has no driver"
 }
 
-# The extraction read before the ECO knows neither the new pin on a net nor its wire, so until
-# the ECO's own extraction the wire delay to the pin is taken as the gate's clock pin had it on
+# Where the caller has read an extraction (an ECO on the routed top), it knows neither the new
+# pin on a net nor its wire, so until the next extraction the wire delay to the pin is taken as the gate's clock pin had it on
 # its old net; without it, timing repair would see a moved gate up to 90 ps too early.
 proc gate_balance::assume_wire {net load hop} {
   variable assumed
+  variable assume_wires
+  if {!$assume_wires} {
+    return
+  }
   set from [pin_of [driver_of $net]]
   set to [pin_of $load]
   set delay [expr {max(0.0, $hop)}]
@@ -233,8 +240,8 @@ proc gate_balance::run {block} {
 # register leaf whose slew in this session (the slow corner's) exceeds the limit get a buffer of
 # their own at their centre, driven from the same leaf.
 #
-# The new buffer's input net has no extraction until the ECO's own, so the wire to it is taken
-# as the loads had it on the leaf net: without that, hold repair saw those registers clocked
+# On an extraction, the new buffer's input net has none until the next one, so the wire to it is
+# taken as the loads had it on the leaf net (assume_wire): without that, hold repair saw those registers clocked
 # about 50 ps too early, and their scan links missed hold by 32 ps at FF in the first round's
 # sign-off (top-13, u_closest_hit.g_lane[2].g_ray[0].t_q[2]).
 namespace eval gate_balance {

@@ -1,8 +1,9 @@
-# Electrical repair on the global route's parasitics. The flow's own repair after global routing
-# is skipped (SKIP_INCREMENTAL_REPAIR), since its hold repair ran for an hour on the scan links of
-# run top-12; slew and capacitance are repaired here, with margin, and timing in the ECO stage
-# after detailed routing. In run top-12, 1,508 pins broke the slew limit once routed, most of them
-# on nets driven by hold delay cells, whose placement estimate had been within the limit.
+# Electrical and timing repair on the global route's parasitics. The flow's own repair after
+# global routing is skipped (SKIP_INCREMENTAL_REPAIR), since its hold repair ran for an hour on
+# the scan links of run top-12, before the clock tree stage repaired them; slew and capacitance
+# are repaired here with margin, then setup and hold. In run top-12, 1,508 pins broke the slew
+# limit once routed, most of them on nets driven by hold delay cells, whose placement estimate
+# had been within the limit.
 estimate_parasitics -global_routing
 # scan_en is constant in mode func, so it is freed for the electrical repair alone
 unset_case_analysis [get_ports scan_en]
@@ -16,6 +17,29 @@ set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+
+# Setup and hold on the global route's parasitics, after the clock tree stage's edits and repair
+# on the placement estimate (cts_post.tcl), so that the detailed route takes the cells, and the
+# ECO on the routed top repairs what is left (eco_repair.tcl). As there, buffer removal stays
+# off, the delay cells serve hold alone, and the slice arcs are taken 6% earlier for hold
+# (eco_timing.tcl gives the reasons).
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_timing -setup -setup_margin 0 -repair_tns 25 -skip_gate_cloning -skip_buffer_removal -verbose
+unset_dont_use [get_lib_cells */HB*]
+set_timing_derate -early -cell_delay 0.89 [get_cells u_slice*]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 30 -skip_buffer_removal -verbose
+set_timing_derate -early -cell_delay 0.95 [get_cells u_slice*]
+set_dont_use [get_lib_cells */HB*]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+foreach corner $::env(CORNERS) {
+  puts [format "grt repaired %s: setup WNS %.1f ps, hold WNS %.1f ps" $corner \
+    [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
+}
+
 # What repair_design leaves over the limit are nets whose loads sit in one cluster far from a
 # driver that is already the largest buffer (top-18: 32 pins, worst _081792_/A2 at 465.9 ps,
 # eight OAI22 inputs a net; runs/slew-split.rst). They show only once the repair's nets are
