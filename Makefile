@@ -76,6 +76,7 @@ test-eco:
 	tests/eco/run.sh
 	tests/eco/slew_split.sh
 	tests/eco/clock_slew.sh
+	tests/eco/stage.sh
 
 # sign-off benches on the RTL
 bench: bench-slice bench-top
@@ -161,7 +162,9 @@ top-route: top-grt
 # timing and electrical repair on the routed top, against its extraction, in one round: it
 # buffers clock pins over the slew limit (flow/rufiji_rtu/clock_slew.tcl) and repairs slew,
 # setup and hold; the port buffers and clock moves come in the clock tree stage, and a timing
-# repair on the global route's parasitics before the detailed route
+# repair on the global route's parasitics before the detailed route. A check on the route's
+# extraction first (flow/rufiji_rtu/eco_check.tcl) decides whether the round runs at all: a
+# round routes the top again, about an hour.
 # The stage keeps its state after each step (5_4_eco_state.txt), so that a run cut off by the end
 # of a session goes on from its last round or repair when the stage's inputs are the same
 # (tests/eco/run.sh). The top's routes take no checkpoint: on a checkpoint the router begins
@@ -173,8 +176,11 @@ top_eco_rounds = flow/rufiji_rtu/eco_repair.tcl
 top-eco: top-route
 	$(stage) $(top_stamps)/eco_extract $(top_results)/5_3_fillcell.spef "$(top_stamps)/route flow/scripts/eco_extract.tcl" -- \
 	  $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(stage) $(top_stamps)/eco $(top_results)/5_4_eco.odb "$(top_stamps)/eco_extract $(sort $(top_eco_rounds)) flow/rufiji_rtu/eco_timing.tcl flow/rufiji_rtu/gate_clock_balance.tcl flow/rufiji_rtu/eco_slew_split.tcl flow/rufiji_rtu/clock_slew.tcl flow/rufiji_rtu/fastroute.tcl $(eco_scripts)" -- \
-	  $(top_orfs) NUM_CORES=$(TOP_ROUTE_CORES) FASTROUTE_TCL=$(CURDIR)/flow/rufiji_rtu/fastroute.tcl ECO_REPAIR="$(addprefix $(CURDIR)/,$(top_eco_rounds))" ECO_SDC=$(CURDIR)/constraints/rufiji_rtu_func.sdc ECO_SCAN_EN_FREE=0 \
+	$(stage) $(top_stamps)/eco_check $(top_results)/5_4_eco_check.txt "$(top_stamps)/eco_extract flow/rufiji_rtu/eco_check.tcl flow/rufiji_rtu/gate_clock_balance.tcl flow/rufiji_rtu/fastroute.tcl $(eco_scripts)" -- \
+	  $(top_orfs) FASTROUTE_TCL=$(CURDIR)/flow/rufiji_rtu/fastroute.tcl ECO_SDC=$(CURDIR)/constraints/rufiji_rtu_func.sdc ECO_SCAN_EN_FREE=0 \
+	  run RUN_SCRIPT=$(CURDIR)/flow/rufiji_rtu/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check
+	$(stage) $(top_stamps)/eco $(top_results)/5_4_eco.odb "$(top_stamps)/eco_check $(sort $(top_eco_rounds)) flow/rufiji_rtu/eco_stage.sh flow/rufiji_rtu/eco_timing.tcl flow/rufiji_rtu/gate_clock_balance.tcl flow/rufiji_rtu/eco_slew_split.tcl flow/rufiji_rtu/clock_slew.tcl flow/rufiji_rtu/fastroute.tcl $(eco_scripts)" -- \
+	  flow/rufiji_rtu/eco_stage.sh $(top_results) $(top_orfs) NUM_CORES=$(TOP_ROUTE_CORES) FASTROUTE_TCL=$(CURDIR)/flow/rufiji_rtu/fastroute.tcl ECO_REPAIR="$(addprefix $(CURDIR)/,$(top_eco_rounds))" ECO_SDC=$(CURDIR)/constraints/rufiji_rtu_func.sdc ECO_SCAN_EN_FREE=0 \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_run.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 top-finish: top-eco
