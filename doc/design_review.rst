@@ -198,7 +198,7 @@ Testbench runs marked as passing pass in the sign-off command's bench check.
    * - I2
      - repair_design buffers a net from the wire estimate, 32 ohm/um, also where the extraction shows about twice that, so nets of eight loads 80 um from a BUFx16f stayed over the slew limit through three ECO rounds of top-15 (36 pins at SS) and through the release build's global route (25 pins).
      - medium
-     - Each round of the ECO ends its repair by putting a chain of repeaters on the straight line from the driver to its loads' centre of each net still over the limit (flow/rufiji_rtu/eco_slew_split.tcl, runs/slew-split.rst).
+     - The repair after global routing and the ECO's round each end by putting a chain of repeaters on the straight line from the driver to its loads' centre of each net still over the limit (flow/rufiji_rtu/eco_slew_split.tcl, runs/slew-split.rst).
      - tests/eco/slew_split.sh on stand-ins, and the sign-off's electrical check on the release build.
        Open until the release build's ECO has run.
    * - I3
@@ -209,10 +209,10 @@ Testbench runs marked as passing pass in the sign-off command's bench check.
      - ``make flat`` (scripts/flat_timing.tcl) on the final netlists and extractions, and the budget table.
        Open until the release build's top is finished.
    * - I4
-     - The ECO's first round moves clock gates of the result FIFOs to nets higher in the top's tree to bring their registers earlier, and no later round repairs clock nets.
-       In the release build's round 2, two clock gates of slice 6 and two enable skew delay buffers of slice 7, moved to clknet_1_1_0_clk 124 to 152 um from its driver, stayed at 330.6 to 345.4 ps against the slew limit of 320 ps.
+     - The gate balance (in the ECO's first round up to run top-22, in the clock tree stage since) moves clock gates of the result FIFOs to nets higher in the top's tree to bring their registers earlier, and no repair touches clock nets.
+       In round 2 of run top-16, two clock gates of slice 6 and two enable skew delay buffers of slice 7, moved to clknet_1_1_0_clk 124 to 152 um from its driver, stayed at 330.6 to 345.4 ps against the slew limit of 320 ps.
      - medium
-     - The ECO's second round begins by giving each group of clock pins over the limit a buffer at 60% of the way from the net's driver (flow/rufiji_rtu/clock_slew.tcl), and repairs setup, hold and slew after it (flow/rufiji_rtu/eco_repair.tcl).
+     - The ECO's round begins by giving each group of clock pins over the limit a buffer at 60% of the way from the net's driver (flow/rufiji_rtu/clock_slew.tcl), and repairs setup, hold and slew after it (flow/rufiji_rtu/eco_repair.tcl); where the route's extraction shows no pin over a limit and no negative slack, the round does not run (flow/rufiji_rtu/eco_check.tcl).
      - tests/eco/clock_slew.sh on stand-ins, and the sign-off's electrical check on the release build.
        Open until the release build's ECO has run.
    * - J

@@ -23,6 +23,9 @@ source $::env(TOP_FLOW_DIR)/top_edits.tcl
 set ::gate_balance::assume_wires 0
 set ::edit_block [ord::get_db_block]
 top_edits::port_buffers $::edit_block
+# the port buffers' nets are made outside the resizer, and insert_buffer stops (EST-0104) until
+# they are estimated
+estimate_parasitics -placement
 top_edits::port_repeaters $::edit_block
 gate_balance::run $::edit_block
 gate_balance::fix_clock_slew $::edit_block

@@ -82,6 +82,15 @@ proc gate_balance::assume_wire {net load hop} {
   }
 }
 
+# Where the parasitics are estimated, the estimate is made again after a pin moves between nets
+# outside the resizer: on nets changed that way, insert_buffer stops (EST-0104).
+proc gate_balance::estimate_again {} {
+  variable assume_wires
+  if {!$assume_wires} {
+    estimate_parasitics -placement
+  }
+}
+
 # the same wire delays again, once the extraction has been read anew for the round's repair
 proc gate_balance::assume_wires_again {} {
   variable assumed
@@ -206,6 +215,7 @@ proc gate_balance::run {block} {
       $clock_pin disconnect
       $clock_pin connect $net
       assume_wire $net $clock_pin $hop
+      estimate_again
       puts [format "gate balance: %s (%d registers) %+.1f ps, clock pin moved to %s (about %.1f ps earlier; enable slack %.1f ps)" \
         $name [llength $times] $offset [$net getName] [expr {$now - ($at_input + $hop)}] $slack]
     } else {
