@@ -29,7 +29,10 @@ report_worst_slack -min -digits 1
 repair_timing -setup -setup_margin 0 -repair_tns 25 -skip_gate_cloning -skip_buffer_removal -verbose
 unset_dont_use [get_lib_cells */HB*]
 set_timing_derate -early -cell_delay 0.89 [get_cells u_slice*]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 30 -skip_buffer_removal -verbose
+# The hold repair stops after 2,000 passes: on top-23 it had repaired all but one endpoint after
+# 1,730 (u_crossbar.g_lanes[2].data_q[8] SI at -12.6 ps), then went on at that endpoint for
+# over 1,300 passes without gain, on one thread; the ECO's round takes what is left.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 30 -max_passes 2000 -skip_buffer_removal -verbose
 set_timing_derate -early -cell_delay 0.95 [get_cells u_slice*]
 set_dont_use [get_lib_cells */HB*]
 global_route -start_incremental
