@@ -150,7 +150,7 @@ top-cts: top-place
 	  $(top_orfs) do-cts
 
 # The flow's own repair after global routing is skipped: flow/rufiji_rtu/grt_post.tcl repairs
-# slew, setup and hold on the global route's parasitics in its stead.
+# slew and setup on the global route's parasitics in its stead.
 top-grt: top-cts
 	$(stage) $(top_stamps)/grt $(top_results)/5_1_grt.odb "$(top_stamps)/cts flow/rufiji_rtu/fastroute.tcl flow/rufiji_rtu/grt_post.tcl flow/rufiji_rtu/eco_slew_split.tcl" -- \
 	  $(top_orfs) SKIP_INCREMENTAL_REPAIR=1 do-5_1_grt
@@ -161,7 +161,7 @@ top-route: top-grt
 
 # timing and electrical repair on the routed top, against its extraction, in one round: it
 # buffers clock pins over the slew limit (flow/rufiji_rtu/clock_slew.tcl) and repairs slew,
-# setup and hold; the port buffers and clock moves come in the clock tree stage, and a timing
+# setup and hold; the port buffers and clock moves come in the clock tree stage, and a setup
 # repair on the global route's parasitics before the detailed route. A check on the route's
 # extraction first (flow/rufiji_rtu/eco_check.tcl) decides whether the round runs at all: a
 # round routes the top again, about an hour.

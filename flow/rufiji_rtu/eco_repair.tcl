@@ -2,7 +2,7 @@
 # extraction of eco_extract.tcl, with each slice's view of the corner: clock buffers for clock
 # pins over the slew limit, then electrical, setup and hold repair (flow/rufiji_rtu/eco_timing.tcl),
 # legalized and routed. The clock tree stage has made the port buffers and clock moves and the
-# global routing stage has repaired timing on its parasitics, so this round takes what the
+# global routing stage has repaired setup on its parasitics, so this round takes what the
 # routed wires show. Clock slew at the top's registers is judged again here
 # (gate_balance::fix_clock_slew), on the extraction, where the clock tree stage saw the
 # placement estimate.

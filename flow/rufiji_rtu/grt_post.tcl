@@ -1,9 +1,8 @@
-# Electrical and timing repair on the global route's parasitics. The flow's own repair after
+# Electrical and setup repair on the global route's parasitics. The flow's own repair after
 # global routing is skipped (SKIP_INCREMENTAL_REPAIR), since its hold repair ran for an hour on
-# the scan links of run top-12, before the clock tree stage repaired them; slew and capacitance
-# are repaired here with margin, then setup and hold. In run top-12, 1,508 pins broke the slew
-# limit once routed, most of them on nets driven by hold delay cells, whose placement estimate
-# had been within the limit.
+# the scan links of run top-12; slew and capacitance are repaired here with margin, then setup.
+# In run top-12, 1,508 pins broke the slew limit once routed, most of them on nets driven by hold
+# delay cells, whose placement estimate had been within the limit.
 estimate_parasitics -global_routing
 # scan_en is constant in mode func, so it is freed for the electrical repair alone
 unset_case_analysis [get_ports scan_en]
@@ -18,23 +17,15 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-# Setup and hold on the global route's parasitics, after the clock tree stage's edits and repair
-# on the placement estimate (cts_post.tcl), so that the detailed route takes the cells, and the
-# ECO on the routed top repairs what is left (eco_repair.tcl). As there, buffer removal stays
-# off, the delay cells serve hold alone, and the slice arcs are taken 6% earlier for hold
-# (eco_timing.tcl gives the reasons).
+# Setup on the global route's parasitics, after the clock tree stage's edits and repair on the
+# placement estimate (cts_post.tcl), so that the detailed route takes the cells; as in the ECO,
+# buffer removal stays off (eco_timing.tcl gives the reason). Hold is left to the ECO's round
+# on the routed top: on top-23 the hold repair here took 3,560 passes on one thread (54 min)
+# for 3,540 endpoints, and its cells then overflowed the incremental global route (GRT-0116).
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_timing -setup -setup_margin 0 -repair_tns 25 -skip_gate_cloning -skip_buffer_removal -verbose
-unset_dont_use [get_lib_cells */HB*]
-set_timing_derate -early -cell_delay 0.89 [get_cells u_slice*]
-# The hold repair stops after 2,000 passes: on top-23 it had repaired all but one endpoint after
-# 1,730 (u_crossbar.g_lanes[2].data_q[8] SI at -12.6 ps), then went on at that endpoint for
-# over 1,300 passes without gain, on one thread; the ECO's round takes what is left.
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 30 -max_passes 2000 -skip_buffer_removal -verbose
-set_timing_derate -early -cell_delay 0.95 [get_cells u_slice*]
-set_dont_use [get_lib_cells */HB*]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
