@@ -421,5 +421,25 @@ slice-1, slice-2 and top-2 ran on the RTL of the commit named with flow scripts 
      - 0 (router)
      - not read
      - top-22.rst
+   * - slice-18
+     - b1e9581
+     - the release build again from an empty folder: stages on 14 threads in 66 min, every figure as slice-15's to slice-17's; SIGNOFF PASS with 29 checks
+     - +25.5 (sign-off)
+     - 0
+     - +9.3 (FF, sign-off)
+     - 0
+     - 0 (router and deck)
+     - 5,827
+     - top-23.rst
+   * - top-23
+     - 0bbdac7
+     - against slice-18's views; port buffers and clock moves in the clock tree stage; global routing stage with a setup repair (1,381,623 um after 17 extra iterations); TOP23_ROW
+     - TOP23_WNS
+     - TOP23_TNS
+     - TOP23_HOLD
+     - 0 (global route)
+     - TOP23_DRC
+     - not read
+     - top-23.rst
 
 The bench and mutant runs that decided something are in bench-batch16.rst and mutants-slice.rst, and the synthesis at each FMA_UNITS in sizing.rst.

@@ -11,11 +11,11 @@ The picture is the final top level of run top-15 after its three ECO rounds, dra
 
 **The design is not signed off.**
 At commit 5a0d5da the slice frames its queue entries by counting instead of by the header marker (Rufiji-RTU design review, row J), so the release build, `make` from a clean checkout into an empty build folder, is laid out again.
-Its slice (run slice-15, runs/slice-15.rst) gives SIGNOFF PASS rtu_slice with 29 checks passed (N/A: lock, frozen, antenna, rebuilt, levels) in `signoff run --release` at commit 15c79f0, with setup +25.5 ps at SS and hold +9.3 ps at FF; runs/signoff.csv holds its figures.
-The build folder has not survived the changes of machine, and the release build began again from an empty folder on 27 December 2026 at 02:57, at commit b33f229, taking the top's new global routing layers and two-round ECO (7a26cef, a7b2058, 2267f20) before the top's stages (runs slice-17 and top-22, runs/top-22.rst).
-Slice-17 repeats every figure of slice-15 and gives SIGNOFF PASS rtu_slice with 29 checks.
-Top-22's detailed route reached 0 violations in 1 h 40 min (top-21: 2 h 8 min), and its ECO was in its first round's route when this was written, so no sign-off of the top exists at this commit.
-Run top-21 (runs/top-21.rst) was routed the same way before these changes; on its route before the ECO the unit's SLVT share is 4.0% and the slice clock pins are within the limit at SS and FF, while flat timing fails (func SS setup -0.081 ns, hold -0.053 ns), as the ECO had not yet repaired it.
+Its slice gives SIGNOFF PASS rtu_slice with 29 checks passed (N/A: lock, frozen, antenna, rebuilt, levels), in `signoff run --release` at commit 15c79f0 (run slice-15) and in `signoff run` on runs slice-17 and slice-18, each with setup +25.5 ps at SS and hold +9.3 ps at FF; runs/signoff.csv holds its figures.
+The build folder has not survived the changes of machine, and the release build began again from an empty folder on 27 December 2026 at 08:53, at commit b1e9581 (runs slice-18 and top-23, runs/top-23.rst).
+Since commits 8e3b9d3 and 0bbdac7 the top's port buffers and clock moves come in the clock tree stage, the global routing stage repairs setup on its parasitics, and the ECO has one round, which runs only where the route's extraction shows a violation (flow/rufiji_rtu/eco_check.tcl).
+Top-23's detailed route went 29,425, 4,586, 3,203 and 86 violations in its first four iterations (about 1 h 30 min) and was in its later iterations when this was written; the ECO stage and the top's sign-off come after it, so no sign-off of the top exists at this commit.
+Run top-21 (runs/top-21.rst) was routed with the earlier flow of two ECO rounds; on its route before the ECO the unit's SLVT share is 4.0% and the slice clock pins are within the limit at SS and FF, while flat timing fails (func SS setup -0.081 ns, hold -0.053 ns), as the ECO had not yet repaired it.
 The latest top through the whole sign-off is run top-15 (commit a1d809b, runs/top-15.rst), on the RTL before the change and with the earlier clock tree: 27 checks pass, among them slack (setup +2.2 ps at SS, hold +0.8 ps at FF) and drc, while electrical (36 slew misses at SS) stays open, and faults cannot judge its clock-pin fault, because the project's clock-pin check fails on that layout at FF (slices 5 and 7 at +66.1 and +80.1 ps against 58.8 ps), so that run ends in SIGNOFF FAIL.
 The misses are listed in `signoff/pending`, with the project's own checks of the targets that the command does not measure.
 RTL freeze is declared at commit 53638f1, with the slice and die outlines in the specification (doc/plan.rst, section RTL freeze); the changes after it, the scan gates of the slice chains, the shared floating-point modules and the slice's count framing, are listed there with their reasons.
@@ -56,17 +56,23 @@ The top's rows name runs top-15 and top-19, on the RTL before commit 5a0d5da, an
 FMA_UNITS is 2.
 
 Known weaknesses, besides the open items of `signoff/pending`:
-`make signoff` has not yet run through in one call: the release build runs `make slice-views top-synth`, then the slice's sign-off beside `make top-finish`, in a clean checkout that takes each new commit before the stages that read it; a full build has taken more than one session, mostly in the top's detailed route and the routes of its ECO (about an hour each), and the build folder, kept outside the checkout, has not survived the last seven changes of machine; the slice's stages took 1 h 2 min in slice-17, 1 h 18 min in slice-16, 2 h 1 min in slice-15 and 1 h 4 min in slice-14 on four machines with 14 threads, and the top's detailed route 2 h 8 min in top-21 and 1 h 40 min in top-22, whose global route holds back more of M2 and M3 (runs/top-22.rst); the ECO has two rounds since commit a7b2058 instead of three, and whether two close what three did is not yet known; an ECO route that holds the unchanged nets as fixed wiring and routes only the changed ones was probed on the slice and is not in the flow, since the router could not clear the shorts between held wires and new cells' pins and stopped in its write-back (runs/top-21.rst);
-the top's ECO stage has not yet run its rounds through in one stage from a clean build, and each of its routes assigns tracks to every net of the top and took 27 min for its first iteration in top-19, as long as the full route's, for a round that changed 121 nets (runs/top-19.rst); in round 1 of top-16 at 4945870 the route met a stop on a pin (DRT-1231) past its checkpoint and the stage went on unattended, but on a checkpoint the router begins again at its first iteration's settings, so about 1 h 50 min of that round's 3 h 8 min route made no progress (runs/top-16.rst); the top's ECO routes take no checkpoint since commit e63fc64 and go on from the round's global route after a stop, which takes as many iterations; its resume from a saved state after a run is cut off (tests/eco/run.sh) has run only with a stand-in; the DRT-1231 stops on record (runs slice-8, slice-9 and top-13 to top-17) named eight different pins, seven of them the SI or SE pin of a scan flop (SDFHx*) and one a flop's D pin; SI is one M2 bar 0.123 um long and SE runs in M2 along the cell's lower edge beside the ground rail, so that a few vias nearby can leave them no access point, while pin_access alone found an access point on every signal pin of top-15's database (runs/top-15.rst), so a check before the route does not foresee a stop; nothing in the flow yet keeps new cells or wires off those pins;
-the slice clock offsets differ by about 20 ps between SS and FF on the clock tree's estimate (-2.0 to +1.3 ps at SS, +17.5 to +20.8 ps at FF on top-16 at 4945870, scripts/check_clock_pins.tcl), because the slice path holds about 307 um of wire and the top's tree is mostly cells;
-the top's hold repairs take the slice arcs 6% earlier, which the SS view's early side needs and which is about 14 ps more than the corrected FF view needs, so the clock tree stage of top-16 at 4945870 took 5,111 hold buffers (1,471 at b04a35e), 2,534 of them on the slice outputs' paths to the result FIFOs;
-the 40% slew margin after global routing rests on top-15's worst ratio of routed to estimated slew; repair_design reads no pin over the limit on its own new nets, but once they are routed 32 pins were over it on top-18's global route (worst 465.9 ps, OAI22 inputs in one cluster on a net), which the repair's slew split has taken since commit 4249612 (top-19: five nets split, no pin over the limit on the global route's parasitics, worst 299.0 ps in a probe on the same repair), and whether the routed wires keep them within it is not yet read; since commit 45bfad6 each repair of the ECO ends by putting repeaters on such nets (runs/slew-split.rst); in top-16's round 2 at 4945870 repair_design took those nets and the split one more, and four pins stayed over the limit on clock nets to result FIFO clock gates that round 1's gate balance had moved to an upper tree net, which no ECO round repairs (runs/top-16.rst); the ECO's second round now begins by buffering such pins (flow/rufiji_rtu/clock_slew.tcl) and repairs setup, hold and slew after them, which has not yet run on a routed top;
-the ECO's clock moves of the gated branches are chosen from the arrivals before it, once, and the top's gated branches spread about their registers' mean;
-the packer registers qw_data[383:320] and drives each of those 64 bits over one net to all eight slices, though the slice reads only qw_data[319:0] (bits 382:320 are unused, and entries are framed by counting): on top-19's first global route the 63 nets of bits 382:320 held 3.7% of the guide length and about 2 ns of slew at the far slices, untimed and without a limit, since the slice's views give those pins no capacitance (runs/top-19.rst); tying them at the top is an RTL change after RTL freeze and has not been made;
-five mutants of the top's default draw survive the bench (26 of 30 caught, the bar): the result FIFO's registered ready and second-entry clock gate, the slice output_free and the tester sequencer's slot_free, which no stimulus at the top's ports seems to reach (a result waits at most seven cycles in its FIFO's first entry, and the slice's next one comes 12 cycles later; by reasoning and by probes in every bench run, not proved), and bit 19 of the leaves-completed counter, which needs 524,288 leaves;
-duplicates reports the port queries that flow/scripts/view_timing.tcl shares with scripts/check_views.tcl: the view writer takes its figures the way the check measures the netlist, so the check's 0.00 ps shows that the views carry those figures, not that the figures are right, which rests on flat timing (with the corrected FF view the top read res_data[64] within 0.4 ps of flat timing, runs/views-check.rst);
-`make views-check` fails on the views of slice-10 and top-15 at every corner (runs/views-check.rst); the corrected views of the release build agree with the slice's netlist on every figure that each view serves, but one arc per output cannot serve both sides, so the early side at SS (up to 27.7 ps late) and the late side at TT and FF (up to 23.6 ps early) stay off, and hold and setup across the slice boundary rest on flat timing.
-One unit per tester comes nearest the cell estimate but cannot reach the throughput target (runs/sizing.rst).
+
+- `make signoff` has not yet run through in one call, and a full build has not fitted one session: the slice takes about an hour on 14 threads (66 min in slice-18), the top's detailed route 1 h 40 min (top-22), an ECO round of the top, where it runs, about an hour, mostly its route, and the top's sign-off over an hour (75 to 87 min on top-15). The release build runs `make slice-views top-synth`, then the slice's sign-off beside `make top-finish`, in a clean checkout that takes each new commit before the stages that read it, and its build folder, kept outside the checkout, has not survived the last eight changes of machine.
+- The repair after global routing takes setup alone: a hold repair there took 54 min on one thread on top-23 and its cells overflowed the incremental global route (runs/top-23.rst), so hold rests on the ECO's round, which routes the top again. The global route itself is near its capacity at the junction: top-23's needed 17 extra iterations to clear its overflow, where top-22's, on the same layer settings, needed none.
+- The top's ECO stage, now one round after its check, has not yet run through from a clean build, and whether one round closes what top-15's three did is not known; the buffering of clock pins over the slew limit that begins the round (flow/rufiji_rtu/clock_slew.tcl) has run only as probes on the release build's databases (runs/top-17.rst).
+- Each route of the top's ECO assigns tracks to every net and took as long in its first iteration as the full route's (27 min in top-19 for a round that changed 121 nets; runs/top-19.rst). An ECO route that holds the unchanged nets as fixed wiring was probed on the slice and is not in the flow: the router could not clear the shorts between held wires and new cells' pins and stopped in its write-back (runs/top-21.rst).
+- The top's ECO routes take no checkpoint, since on a checkpoint the router begins again at its first iteration's settings (top-16: about 1 h 50 min of a 3 h 8 min route made no progress; runs/top-16.rst); after a stop on a pin (DRT-1231) or a cut-off run the route begins again from the round's global route. The resume from a saved state (tests/eco/run.sh) has run only with a stand-in.
+- The DRT-1231 stops on record (runs slice-8, slice-9, top-13 to top-17) named eight pins, seven of them the SI or SE pin of a scan flop (SDFHx*) and one a flop's D pin; SI is one M2 bar 0.123 um long and SE runs in M2 beside the ground rail, so a few vias nearby can leave them no access point. pin_access found an access point on every signal pin of top-15's database, so a check before the route does not foresee a stop, and nothing in the flow keeps new cells or wires off those pins.
+- The ECO's check (flow/rufiji_rtu/eco_check.tcl) runs only on a routed top; the stage's handling of its verdict is tested with stand-ins (tests/eco/stage.sh), the check itself on no bad input.
+- The clock tree stage chooses the clock gates' moves, leaf buffers and enable delays once, on the placement estimate, which on the slice misjudged moved clock nets by up to 35 ps (runs/slice-10.rst); the repairs after global routing and in the ECO take what they give, and the top's gated branches spread about their registers' mean.
+- The slice clock offsets differ by 20 to 25 ps between SS and FF (top-23 on the clock tree's estimate: -12.9 to -9.0 ps at SS, +11.6 to +14.9 ps at FF), because the slice path holds about 307 um of wire and the top's tree is mostly cells.
+- The top's hold repairs take the slice arcs 6% earlier, which the SS view's early side needs and which is about 14 ps more than the corrected FF view needs, so they add hold buffers on the slice outputs' paths that flat timing may not need.
+- The 40% slew margin after global routing rests on top-15's worst ratio of routed to estimated slew (1.63); top-22's route still had 16 pins over the limit before its ECO.
+- The packer registers qw_data[383:320] and drives each of those 64 bits over one net to all eight slices, though the slice reads only qw_data[319:0]: on top-19's global route the 63 nets of bits 382:320 held 3.7% of the guide length and about 2 ns of slew at the far slices, untimed and without a limit, since the slice's views give those pins no capacitance (runs/top-19.rst). Tying them at the top is an RTL change after RTL freeze and has not been made.
+- Five mutants of the top's default draw survive the bench (26 of 30 caught, the bar): the result FIFO's registered ready and second-entry clock gate, the slice output_free and the tester sequencer's slot_free, which no stimulus at the top's ports seems to reach (a result waits at most seven cycles in its FIFO's first entry, and the slice's next one comes 12 cycles later; by reasoning and by probes in every bench run, not proved), and bit 19 of the leaves-completed counter, which needs 524,288 leaves.
+- duplicates reports the port queries that flow/scripts/view_timing.tcl shares with scripts/check_views.tcl: the view writer takes its figures the way the check measures the netlist, so the check's 0.00 ps shows that the views carry those figures, not that the figures are right, which rests on flat timing (with the corrected FF view the top read res_data[64] within 0.4 ps of flat timing; runs/views-check.rst).
+- `make views-check` fails on the views of slice-10 and top-15 at every corner (runs/views-check.rst). The corrected views of the release build agree with the slice's netlist on every figure that each view serves, but one arc per output cannot serve both sides, so the early side at SS (up to 27.7 ps late) and the late side at TT and FF (up to 23.6 ps early) stay off, and hold and setup across the slice boundary rest on flat timing.
+- One unit per tester comes nearest the cell estimate but cannot reach the throughput target (runs/sizing.rst).
 
 ## Tools
 
@@ -87,6 +93,8 @@ The project needs these installed tools:
 | `make views-check` | times each Liberty view against its own level's netlist and extraction (scripts/check_views.tcl) |
 
 CI runs `.ci/run`, which installs what is missing and calls `make check`.
+
+flow/rufiji_rtu/eco.tcl, the first of the top's two ECO rounds as it ran on top-22 at commit b1e9581, is outside the flow and CI since commit 8e3b9d3, which makes its edits in the clock tree stage; it now takes those edits from flow/rufiji_rtu/top_edits.tcl and has not run since.
 
 ## Layout
 
