@@ -433,12 +433,12 @@ slice-1, slice-2 and top-2 ran on the RTL of the commit named with flow scripts 
      - top-23.rst
    * - top-23
      - 0bbdac7
-     - against slice-18's views; port buffers and clock moves in the clock tree stage; global routing stage with a setup repair (1,381,623 um after 17 extra iterations); TOP23_ROW
-     - TOP23_WNS
-     - TOP23_TNS
-     - TOP23_HOLD
+     - against slice-18's views; port buffers and clock moves in the clock tree stage; global routing stage with a setup repair (1,381,623 um after 17 extra iterations); detailed route 29,425, 4,586, 3,203, 86, 9, 7 and 7 violations in its first seven iterations (1,228,694 um), in its eighth at the end of the session; ECO and sign-off not reached
+     - +0.1 (global route, after its setup repair)
+     - 0
+     - -51.9 (FF, global route, before any hold repair there)
      - 0 (global route)
-     - TOP23_DRC
+     - not read (route in progress)
      - not read
      - top-23.rst
 

@@ -98,3 +98,14 @@ The detailed route on 14 threads began at 12:38, with nothing else beside it.
      - 153 violations, 13.3 min
 
 Peak memory was 29.8 GB through iteration 3, and the wire stood at 1,228,685 um after it.
+
+Iterations 4 to 6 then left 9, 7 and 7 violations (6.9, 1.5 and 0.7 min; top-22 went 1, 1 and 0), among them metal spacing on M3 (4) and M4 (1), at 1,228,694 um of wire.
+Iteration 7 began at 14:22 and was 40% through at 14:25, when the session's results had to land.
+The route's end, the ECO's check and round, finish, the top's sign-off, ``make flat`` and ``make targets`` come after it in the chain, and none of them is in this record.
+
+Build time
+~~~~~~~~~~
+
+With the changes of this run, the top's stages took: floorplan 1 min, placement 13, clock tree 12, global routing 32.5, detailed routing 1 h 44 min through iteration 6.
+With the slice's 66 min, the stages that stood come to about 3 h 50 min up to the route's last iterations (5 h 30 min of wall clock here, with the failed attempts of the clock tree and global routing stages).
+An ECO round, where the check calls for one (hold stood at -51.9 ps at FF on the global route's parasitics), about an hour, finish, and the top's sign-off, over an hour, would bring a build to about 6 h 20 min, so the flow's build still does not fit the part of a session before its results must land; the detailed route and the ECO's route are most of it.

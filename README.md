@@ -14,7 +14,7 @@ At commit 5a0d5da the slice frames its queue entries by counting instead of by t
 Its slice gives SIGNOFF PASS rtu_slice with 29 checks passed (N/A: lock, frozen, antenna, rebuilt, levels), in `signoff run --release` at commit 15c79f0 (run slice-15) and in `signoff run` on runs slice-17 and slice-18, each with setup +25.5 ps at SS and hold +9.3 ps at FF; runs/signoff.csv holds its figures.
 The build folder has not survived the changes of machine, and the release build began again from an empty folder on 27 December 2026 at 08:53, at commit b1e9581 (runs slice-18 and top-23, runs/top-23.rst).
 Since commits 8e3b9d3 and 0bbdac7 the top's port buffers and clock moves come in the clock tree stage, the global routing stage repairs setup on its parasitics, and the ECO has one round, which runs only where the route's extraction shows a violation (flow/rufiji_rtu/eco_check.tcl).
-Top-23's detailed route went 29,425, 4,586, 3,203 and 86 violations in its first four iterations (about 1 h 30 min) and was in its later iterations when this was written; the ECO stage and the top's sign-off come after it, so no sign-off of the top exists at this commit.
+Top-23's detailed route went 29,425, 4,586, 3,203, 86, 9, 7 and 7 violations in its first seven iterations (12:38 to 14:22) and was in its eighth when this was written; its ECO check, the ECO round and the top's sign-off come after it, so no sign-off of the top exists at this commit.
 Run top-21 (runs/top-21.rst) was routed with the earlier flow of two ECO rounds; on its route before the ECO the unit's SLVT share is 4.0% and the slice clock pins are within the limit at SS and FF, while flat timing fails (func SS setup -0.081 ns, hold -0.053 ns), as the ECO had not yet repaired it.
 The latest top through the whole sign-off is run top-15 (commit a1d809b, runs/top-15.rst), on the RTL before the change and with the earlier clock tree: 27 checks pass, among them slack (setup +2.2 ps at SS, hold +0.8 ps at FF) and drc, while electrical (36 slew misses at SS) stays open, and faults cannot judge its clock-pin fault, because the project's clock-pin check fails on that layout at FF (slices 5 and 7 at +66.1 and +80.1 ps against 58.8 ps), so that run ends in SIGNOFF FAIL.
 The misses are listed in `signoff/pending`, with the project's own checks of the targets that the command does not measure.
@@ -57,7 +57,7 @@ FMA_UNITS is 2.
 
 Known weaknesses, besides the open items of `signoff/pending`:
 
-- `make signoff` has not yet run through in one call, and a full build has not fitted one session: the slice takes about an hour on 14 threads (66 min in slice-18), the top's detailed route 1 h 40 min (top-22), an ECO round of the top, where it runs, about an hour, mostly its route, and the top's sign-off over an hour (75 to 87 min on top-15). The release build runs `make slice-views top-synth`, then the slice's sign-off beside `make top-finish`, in a clean checkout that takes each new commit before the stages that read it, and its build folder, kept outside the checkout, has not survived the last eight changes of machine.
+- `make signoff` has not yet run through in one call, and a full build has not fitted one session: the slice takes about an hour on 14 threads (66 min in slice-18), the top through global routing about an hour, its detailed route 1 h 40 min to 1 h 45 min (top-22, top-23), an ECO round of the top, where it runs, about an hour, mostly its route, and the top's sign-off over an hour (75 to 87 min on top-15), about 6 h 20 min in all (runs/top-23.rst). The release build runs `make slice-views top-synth`, then the slice's sign-off beside `make top-finish`, in a clean checkout that takes each new commit before the stages that read it, and its build folder, kept outside the checkout, has not survived the last eight changes of machine.
 - The repair after global routing takes setup alone: a hold repair there took 54 min on one thread on top-23 and its cells overflowed the incremental global route (runs/top-23.rst), so hold rests on the ECO's round, which routes the top again. The global route itself is near its capacity at the junction: top-23's needed 17 extra iterations to clear its overflow, where top-22's, on the same layer settings, needed none.
 - The top's ECO stage, now one round after its check, has not yet run through from a clean build, and whether one round closes what top-15's three did is not known; the buffering of clock pins over the slew limit that begins the round (flow/rufiji_rtu/clock_slew.tcl) has run only as probes on the release build's databases (runs/top-17.rst).
 - Each route of the top's ECO assigns tracks to every net and took as long in its first iteration as the full route's (27 min in top-19 for a round that changed 121 nets; runs/top-19.rst). An ECO route that holds the unchanged nets as fixed wiring was probed on the slice and is not in the flow: the router could not clear the shorts between held wires and new cells' pins and stopped in its write-back (runs/top-21.rst).
